@@ -1,0 +1,167 @@
+Brampton-PE design review
+=========================
+
+Each row is a fault of the plan as first written, shown by a concrete case. The fix stands in the
+*Brampton-PE design plan* or in the *Brampton-PE interface specification*, and the last column names
+the bench run (``+test=...``), model (``make model``) or check that covers it. These runs are
+planned, and a row counts as covered only once the run named for it is recorded in ``runs/`` with
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The router counted PE credits per flit, but the PE returned them per queue entry. Sixteen
+       flits of two nonzero weights put 32 entries into a 16-entry queue, and flits that were all
+       zero or unmapped never returned a credit, which hung the port and every multicast naming it.
+     - high
+     - An 8-flit ingress FIFO, with credits counted in flits (8 at reset) and one returned as each
+       flit leaves the FIFO, dropped flits included. The filter takes a flit only while two queue
+       entries are free.
+     - ``+test=credits``, link model
+   * - DR-02
+     - A weight whose activation bank lies in its own pair (activation at 0x000, pair at 0x400 and
+       0x401) needed bank 0 twice in one cycle and waited forever, stalling the queue, the router
+       and the link behind it. One column in four does this.
+     - high
+     - Such a weight issues over two cycles, the activation first into a holding register, then
+       the pair.
+     - ``+test=hazards``, pipeline model
+   * - DR-03
+     - Queue entries took their addresses at issue from live task state. A row advance or a
+       descriptor write with a full queue sent up to 16 queued weights to the wrong words, and
+       entries of two tasks could not be told apart.
+     - high
+     - Each entry carries its task number and full addresses from the queue write. Tag map and
+       descriptor writes take effect at one clock edge, between flits.
+     - ``+test=hazards`` (row advance and descriptor rewrite with a full queue), ``+test=random``
+   * - DR-04
+     - Stores and sends were not ordered against accumulator writes in flight. A send right after a
+       row's last weight read the old sum, and a store that clears accumulators could be overwritten
+       by a buffered sum.
+     - high
+     - Weights, stores and sends share one in-order queue and one hazard check.
+     - ``+test=hazards``, pipeline model
+   * - DR-05
+     - Rows that reuse the same pairs within the write-back latency (three nonzero weights a row)
+       stalled on every reuse, at 0.4 to 0.5 weights per cycle with no bank conflict.
+     - medium
+     - The newer sum is forwarded from the result register or the write buffer. Only a reuse closer
+       than three cycles waits, and the interface specification states that distance.
+     - ``+test=hazards`` (reuse distances 1 to 8), pipeline model
+   * - DR-06
+     - With ``rst_n`` alone in mid ring traffic, the PE's ``clk`` logic entered reset 4 to 8 ns
+       after the pin, but the ring slice learned of it 10 to 30 ns later. A quarter to three
+       quarters of back-to-back ring writes in that window went to logic in reset.
+     - high
+     - A request and acknowledge between the domains. The ``clk`` domain enters reset only after the
+       ring side stops taking ``clk``-bound writes, which it takes again only once ``clk_ready``
+       rises.
+     - ``+test=resets`` (``rst_n`` during back-to-back ring writes, a write in the first cycle after
+       ``clk_ready``)
+   * - DR-07
+     - ``ring_rst_n`` alone, released at flit 2, 3 or 4 of a packet, misframed the ring. A data flit
+       taken as a header could become a spurious route table or descriptor write, here and
+       downstream.
+     - high
+     - ``ring_*_first`` marks headers. After its reset a stop discards flits until a header, and it
+       drops a packet that a new header cuts short.
+     - ``+test=resets`` (release at each flit phase)
+   * - DR-08
+     - Mesh credits were issued 16 cycles after reset. With 18 cycles of reset skew between
+       neighbors two of the four credits were lost for good, and from 20 cycles the link was dead.
+     - medium
+     - Alive bits in each direction on every link. A receiver returns credits only while it sees
+       its sender alive, and a sender clears its counter while its neighbor's alive bit is low.
+       Input buffers of 5 entries.
+     - ``+test=credits`` (neighbors 0, 5 and 40 cycles apart), link model
+   * - DR-09
+     - Clocks, resets and test controls sat on the W edge with nothing opposite. In an abutted array
+       every cluster outside the west column had them undriven, and they faced unrelated E-edge pins
+       of the neighbor.
+     - high
+     - Every edge pin meets its partner by abutment or its place stays empty. Clocks, resets and
+       test controls are M7 area pins at the spine's centre under openings in the M8 and M9 mesh,
+       delivered from above.
+     - CI floorplan check (pin pairing, area pins under the openings)
+   * - DR-10
+     - The pipeline gave the bank access one cycle, but the macro samples the request register one
+       edge later, so the access takes two and write-back lands eight cycles after issue, not six.
+     - medium
+     - Recounted. Crossbar and multiply share cycle 8, the second weight reaches the multiply stage
+       in cycle 9, and the hazard window and write buffer are sized from the recount.
+     - ``+test=latency`` (``ingress_latency_cycles`` at most 10)
+   * - DR-11
+     - Heights and origins were off the grid. A 130 um PE is 481.5 rows, and PE origins at 2, 149
+       and 296 um missed the 0.054 um sites and the 0.048 um M5 tracks.
+     - medium
+     - Heights in whole rows (even for the PE), x positions and widths on multiples of 0.432 um. PE
+       135.216 x 129.6 um and die 432.432 x 294.84 um until synthesis resizes them.
+     - CI floorplan check (rows and grid of the outline and every PE origin)
+   * - DR-12
+     - Point feeds on M9 at a 40 um pitch gave an estimated 1.5 to 1.7% drop at the top alone, over
+       its 1.4% share before the PE's 0.6% is added.
+     - medium (estimate)
+     - The supply is modelled as 16 um pads on a 40 um pitch per rail, fed over their footprint on
+       widened M9 straps.
+     - ``signoff`` IR check at both levels, and our script that adds the top's drop at each PE's pins
+       to the PE's own
+   * - DR-13
+     - A dropped zero weight hides a NaN or infinite activation, against the rule that any NaN gives
+       the quiet NaN.
+     - low
+     - The interface specification states it.
+     - ``+test=numerics``
+   * - DR-14
+     - Two PEs that send to each other deadlocked. A send at the queue head stopped every operation
+       behind it, so each PE's ingress filled while its own send waited for router space that only
+       the other PE's ingress could free.
+     - high
+     - A send leaves the queue for a send engine. Later operations pass it unless they write a word
+       that it has not read yet.
+     - ``+test=exchange``, pipeline model
+   * - DR-15
+     - The hazard check covered only accumulator pairs. A store could be overwritten later by an
+       older sum still in the write buffer, and a weight could read its activation word before an
+       earlier store or sum had written it.
+     - high
+     - Every word read or written is compared with every pending write. A store waits while its
+       word has one, and so does a weight's activation read.
+     - ``+test=hazards``, pipeline model
+   * - DR-16
+     - After a reset of the sending cluster alone, the receiver gave it all five credits on seeing
+       it alive, including those of entries still full of flits sent before the reset, so the
+       sender could overrun the buffer.
+     - high
+     - On seeing its sender alive, a receiver returns credits only for free entries. An occupied
+       entry returns its credit when its flit leaves.
+     - ``+test=credits`` (neighbor reset with full buffers), link model
+   * - DR-17
+     - A closed clock gate kept the synchronous reset from its registers. After a reset in ``func``
+       mode the BIST fail flags and the write buffer could keep stale state, giving a false MBIST
+       result or a stale drain into the banks.
+     - high
+     - The domain's reset is ORed into every clock gate enable. MBIST is run in four-state
+       simulation after a reset taken in ``func`` mode.
+     - ``+test=mbist`` in the four-state simulation after a ``func`` reset, and the gate-level bench
+       runs from random start states
+   * - DR-18
+     - A neighbor kept sending into a cluster that had just entered reset, because the alive bit
+       fell in the same cycle as the reset, and flits already on their way reached logic in reset.
+     - high
+     - On its own reset request a cluster drops its alive bit first, keeps receiving for 8 cycles,
+       and only then asserts the reset.
+     - ``+test=resets`` (``rst_n`` in mid mesh traffic), link model
+   * - DR-19
+     - One PE abstract serves all six placements, but nothing told a PE which ring stop it is, so
+       all six would answer the same stop or need six different netlists.
+     - high
+     - A 3-bit strap input ``pe_index``, tied to 0 to 5 at the top. The PE answers ring stop
+       ``pe_index`` + 1.
+     - ``+test=multicast`` (each PE reached alone and read at its own stop)
