@@ -83,6 +83,7 @@
       "+test=exchange",
       "+test=numerics",
       "+test=sparsity",
+      "+test=sparsity +seed=2",
       "+test=ring"
     ]
   },

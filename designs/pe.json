@@ -78,6 +78,7 @@
       "+test=exchange",
       "+test=numerics",
       "+test=sparsity",
+      "+test=sparsity +seed=2",
       "+test=ring"
     ],
     "instance": "dut.u_pe_0"
