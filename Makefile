@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci model bench signoff-early clean
+.PHONY: all test ci model bench clean pictures
 
 all: pe-place cluster-place
 
@@ -25,3 +25,12 @@ bench:
 
 clean:
 	rm -rf build/pe build/cluster build/signoff
+
+# LAYOUT PICTURES
+# runs/*_place.png are made here from the placed databases and committed.
+runs/%_place.png: build/%/place.odb scripts/layout_dump.tcl scripts/layout_picture.py
+	mkdir -p build/pictures
+	ODB=$< BOXES=build/pictures/$*_place.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
+	BOXES=build/pictures/$*_place.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
+
+pictures: runs/pe_place.png runs/cluster_place.png

@@ -165,3 +165,21 @@ its result.
      - A 3-bit strap input ``pe_index``, tied to 0 to 5 at the top. The PE answers ring stop
        ``pe_index`` + 1.
      - ``+test=multicast`` (each PE reached alone and read at its own stop)
+   * - DR-20
+     - The first full PE netlist held 7,365 flops, but 16 chains of at most 400 flops hold 6,400,
+       so full scan could not meet the chain limit. The operand queue (64-bit data per entry), eight
+       64-bit write-data request registers and a 4-word send buffer made most of the excess.
+     - high
+     - Queue entries carry 32 data bits and a store word travels as two entries pushed in one
+       cycle, the write data of the banks is muxed from the write buffer or one store register,
+       and the send engine holds one word. The PE now holds 6,175 flops.
+     - PE scan chain map (16 chains, longest 392), ``+test=hazards``, ``+test=exchange``
+   * - DR-21
+     - The top's clk logic holds about 3,990 flops, 1,850 of them in the router's input buffers.
+       Chains stay within one clock domain, so nine clk chains and one ring_clk chain hold at most
+       3,600 clk flops, and 10 chains of 400 cannot be met. Three-entry PE input buffers would fit
+       but cut a PE's send rate to 0.6 flits per cycle.
+     - high
+     - Open. The next step is to look the route mask up at the buffer head instead of storing it
+       with each entry (about 500 flops), once the cycle-2 path has the margin for it.
+     - top scan chain map (now 443 flops in the longest chain), listed in ``signoff/pending``

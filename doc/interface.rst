@@ -490,8 +490,9 @@ Other header bits are sent as 0 and passed unchanged.
 - A stop answers ``NOT_READY`` for any register of ``clk`` logic while ``clk_ready`` is 0, and
   ``NO_REGISTER`` for an address that holds no register. Writes to read-only registers are
   answered ``OK`` and ignored. Write-only registers read as 0.
-- A stop that sees a header in the middle of a packet drops the cut packet. After its own reset a
-  stop passes nothing until a header arrives.
+- A packet cut short by a new header is not answered and has no effect. The flits of it that a
+  stop had already passed on travel on unanswered, and no later stop acts on them. After its own
+  reset a stop passes nothing until a header arrives.
 - Read values of ``clk`` registers are copies refreshed by the ``clk`` domain at least every 16
   ``ring_clk`` cycles, so a read may return a value up to that old. A write reaches ``clk`` logic
   within 8 ``ring_clk`` cycles of the packet's last flit.

@@ -1,0 +1,34 @@
+source /opt/signoff/sdc.tcl
+
+# MESH LINKS
+# The neighbour drives and samples straight from its router registers.
+set inputs [get_ports {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit}]
+set outputs [get_ports {mesh_*_rx_credit mesh_*_tx_valid mesh_*_tx_tag* mesh_*_tx_data* mesh_*_tx_alive}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 815 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 815 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# RING
+set inputs [get_ports {ring_in_valid ring_in_first ring_in_data*}]
+set outputs [get_ports {ring_out_valid ring_out_first ring_out_data*}]
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# SCAN CHAINS
+# Outside shift the chains carry no data. They are timed on clk with nothing outside.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# RESETS
+# rst_n and ring_rst_n are asynchronous and enter through reset_sync. Each is bounded to one clk
+# period without clock latency and has no hold relation.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,11 @@
+source constraints/cluster/clocks.sdc
+
+# MODE
+# MBIST at speed on clk: the collars own the banks.
+set_case_analysis 0 [get_ports scan_mode]   ;# functional clocks and resets
+set_case_analysis 0 [get_ports scan_en]     ;# flops capture D
+set_case_analysis 0 [get_ports scan_clk]    ;# stopped outside shift
+set_case_analysis 1 [get_ports mbist_mode]  ;# banks belong to the collars
+
+source constraints/cluster/environment.sdc
+source constraints/cluster/interfaces.sdc

@@ -1,0 +1,22 @@
+# SCAN_CLK
+# The clock muxes pass scan_clk to both trees.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 38 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift: scan_mode holds both internal resets inactive, scan_en selects SI at every flop.
+set_case_analysis 1 [get_ports scan_mode]   ;# scan clock on both trees, resets held off
+set_case_analysis 1 [get_ports scan_en]     ;# flops shift SI
+set_case_analysis 0 [get_ports mbist_mode]  ;# banks belong to the datapath
+
+source constraints/cluster/environment.sdc
+
+# PORT BUDGETS
+# Every port is timed on scan_clk, half the period outside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,46 @@
+source [file dirname [info script]]/../lib/common.tcl
+
+set block pe
+set build build/pe
+set vts {LVT RVT}
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# FLOORPLAN
+# 360 x 0.432 um by 512 rows, sized for 53% from the placed cells with scan flops and repair
+# (about 5,700 um2) and the banks (5,618 um2). The even row count keeps rail polarity in the
+# mirrored copies. One row is kept free at the north and south edges, where the followpin rails
+# would be cut by the outline and lose their vias.
+set die_width 155.52
+set die_height 138.24
+set core_margin 0.27
+set site asap7sc7p5t
+
+# The banks are four mirrored pairs in a 2 x 2 block flush with the top row, at a y on the 0.048 um
+# M4 pitch so that their pins sit on tracks. A pin channel of 14.384 um puts the R0 macro of each
+# pair on the 0.432 um grid, and 0.56 um between the pairs does the same for the second pair.
+set sram_width 16.72
+set sram_height 42.0
+set sram_x0 29.808
+set sram_top 137.952
+set sram_channel 14.384
+set sram_gap 0.56
+set sram_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# POWER
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 2.1
+
+# PINS
+set pin_layer M5
+set pin_length 0.192
+set pin_span {4.32 151.2}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
