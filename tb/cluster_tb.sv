@@ -1137,6 +1137,55 @@ module cluster_tb;
       reg_read(target_pe + 1, 'h081, value);
       check(value[7:0] == 0, $sformatf("PE %0d BIST_FAIL %02h after rst_n", target_pe, value[7:0]));
 
+      // a fault on PE 0, whose flags must hold in func mode until the next run clears them
+      target_pe = 0;
+      target = "";
+      hits = 0;
+      foreach (sram_fault_pkg::macro_paths[i]) begin
+        string path;
+        path = sram_fault_pkg::macro_paths[i];
+        for (int j = 0; j + 6 <= path.len(); j++)
+          if (path.substr(j, j + 5) == "u_pe_0" || (j + 7 <= path.len() && path.substr(j, j + 6) == "g_pe[0]")) begin
+            hits++;
+            if (hits == 3)
+              target = path;
+          end
+      end
+      check(hits == 8, $sformatf("%0d macros found under u_pe_0, expected 8", hits));
+      sram_fault_pkg::fault_path = target;
+      sram_fault_pkg::fault_row = 5;
+      sram_fault_pkg::fault_bit = 11;
+      sram_fault_pkg::fault_value = 1;
+      sram_fault_pkg::fault_enable = 1;
+      setup_base();
+      bank = -1;
+      model.capture[24 + target_pe] = 1;
+      readback(target_pe, 40, 8);
+      wait_idle();
+      for (int i = 0; i < captured[out_side[target_pe]].size(); i++)
+        if (captured[out_side[target_pe]][i].data != 0) begin
+          check(bank < 0 && i % 2 == 0 && captured[out_side[target_pe]][i].data == 32'h800,
+                $sformatf("fault seen as flit %0d data %08h", i, captured[out_side[target_pe]][i].data));
+          bank = i / 2;
+        end
+      captured[out_side[target_pe]].delete();
+      model.capture[24 + target_pe] = 0;
+      check(bank >= 0, "stuck-at fault on PE 0 not visible through the fabric");
+      $display("faulty macro is bank %0d of PE %0d", bank, target_pe);
+      mbist_run(cycles);
+      repeat (400) @(posedge clk);
+      ring_cycles(40);
+      reg_read(0, 'h021, status);
+      check(status[2:0] == 3'b110, $sformatf("MBIST_STATUS %03b with the fault on PE 0", status[2:0]));
+      for (int k = 0; k < 6; k++) begin
+        reg_read(0, 'h028 + k, value);
+        check(value[7:0] == (k == target_pe ? 8'(1 << bank) : 8'h00),
+              $sformatf("MBIST_RESULT[%0d] %02h with the fault on PE %0d bank %0d", k, value[7:0], target_pe, bank));
+        reg_read(k + 1, 'h081, value);
+        check(value[7:0] == (k == target_pe ? 8'(1 << bank) : 8'h00),
+              $sformatf("PE %0d BIST_FAIL %02h with the fault on PE %0d bank %0d", k, value[7:0], target_pe, bank));
+      end
+
       // a clean rerun with the fault back on one word clears the flags of the first
       sram_fault_pkg::fault_enable = 1;
       mbist_run(cycles);
@@ -1144,8 +1193,12 @@ module cluster_tb;
       mbist_run(cycles);
       reg_read(0, 'h021, status);
       check(status[2:0] == 3'b010, $sformatf("MBIST_STATUS %03b after a clean rerun", status[2:0]));
-      reg_read(0, 'h028 + target_pe, value);
-      check(value[7:0] == 0, $sformatf("MBIST_RESULT[%0d] %02h after a clean rerun", target_pe, value[7:0]));
+      for (int k = 0; k < 6; k++) begin
+        reg_read(0, 'h028 + k, value);
+        check(value[7:0] == 0, $sformatf("MBIST_RESULT[%0d] %02h after a clean rerun", k, value[7:0]));
+        reg_read(k + 1, 'h081, value);
+        check(value[7:0] == 0, $sformatf("PE %0d BIST_FAIL %02h after a clean rerun", k, value[7:0]));
+      end
     endtask
 
     // Flits between two sides, each tagged by its source so that order can be checked.
@@ -1591,6 +1644,85 @@ module cluster_tb;
       test_rewrite();
       for (int k = 0; k < 6; k++)
         check_pe_counters(k);
+
+      test_descriptors();
+      settle();
+      for (int k = 0; k < 6; k++)
+        check_pe_counters(k);
+    endtask
+
+    // Every descriptor in every kind and every tag map entry, on all six PEs with the same flits.
+    // Tag t maps to descriptor t mod 8. In the first half sends leave on tags 24 to 31 and the
+    // other tags reach the PEs, in the second half sends leave on tags 0 to 7.
+    task automatic test_descriptors();
+      int kind[8];
+      int out_base;
+      int tag;
+      int d;
+      logic [15:0] w[2];
+
+      // words 0x000 to 0x1FF known in every PE
+      post_write(0, 0, 32'h3F0);
+      for (int k = 0; k < 6; k++) begin
+        post_write(k + 1, 0, 32'h8 | 0);
+        set_desc(k, 0, KIND_STORE, 0, 'h000, 0, 0);
+      end
+      flush_writes();
+      for (int a = 0; a < 'h200; a++) begin
+        send_flit(0, 0, a % 3 == 0 ? $urandom : {random_bf16(), random_bf16()});
+        send_flit(0, 0, {random_bf16(), random_bf16()});
+      end
+      wait_idle();
+
+      for (int half = 0; half < 2; half++) begin
+        out_base = half == 0 ? 24 : 0;
+        for (int t = 0; t < 32; t++)
+          post_write(0, t, (t >= out_base && t < out_base + 8) ? 32'(1) << (t % 4) : 32'h3F0);
+        for (int k = 0; k < 6; k++)
+          for (int t = 0; t < 32; t++)
+            post_write(k + 1, t, 32'h8 | (t % 8));
+        flush_writes();
+        for (int round = 0; round < 4; round++) begin
+          for (int j = 0; j < 8; j++)
+            kind[j] = (j + round + 2 * half) % 4;
+          for (int k = 0; k < 6; k++)
+            for (int j = 0; j < 8; j++)
+              set_desc(k, j, kind[j], out_base + j, 'h010 * j + round, 'h100 + 'h18 * j + 2 * round + half,
+                       2 + 2 * ((j + round) % 3));
+          flush_writes();
+          for (int i = 0; i < 96; i++) begin
+            do
+              tag = $urandom_range(31);
+            while (tag >= out_base && tag < out_base + 8);
+            d = tag % 8;
+            case (kind[d])
+              KIND_FMAC: begin
+                for (int j = 0; j < 2; j++)
+                  case ($urandom_range(5))
+                    0: w[j] = 16'h0000;
+                    1: w[j] = 16'h8000;
+                    2: w[j] = {1'($urandom), 8'h00, 7'($urandom)};
+                    default: w[j] = random_bf16(110, 135);
+                  endcase
+                send_flit(0, tag, {w[1], w[0]});
+              end
+              KIND_SEND:
+                send_flit(0, tag, {5'd0, 11'($urandom_range(3)), 5'd0, 11'($urandom_range('h1F8))});
+              default:
+                send_flit(0, tag, $urandom);
+            endcase
+          end
+          wait_idle();
+        end
+      end
+
+      for (int t = 0; t < 32; t++)
+        post_write(0, t, 32'h000);
+      flush_writes();
+      setup_base();
+      for (int k = 0; k < 6; k++)
+        readback(k, 'h000, 'h200);
+      wait_idle(40000);
     endtask
 
     // PE 0 streams one weight flit per pair while its descriptor moves to new bases.
@@ -1832,6 +1964,30 @@ module cluster_tb;
       int first_s;
 
       setup_base();
+
+      // PE INGRESS FULL BEHIND A BLOCKED SEND, FIRST TRAFFIC AFTER RESET
+      // Every mesh side is held, so each PE's first send stalls, the second waits at the head of
+      // its queue, and the stores behind it fill the queue and the ingress FIFO. The router must
+      // then stop at the FIFO's 8 credits, or a store word is lost. Each PE gets one unbroken
+      // stream, PE 0 to 3 first and PE 4 and 5, which share sides with them, after.
+      for (int k = 0; k < 6; k++)
+        set_store_base(k, 'h200);
+      flush_writes();
+      for (int group = 0; group < 2; group++) begin
+        for (int s = 0; s < 4; s++)
+          drain_hold[s] = 1;
+        for (int k = 4 * group; k < 4 + 2 * group; k++) begin
+          load_region(k, 'h200, 16, 3);
+          readback(k, 'h200, 16);
+          readback(k, 'h200, 2);
+          load_region(k, 'h210, 24, 3);
+          readback(k, 'h210, 24);
+        end
+        repeat (400) @(posedge clk);
+        for (int s = 0; s < 4; s++)
+          drain_hold[s] = 0;
+        wait_idle();
+      end
       for (int k = 0; k < 6; k++) begin
         set_desc(k, 1, KIND_FMAC, 0, 'h000, 'h100, 32);
         post_write(k + 1, 18, 32'h8 | 1);
@@ -2008,6 +2164,96 @@ module cluster_tb;
       settle();
       for (int k = 0; k < 6; k++)
         check_pe_counters(k);
+
+      test_write_buffer();
+      settle();
+      for (int k = 0; k < 6; k++)
+        check_pe_counters(k);
+    endtask
+
+    // Descriptors A and B walk the same pairs, B a few flits behind A, so that pairs are reused
+    // at distances of about 2 to 12 weights. C adds one sum in bank group 0 every second flit on
+    // pairs of its own. A and C read activations from group 0, which the head then reads in nearly
+    // every cycle, so the write buffer fills with group 0 sums and drains only while weights wait
+    // for room. The same stream reaches all six PEs.
+    task automatic test_write_buffer();
+      int lead;
+      int flits[3];
+      int act_b;
+      int max_lead;
+      int zero_pct;
+      int c_pct;
+      int pick;
+      logic [15:0] w[2];
+
+      post_write(0, 19, 32'h3F0);
+      for (int t = 29; t < 32; t++)
+        post_write(0, t, 32'h3F0);
+      for (int k = 0; k < 6; k++) begin
+        set_desc(k, 1, KIND_STORE, 0, 'h100, 0, 0);
+        post_write(k + 1, 19, 32'h8 | 1);
+        post_write(k + 1, 29, 32'h8 | 4);
+        post_write(k + 1, 30, 32'h8 | 2);
+        post_write(k + 1, 31, 32'h8 | 3);
+      end
+      flush_writes();
+      for (int a = 0; a < 16; a++) begin
+        send_flit(0, 19, {random_bf16(), random_bf16()});
+        send_flit(0, 19, {random_bf16(), random_bf16()});
+      end
+      wait_idle();
+      for (int k = 0; k < 6; k++)
+        set_desc(k, 1, KIND_STORE, 0, 'h400, 0, 0);
+      flush_writes();
+      for (int a = 0; a < 'h400; a++) begin
+        send_flit(0, 19, $urandom);
+        send_flit(0, 19, $urandom);
+      end
+      wait_idle();
+
+      for (int pass = 0; pass < 6; pass++) begin
+        act_b = 'h100 + 8 + pass % 4;
+        max_lead = pass % 3 + 1;
+        zero_pct = (pass * 7) % 30;
+        c_pct = pass == 0 ? 0 : 20 + 10 * (pass % 3);
+        for (int k = 0; k < 6; k++) begin
+          set_desc(k, 2, KIND_FMAC, 0, 'h100, 'h400, 2046);
+          set_desc(k, 3, KIND_FMAC, 0, act_b, 'h400, 2046);
+          set_desc(k, 4, KIND_FMAC, 0, 'h108, 'h600, 2046);
+        end
+        flush_writes();
+        for (int j = 0; j < 3; j++)
+          flits[j] = 0;
+        while (flits[0] < 110 || flits[1] < 110) begin
+          lead = flits[0] - flits[1];
+          if ($urandom_range(99) < c_pct && flits[2] < 120)
+            pick = 2;
+          else if ((lead <= 0 || pass == 0) && flits[0] < 110)
+            pick = 0;
+          else if (lead >= max_lead || flits[0] >= 110)
+            pick = 1;
+          else
+            pick = $urandom_range(1);
+          for (int j = 0; j < 2; j++)
+            w[j] = $urandom_range(99) < zero_pct ? 16'h0000 : random_bf16(115, 135);
+          if (pick == 2) begin
+            w[1] = 16'h0000;
+            if (flits[2] % 2 == 1)
+              w[0] = 16'h0000;
+          end
+          send_flit(0, 29 + (pick + 1) % 3, {w[1], w[0]});
+          flits[pick]++;
+        end
+        wait_idle();
+      end
+      for (int t = 30; t < 32; t++)
+        post_write(0, t, 32'h000);
+      post_write(0, 19, 32'h000);
+      post_write(0, 29, 32'(1) << out_side[5]);
+      flush_writes();
+      for (int k = 0; k < 6; k++)
+        readback(k, 'h400, 'h400);
+      wait_idle(40000);
     endtask
 
     // Operands with the values that the arithmetic rules name, on every PE.
@@ -2303,14 +2549,31 @@ module cluster_tb;
       // LINK_STATUS follows the neighbors
       reg_read(0, 'h030, value);
       check(value[3:0] == 4'hF, $sformatf("LINK_STATUS %h with every neighbor alive", value[3:0]));
-      neighbor_down(2);
-      settle();
-      reg_read(0, 'h030, value);
-      check(value[3:0] == 4'hB, $sformatf("LINK_STATUS %h with S down", value[3:0]));
-      neighbor_up(2);
-      settle();
-      reg_read(0, 'h030, value);
-      check(value[3:0] == 4'hF, $sformatf("LINK_STATUS %h with S back", value[3:0]));
+      // Flits from a side that goes down leave our buffer while it is down and must return no
+      // credit, and flits routed to it must wait until it is back. The monitors check both.
+      for (int s = 0; s < 4; s++) begin
+        post_write(0, 21, 32'(1) << ((s + 1) % 4));
+        post_write(0, 22, 32'(1) << s);
+        flush_writes();
+        drain_hold[(s + 1) % 4] = 1;
+        for (int i = 0; i < 14; i++)
+          send_flit(s, 21, {8'(s), 24'(i)});
+        repeat (60) @(posedge clk);
+        neighbor_down(s);
+        for (int i = 0; i < 8; i++)
+          send_flit((s + 2) % 4, 22, {8'(s + 2), 24'(i)});
+        drain_hold[(s + 1) % 4] = 0;
+        repeat (100) @(posedge clk);
+        ring_cycles(20);
+        reg_read(0, 'h030, value);
+        check(value[3:0] == (4'hF & ~(4'(1) << s)), $sformatf("LINK_STATUS %h with %s down", value[3:0], side_name(s)));
+        neighbor_up(s);
+        wait_idle();
+        ring_cycles(20);
+        reg_read(0, 'h030, value);
+        check(value[3:0] == 4'hF, $sformatf("LINK_STATUS %h with %s back", value[3:0], side_name(s)));
+      end
+      check_link_credits();
 
       // back-to-back writes and reads
       for (int t = 0; t < 24; t++)

@@ -20,10 +20,12 @@ set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN CHAINS
-# Outside shift the chains carry no data. They are timed on clk with nothing outside.
+# Outside shift the chains carry no data. They are timed on clk with the PE's budget outside.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous and enter through reset_sync. Each is bounded to one clk
