@@ -206,7 +206,7 @@ distance when the drain lands in the cycle after W2's read.
 
 The fix in the model is the drain rule above: an entry does not drain while a weight that has read
 its pair is still before its accumulate input. Comparing at the bank read and carrying the match
-down the pipeline would also work. ``tests/cases/model_pipeline_drain_race.m`` is the model without
+down the pipeline would also work. ``tests/cases/model_pipeline_drain_race.patch`` is the model without
 the rule.
 
 Bench case: two weights on one pair issued 5, 6, 7 and 8 cycles apart, with the banks of the pair
@@ -217,7 +217,7 @@ Write buffer room
 ~~~~~~~~~~~~~~~~~
 
 If "the write buffer lacks room" is read as the entries occupied at issue, weights already in the
-adder are not counted and the write buffer overflows (``tests/cases/model_pipeline_buffer_room.m``).
+adder are not counted and the write buffer overflows (``tests/cases/model_pipeline_buffer_room.patch``).
 The model reserves an entry at issue.
 
 Bench case: a stream of weights on two alternating pairs, with activations in the banks of those
@@ -246,8 +246,8 @@ reset while the neighbor's buffer is full. This case is not yet in the testbench
 Mutants
 -------
 
-Each file in ``tests/cases/model_*.m`` is a model with one fault. ``run.sh`` requires each to fail
-with the message in the table. Two run again without Rumur's deadlock check, to show that the
+Each file in ``tests/cases/model_*.patch`` puts one fault into a copy of its model. ``run.sh``
+applies it under ``build/model`` and requires the copy to fail with the message in the table. Two run again without Rumur's deadlock check, to show that the
 liveness property also fails.
 
 .. list-table::

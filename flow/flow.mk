@@ -127,7 +127,7 @@ check-floorplan: $(PE)/place.odb $(CLUSTER)/place.odb
 	@status=0; \
 	for level in pe cluster; do \
 	  LEVEL=$$level $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > build/$$level/check_floorplan.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|check_floorplan|scan|utilisation)" build/$$level/check_floorplan.log; \
+	  grep -E "^(FAIL|OPEN|check_floorplan|scan|utilisation)" build/$$level/check_floorplan.log; \
 	done; \
 	exit $$status
 

@@ -82,20 +82,28 @@ model_pipeline_one_cycle_issue live liveness property "every operation completes
 EOF
 )
 
-for file in "$root"/tests/cases/model_*.m; do
-    if ! grep -q "^$(basename "$file" .m) " <<<"$cases"; then
+for file in "$root"/tests/cases/model_*.patch; do
+    if ! grep -q "^$(basename "$file" .patch) " <<<"$cases"; then
         echo "FAIL $(basename "$file"): no expected message in run.sh"
         failed=1
     fi
 done
 
+# Each case is a patch of its model, applied to a copy under $out.
 while read -r case option message; do
+    base=${case#model_}
+    base=${base%%_*}
+    if ! patch -s -o "$out/$case.m" "$root/model/$base.m" <"$root/tests/cases/$case.patch"; then
+        echo "FAIL $case: the patch no longer applies"
+        failed=1
+        continue
+    fi
     if [ "$option" = live ]; then
         name=${case}_live
-        check "$name" "$root/tests/cases/$case.m" --deadlock-detection off
+        check "$name" "$out/$case.m" --deadlock-detection off
     else
         name=$case
-        check "$name" "$root/tests/cases/$case.m"
+        check "$name" "$out/$case.m"
     fi
     status=$?
     if [ $status -eq 1 ] && grep -qF "$message" "$out/$name.log"; then

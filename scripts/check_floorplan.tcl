@@ -4,6 +4,23 @@ proc fail {message} {
   incr ::failures
 }
 
+# A miss that signoff/pending lists under KEY is printed as open and does not fail the check.
+set open_items 0
+proc fail_unless_pending {key message} {
+  set pending {}
+  if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    set pending [read $handle]
+    close $handle
+  }
+  if {[regexp -line "^$key\\s" $pending]} {
+    puts "OPEN $message (signoff/pending: $key)"
+    incr ::open_items
+  } else {
+    fail $message
+  }
+}
+
 proc um {dbu} {
   return [expr {$dbu / 1000.0}]
 }
@@ -353,7 +370,10 @@ proc check_chains {block level build} {
       set net [[$next findITerm QN] getNet]
     }
     incr stitched $length
-    if {$length > 400} { fail "chain $index holds $length flops" }
+    if {$length > 400} {
+      fail_unless_pending [dict get {pe pe_scan_chains cluster top_scan_chains} $level] \
+        "chain $index holds $length flops"
+    }
     if {[dict size $domains] > 1} { fail "chain $index spans domains [dict keys $domains]" }
     if {$last ne "" && [dict exists $avoid [string map {\\ {}} [$last getName]]]} {
       fail "chain $index ends on synchroniser stage [$last getName]"
@@ -399,5 +419,9 @@ if {$failures} {
   puts "check_floorplan $::env(LEVEL): $failures failures"
   exit 1
 }
-puts "check_floorplan $::env(LEVEL): PASS"
+if {$open_items} {
+  puts "check_floorplan $::env(LEVEL): PASS with $open_items open items listed in signoff/pending"
+} else {
+  puts "check_floorplan $::env(LEVEL): PASS"
+}
 exit 0

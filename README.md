@@ -9,6 +9,10 @@ that carries the router, the MBIST sequencer and the ring head.
 
 ![PE partition after placement](runs/pe_place.png)
 
+The PE after placement: the eight banks in four mirrored pairs on the north edge, the arbiter in
+red, the datapath lanes in green, the ingress in blue, the egress in purple and the ring slice in
+yellow; cells whose names synthesis did not keep are grey. The top is in `runs/cluster_place.png`.
+
 The design is **not signed off**. It has been carried through placement at both levels; clock
 trees, routing, GDS and the full `signoff run` are still to come (see "Open" below).
 
@@ -17,22 +21,23 @@ trees, routing, GDS and the full `signoff run` are still to come (see "Open" bel
 | target | limit | measured | run |
 |---|---|---|---|
 | clock `clk` | 1.25 ns (800 MHz) | placed at 1.25 ns | PE and top placement, see runs/ |
-| PE setup WNS after placement, SS, OCV 5%, 38 ps uncertainty | within 62 ps | RESULT_PE_WNS | runs/2026-12-20-placement.rst |
-| top setup WNS after placement | within 62 ps | RESULT_TOP_WNS | runs/2026-12-20-placement.rst |
+| PE setup WNS after placement, SS, OCV 5%, 38 ps uncertainty | no worse than -62 ps | +3.4 ps | runs/2026-12-20-placement.rst |
+| top setup WNS after placement | no worse than -62 ps | -7.9 ps (TNS -11.3 ps) | runs/2026-12-20-placement.rst |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload` |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE cells | about 26,000 (estimate) | RESULT_PE_CELLS | PE synthesis |
-| top cells | about 15,000 (estimate) | RESULT_TOP_CELLS | top synthesis |
-| PE utilisation | 53% | RESULT_PE_UTIL | PE placement |
-| PE scan chains | 16, at most 400 flops | RESULT_PE_CHAINS | scan chain map |
-| top scan chains | 10, at most 400 flops | RESULT_TOP_CHAINS | scan chain map |
+| PE cells | about 26,000 (estimate) | 40,147 after synthesis, 39,346 placed | runs/2026-12-20-pe-synthesis.rst |
+| top cells | about 15,000 (estimate) | 20,935 after synthesis, 24,689 placed | runs/2026-12-20-placement.rst |
+| PE utilisation | 53% | 53.0% (155.52 x 138.24 um) | runs/2026-12-20-placement.rst |
+| PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
+| top scan chains | 10, at most 400 flops | **10, longest 444: not met** | flow/cluster/scan_chains.map, runs/2026-12-20-top-scan-chains.rst |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | synthesis settings |
 | static IR drop | 2% per rail (0.6% PE, 1.4% top) | not run | |
 | flat timing in all modes with parasitics | closes | not run | |
 
-Figures from the bench are from `signoff run signoff/cluster.toml --only bench` on the commit that
-adds this table. The throughput, latency and MBIST figures rest on the typical-only SRAM model and
+Figures from the bench come from `signoff run signoff/cluster.toml --only bench`, and the placement
+figures from `make pe-place` and `make cluster-place`, on the RTL of the commit that adds this
+table. Placement timing is at SS with ideal clocks and placement parasitics. The throughput, latency and MBIST figures rest on the typical-only SRAM model and
 are estimates in that sense.
 
 ## Layout of the repository
@@ -69,4 +74,7 @@ also needs the Debian package `rumur`, which it installs when missing.
 
 - Clock trees, routing, GDS, parasitic extraction, flat timing, IR drop and the full `signoff run`
   at both levels have not been run. `signoff/pending` lists every check that is not yet met.
-- Mutants: the PE-level draw catches 24 of 30 (85% needed); the survivors need better tests.
+- The top's ten scan chains hold 443 and 444 flops against the limit of 400 (review table DR-21).
+- Mutants: the PE draw catches 26 of 30 and 18 of 20 in control logic, the top's 28 of 30 and
+  17 of 20; the survivors left are listed in the bench's record of them in `runs/`.
+- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and `make signoff` come with routing.
