@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci model bench clean pictures
+.PHONY: all test ci model bench clean pictures four-state four-state-cases
 
 all: pe-place cluster-place
 
@@ -18,6 +18,14 @@ test ci:
 model:
 	command -v rumur >/dev/null || apt-get install -y -qq rumur
 	bash model/run.sh
+
+# FOUR-STATE RESET
+# Icarus on both netlists from unknown flops: no control output may stay unknown after reset.
+four-state: pe-synth cluster-synth
+	bash scripts/four_state_reset.sh
+
+four-state-cases: pe-synth cluster-synth
+	bash scripts/four_state_reset.sh --bad
 
 # BENCH ONLY
 bench:

@@ -183,3 +183,11 @@ its result.
      - Open. The next step is to look the route mask up at the buffer head instead of storing it
        with each entry (about 500 flops), once the cycle-2 path has the margin for it.
      - top scan chain map (now 443 flops in the longest chain), listed in ``signoff/pending``
+   * - DR-22
+     - The reset sequencer had no reset, and its next state looped through the ring handshake. From
+       unknown flops the internal reset stayed unknown, so a four-state netlist simulation never
+       reset the router, the sequencer or the PEs, and the mesh outputs went unknown after release.
+     - medium
+     - The link drain is a shift register of the request, and while the ring is in reset the state
+       follows from the request and the drain alone, which is the case at power-up.
+     - ``make four-state`` (in CI), ``+test=resets``

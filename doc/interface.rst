@@ -80,6 +80,9 @@ Assertion of ``rst_n`` proceeds in this order:
    every neighbor has stopped and the last flits in flight have been taken), the internal reset is
    asserted. It reaches the router, the MBIST sequencer and all six PEs in the same cycle.
 
+At power-up both resets are asserted together. The ``clk`` domain then enters reset once
+``rst_n`` has been sampled low for 8 cycles, without the acknowledge, whatever its flops held.
+
 Release of ``rst_n`` needs no handshake. Let e0 be the first rising edge of ``clk`` at which
 ``rst_n`` is sampled high. The router and every PE are out of reset from edge e0 + 5 onward. The
 cycle that starts at e0 + 5 is the first cycle of operation, and ``CYCLE`` (PE register) reads 0 in

@@ -105,13 +105,14 @@ module cluster (
   logic clk_ready;
 
   reset_ctrl u_reset_ctrl (
-    .clk       (clk_core),
-    .rst_req   (rst_req),
-    .scan_mode (scan_mode),
-    .ring_ack  (ring_ack),
-    .link_stop (link_stop),
-    .clk_rst   (clk_rst),
-    .clk_run   (clk_run)
+    .clk        (clk_core),
+    .rst_req    (rst_req),
+    .scan_mode  (scan_mode),
+    .ring_ack   (ring_ack),
+    .ring_reset (ring_rst_req),
+    .link_stop  (link_stop),
+    .clk_rst    (clk_rst),
+    .clk_run    (clk_run)
   );
 
   // RESET TREES

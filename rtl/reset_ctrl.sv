@@ -4,6 +4,7 @@ module reset_ctrl (
   input  logic rst_req,          // from reset_sync
   input  logic scan_mode,
   input  logic ring_ack,         // ring_clk domain
+  input  logic ring_reset,       // ring_clk domain, ring_rst_n synchronised
   output logic link_stop,
   output logic clk_rst,          // root of the reset tree
   output logic clk_run           // clk logic running and taking ring writes
@@ -20,27 +21,45 @@ module reset_ctrl (
   state_e     state_next;
   logic       request;
   logic       ack;
+  logic       ring_down;
   logic       ack_low_seen;      // the ring side has seen clk_run high since the last reset
-  logic [3:0] drain_count;
+  logic [7:0] drain;             // the request seen in each of the last eight cycles
+  logic       drained;
+  logic       drain_done;        // a drain finished in this DRAIN, held after a short request
   logic [2:0] settle;
 
   assign request = rst_req && !scan_mode;
 
   sync_2ff #(
-    .WIDTH (1)
-  ) u_ack_sync (
+    .WIDTH (2)
+  ) u_ring_sync (
     .clk (clk),
-    .d   (ring_ack),
-    .q   (ack)
+    .d   ({ring_ack, ring_reset}),
+    .q   ({ack, ring_down})
   );
 
+  // DRAIN
+  // A shift register of the request, not a counter, so that eight cycles of request
+  // give a known value whatever the flops held at power-up.
+  always_ff @(posedge clk) begin
+    drain <= {drain[6:0], request};
+  end
+
+  assign drained = &drain;
+
   // STATE
+  // With the ring in reset the acknowledge is not waited for, and the state follows
+  // from the request and the drain alone. The controller has no reset of its own, so
+  // this is also what brings it to a known state at power-up.
   always_comb begin
     case (state)
       RUN:     state_next = request ? DRAIN : RUN;
-      DRAIN:   state_next = (drain_count[3] && ack_low_seen && ack) ? HALT : DRAIN;
+      DRAIN:   state_next = ((drained || drain_done) && (ring_down || (ack_low_seen && ack))) ? HALT : DRAIN;
       default: state_next = request ? HALT : RUN;
     endcase
+    if (request && ring_down) begin
+      state_next = drained ? HALT : DRAIN;
+    end
     if (scan_mode) begin
       state_next = RUN;
     end
@@ -48,16 +67,7 @@ module reset_ctrl (
 
   always_ff @(posedge clk) begin
     state <= state_next;
-  end
-
-  // The drain count and the handshake flag need no reset because a request
-  // drives them to known values from any state.
-  always_ff @(posedge clk) begin
-    if (state != DRAIN) begin
-      drain_count <= 4'd0;
-    end else if (!drain_count[3]) begin
-      drain_count <= drain_count + 4'd1;
-    end
+    drain_done <= (state_next == DRAIN) && (drained || drain_done);
   end
 
   always_ff @(posedge clk) begin

@@ -86,6 +86,7 @@ extraction has been run yet, so hold, overflow and DRC have no figures.
      -
      - :doc:`2026-12-20-top-scan-chains`
 
-Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`.
+Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
+simulation in :doc:`2026-12-20-four-state`.
 
 Cell counts exclude the macros. The top's figures exclude the six PEs, which it reads as macros.

@@ -59,6 +59,8 @@ step cluster-place make cluster-place THREADS="$threads"
 step cluster-early signoff_step cluster-early signoff/cluster.toml --early build/cluster/synth.v
 step floorplan-check make check-floorplan
 step floorplan-check-cases make check-floorplan-cases
+step four-state make four-state
+step four-state-cases make four-state-cases
 
 wait $function_job
 cat build/ci/function.out

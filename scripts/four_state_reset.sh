@@ -3,12 +3,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 bad=0
-seed=0
 for option in "$@"; do
     case $option in
         --bad) bad=1 ;;
-        --seed) seed=1 ;;
-        *) echo "usage: $0 [--bad] [--seed]" >&2; exit 2 ;;
+        *) echo "usage: $0 [--bad]" >&2; exit 2 ;;
     esac
 done
 
@@ -38,10 +36,6 @@ done
 models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_RVT_TT_*.v)
 bench=(tests/four_state/fakeram_256x64.v tests/four_state/cluster_reset_tb.v)
 tops=(-s cluster_reset_tb)
-if [[ $seed -eq 1 ]]; then
-    bench+=(tests/four_state/reset_ctrl_seed.v)
-    tops+=(-s reset_ctrl_seed)
-fi
 patch_file=tests/cases/four_state_no_reset.patch
 needed=("${models[@]}" "${bench[@]}" build/pe/synth.v)
 if [[ $bad -eq 1 ]]; then
@@ -56,7 +50,6 @@ done
 
 name=reset
 [[ $bad -eq 1 ]] && name=no_reset
-[[ $seed -eq 1 ]] && name=${name}_seed
 out=build/four_state/$name
 rm -rf "$out"
 mkdir -p "$out"
