@@ -31,14 +31,19 @@ trees, routing, GDS and the full `signoff run` are still to come (see "Open" bel
 | PE utilisation | 53% | 53.0% (155.52 x 138.24 um) | runs/2026-12-20-placement.rst |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | **10, longest 444: not met** | flow/cluster/scan_chains.map, runs/2026-12-20-top-scan-chains.rst |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | synthesis settings |
+| SLVT share | at most 28% of cells | 0%: synthesis maps LVT and RVT only (no own script yet) | flow/synth.tcl |
 | static IR drop | 2% per rail (0.6% PE, 1.4% top) | not run | |
 | flat timing in all modes with parasitics | closes | not run | |
 
 Figures from the bench come from `signoff run signoff/cluster.toml --only bench`, and the placement
 figures from `make pe-place` and `make cluster-place`, on the RTL of the commit that adds this
-table. Placement timing is at SS with ideal clocks and placement parasitics. The throughput, latency and MBIST figures rest on the typical-only SRAM model and
-are estimates in that sense.
+table. Placement timing is at SS with ideal clocks and placement parasitics. The throughput,
+latency and MBIST figures rest on the typical-only SRAM model and are estimates in that sense.
+
+Closed so far: the testbench (12 runs) passes, mutants meet both bars at both levels (PE 26 of 30
+and 18 of 20, top 28 of 30 and 17 of 20), early sign-off passes at both levels, the floorplan check
+passes with the top's chain length open, and `make model` passes with every failing variant
+rejected. `make test` takes about 30 minutes on 15 cores.
 
 ## Layout of the repository
 
@@ -75,6 +80,8 @@ also needs the Debian package `rumur`, which it installs when missing.
 - Clock trees, routing, GDS, parasitic extraction, flat timing, IR drop and the full `signoff run`
   at both levels have not been run. `signoff/pending` lists every check that is not yet met.
 - The top's ten scan chains hold 443 and 444 flops against the limit of 400 (review table DR-21).
-- Mutants: the PE draw catches 26 of 30 and 18 of 20 in control logic, the top's 28 of 30 and
-  17 of 20; the survivors left are listed in the bench's record of them in `runs/`.
+- Mutant survivors that the bench does not reach are listed with their reasons in
+  `runs/2026-12-20-mutants.rst`.
+- The own scripts for flat timing, scan shift and MBIST on the netlist, SLVT share, the IR sum
+  and clock skew are not written yet; each is a row in `signoff/pending`.
 - The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and `make signoff` come with routing.
