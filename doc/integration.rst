@@ -1,8 +1,8 @@
 Brampton-PE integration notes
 =============================
 
-The cluster is delivered as one hard tile of the wafer's 2D mesh, 432.432 x 294.84 um (first figure,
-resized from synthesis). Neighbor clusters abut it on all four sides with no channel between them,
+The cluster is delivered as one hard tile of the wafer's 2D mesh, 493.344 x 312.12 um after the
+first synthesis resized the PE (the plan's first figure was 432.432 x 294.84 um). Neighbor clusters abut it on all four sides with no channel between them,
 and the clocks, resets, test controls and supply come from above. Ports and behaviour are specified
 in the *Brampton-PE interface specification*, and the design behind them in the *Brampton-PE design
 plan*.

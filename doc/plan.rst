@@ -349,6 +349,13 @@ PE outline
 
 The PE is 135.216 x 129.6 um (17,524 um²) until synthesis resizes it.
 
+The first synthesis gave about 40,000 cells instead of 26,000 (the bank arbiter and the four FP32
+lanes are larger than the estimate), with 5,615 um² of cell area once placed. For 53% the PE was
+resized to 155.52 x 138.24 um (360 x 0.432 um wide, 512 rows high), and placement measured 53.0%.
+The bank block keeps its shape and moves with the outline (first macro at x = 29.808 um, top edge
+at y = 137.952 um). The figures below follow from the first outline. The cluster built on the
+resized PE measures 493.344 x 312.12 um, an aspect of 1.58.
+
 The macros form four mirrored pairs. In each pair the MY copy (bank 2p) and the R0 copy (bank 2p+1)
 face each other with their pins across a channel of about 14.4 um, which holds the two banks' request
 registers, collar muxes, read-data flops and comparators. The two origins of a pair are 31.104 um

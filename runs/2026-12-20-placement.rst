@@ -46,4 +46,24 @@ The worst path is the router's cycle 2, from an input buffer of PE 3
 into ``mesh_n_tx_data[25]``, 18 stages including about 200 um of buffered wire from the spine to
 the north strip. Both levels are within the 62 ps that the trial netlist allows.
 
+The early sign-off check then wanted a budget above zero on the scan ports in ``func`` and
+``mbist``. With the PE's 750 ps outside, the next placement (on the fixed reset sequencer, from a
+clean checkout) failed by 111 ps with a TNS of -23,260 ps: the chain pins of the far PEs left
+500 ps for about 400 um of wire, and the placer spent itself on them while the router's cycle 2
+slipped to -111 ps (``in_flit[34]`` of PE 2's input into the credit counter of PE 1's output). With
+1 ps outside, which keeps the whole cycle for a wire that carries no data outside shift:
+
+.. code-block:: text
+
+   stage place
+   cells 24915
+   utilisation_pct 86.5
+   wns_ps -55.5
+   tns_ps -1013.1
+
+The worst path is now the north link's output register on the spine to ``mesh_n_tx_data[1]``,
+452 ps against 397 ps, which is the plan's known risk that the router sits far from the edges. The
+fix for the next run is to place the mesh output registers in the edge strips and keep the
+router's cycle 2 on the spine.
+
 Not run: clock trees, hold repair, routing and extraction at either level.

@@ -74,6 +74,28 @@ extraction has been run yet, so hold, overflow and DRC have no figures.
      - 24,689
      - 3,685
      - :doc:`2026-12-20-placement`
+   * - scan ports with 750 ps outside, after the reset sequencer fix
+     - top
+     - detailed placement
+     - -111.4
+     - -23,259.9
+     - not run
+     - not run
+     - not run
+     - 24,880
+     -
+     - :doc:`2026-12-20-placement`
+   * - scan ports with 1 ps outside
+     - top
+     - detailed placement
+     - -55.5
+     - -1,013.1
+     - not run
+     - not run
+     - not run
+     - 24,915
+     - 3,712
+     - :doc:`2026-12-20-placement`
    * - three-entry PE input buffers (reverted)
      - top, bench
      - bench

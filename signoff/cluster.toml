@@ -36,13 +36,13 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed netlist"
 
 # PORTS OUTSIDE THE LOCKED BUDGETS
-# The chains carry no data outside shift and get the PE's budget; clocks, resets and test
-# controls only need a driver.
+# The chains carry no data outside shift, so their pins leave the whole cycle inside; clocks,
+# resets and test controls only need a driver.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

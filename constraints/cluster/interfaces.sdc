@@ -20,11 +20,12 @@ set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN CHAINS
-# Outside shift the chains carry no data. They are timed on clk with the PE's budget outside.
+# Outside shift the chains carry no data. They are timed on clk with 1 ps outside, so the wire
+# across the die to a PE's chain pins gets the whole cycle.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -max 1 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+set_output_delay {*}$outside -max 1 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS

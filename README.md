@@ -22,12 +22,12 @@ trees, routing, GDS and the full `signoff run` are still to come (see "Open" bel
 |---|---|---|---|
 | clock `clk` | 1.25 ns (800 MHz) | placed at 1.25 ns | PE and top placement, see runs/ |
 | PE setup WNS after placement, SS, OCV 5%, 38 ps uncertainty | no worse than -62 ps | +3.4 ps | runs/2026-12-20-placement.rst |
-| top setup WNS after placement | no worse than -62 ps | -7.9 ps (TNS -11.3 ps) | runs/2026-12-20-placement.rst |
+| top setup WNS after placement | no worse than -62 ps | -55.5 ps (TNS -1,013 ps) | runs/2026-12-20-placement.rst |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload` |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
 | PE cells | about 26,000 (estimate) | 40,147 after synthesis, 39,346 placed | runs/2026-12-20-pe-synthesis.rst |
-| top cells | about 15,000 (estimate) | 20,935 after synthesis, 24,689 placed | runs/2026-12-20-placement.rst |
+| top cells | about 15,000 (estimate) | 20,954 after synthesis, 24,915 placed | runs/2026-12-20-placement.rst |
 | PE utilisation | 53% | 53.0% (155.52 x 138.24 um) | runs/2026-12-20-placement.rst |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | **10, longest 444: not met** | flow/cluster/scan_chains.map, runs/2026-12-20-top-scan-chains.rst |
@@ -43,7 +43,7 @@ latency and MBIST figures rest on the typical-only SRAM model and are estimates 
 Closed so far: the testbench (12 runs) passes, mutants meet both bars at both levels (PE 26 of 30
 and 18 of 20, top 28 of 30 and 17 of 20), early sign-off passes at both levels, the floorplan check
 passes with the top's chain length open, and `make model` passes with every failing variant
-rejected. `make test` takes about 30 minutes on 15 cores.
+rejected. `make test` takes about 45 minutes on 15 cores.
 
 ## Layout of the repository
 
