@@ -4,9 +4,11 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci model bench clean pictures four-state four-state-cases
+.PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff
+.PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
+.PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases
 
-all: pe-place cluster-place
+all: handoff
 
 include flow/flow.mk
 
@@ -35,10 +37,120 @@ clean:
 	rm -rf build/pe build/cluster build/signoff
 
 # LAYOUT PICTURES
-# runs/*_place.png are made here from the placed databases and committed.
-runs/%_place.png: build/%/place.odb scripts/layout_dump.tcl scripts/layout_picture.py
+# runs/*_layout.png are made here from the final databases and committed.
+runs/%_layout.png: build/%/final.odb scripts/layout_dump.tcl scripts/layout_picture.py
 	mkdir -p build/pictures
-	ODB=$< BOXES=build/pictures/$*_place.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
-	BOXES=build/pictures/$*_place.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
+	ODB=$< BOXES=build/pictures/$*_layout.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
+	BOXES=build/pictures/$*_layout.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
 
-pictures: runs/pe_place.png runs/cluster_place.png
+pictures: runs/pe_layout.png runs/cluster_layout.png
+
+# OWN PHYSICAL TARGETS
+# Utilisation, channels and SLVT share on the final databases, the two levels' IR drop added per
+# rail, and flat timing with clock arrivals across both levels. Each cases target runs the bad
+# inputs tests/cases/pd_*, every one of which must fail with the message named in it.
+PE_DB ?= build/pe/final.odb
+CLUSTER_DB ?= build/cluster/final.odb
+SIGNOFF_PE ?= build/signoff/pe
+SIGNOFF_CLUSTER ?= build/signoff/cluster
+PD_OUT = build/checks
+
+layout-targets:
+	@mkdir -p $(PD_OUT)
+	@PE_DB=$(PE_DB) CLUSTER_DB=$(CLUSTER_DB) $(OPENROAD) -exit -no_init -threads 1 scripts/layout_targets.tcl \
+	  > $(PD_OUT)/layout_targets.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|utilisation|channel|spine|strip|slvt|layout_targets)" $(PD_OUT)/layout_targets.log; \
+	exit $$status
+
+layout-targets-cases:
+	@mkdir -p $(PD_OUT)/cases
+	@cases="$(wildcard tests/cases/pd_layout_*.tcl)"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/pd_layout_*.tcl"; exit 1; }; \
+	for case in $$cases; do \
+	  log=$(PD_OUT)/cases/$$(basename $$case .tcl).log; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if CASE=$$case PE_DB=$(PE_DB) CLUSTER_DB=$(CLUSTER_DB) $(OPENROAD) -exit -no_init -threads 1 \
+	      scripts/layout_targets.tcl > $$log 2>&1; then \
+	    echo "$$case: check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -qF "FAIL $$expect" $$log || { echo "$$case: no 'FAIL $$expect' in $$log"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
+
+ir-sum:
+	@python3 scripts/ir_sum.py --pe $(SIGNOFF_PE) --cluster $(SIGNOFF_CLUSTER) --report $(PD_OUT)/ir_sum.rpt
+
+ir-sum-cases:
+	@mkdir -p $(PD_OUT)/cases
+	@cases="$(wildcard tests/cases/pd_ir_*/expect)"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/pd_ir_*/"; exit 1; }; \
+	for expect_file in $$cases; do \
+	  case=$$(dirname $$expect_file); \
+	  log=$(PD_OUT)/cases/$$(basename $$case).log; \
+	  expect=$$(cat $$expect_file); \
+	  if python3 scripts/ir_sum.py --pe $$case/pe --cluster $$case/cluster \
+	      --report $(PD_OUT)/cases/$$(basename $$case).rpt > $$log 2>&1; then \
+	    echo "$$case: check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -qF "FAIL $$expect" $$log || { echo "$$case: no 'FAIL $$expect' in $$log"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
+
+flat-timing:
+	@PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) OUT=$(PD_OUT)/flat_timing bash scripts/flat_timing.sh
+
+# A case builds sign-off folders of its own from the real ones, and is timed in func at SS alone.
+flat-timing-cases:
+	@mkdir -p $(PD_OUT)/cases
+	@cases="$(wildcard tests/cases/pd_flat_*.sh)"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/pd_flat_*.sh"; exit 1; }; \
+	for case in $$cases; do \
+	  folder=$(PD_OUT)/cases/$$(basename $$case .sh); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if ! CASE_DIR=$$folder/input PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) bash $$case \
+	      > $$folder/prepare.log 2>&1; then \
+	    echo "$$case: its input cannot be made (see $$folder/prepare.log)"; exit 1; \
+	  fi; \
+	  if PE_OUT=$$folder/input/pe CLUSTER_OUT=$$folder/input/cluster OUT=$$folder/out MODES=func CORNERS=SS \
+	      bash scripts/flat_timing.sh > $$folder/run.log 2>&1; then \
+	    echo "$$case: check passed a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $$folder/run.log | grep -qF "$$expect" || { echo "$$case: no FAIL with '$$expect' in $$folder/run.log"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the project's own checks.
+signoff: pe-final pe-abstract cluster-final
+	bash scripts/signoff.sh
+
+# HAND-OFF VIEWS
+HANDOFF = build/handoff
+handoff: pe-final pe-abstract cluster-final
+	mkdir -p $(HANDOFF)/pe $(HANDOFF)/cluster $(HANDOFF)/constraints
+	cp build/pe/final.gds build/pe/pe.lef build/pe/pe_slow.lib build/pe/pe_typical.lib build/pe/pe_fast.lib \
+	  build/pe/final.v build/pe/final.spef $(HANDOFF)/pe/
+	cp build/cluster/final.gds build/cluster/final.v build/cluster/final.spef $(HANDOFF)/cluster/
+	cp -r constraints/pe constraints/cluster $(HANDOFF)/constraints/
+	cp flow/pe/scan_chains.map $(HANDOFF)/pe/
+	cp flow/cluster/scan_chains.map $(HANDOFF)/cluster/
+	@ls -l $(HANDOFF)/pe $(HANDOFF)/cluster
+
+# NETLIST SIMULATIONS
+# Icarus on the final netlists of both levels: scan shift through all 106 chains, and March C-
+# over the 48 banks read back over the ring. The cases must fail.
+PE_NETLIST ?= build/signoff/pe/layout/final.v
+CLUSTER_NETLIST ?= build/signoff/cluster/layout/final.v
+
+scan-shift-sim:
+	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/scan_shift_sim.sh
+
+scan-shift-sim-cases:
+	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/scan_shift_sim.sh --cases
+
+mbist-netlist-sim:
+	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/mbist_netlist_sim.sh
+
+mbist-netlist-sim-cases:
+	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/mbist_netlist_sim.sh --cases

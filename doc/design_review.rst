@@ -180,9 +180,12 @@ its result.
        3,600 clk flops, and 10 chains of 400 cannot be met. Three-entry PE input buffers would fit
        but cut a PE's send rate to 0.6 flits per cycle.
      - high
-     - Open. The next step is to look the route mask up at the buffer head instead of storing it
-       with each entry (about 500 flops), once the cycle-2 path has the margin for it.
-     - top scan chain map (now 443 flops in the longest chain), listed in ``signoff/pending``
+     - The route mask is no longer stored with each buffer entry. It is looked up when a flit
+       reaches the head of its input and held in the register that already tracked the outputs still
+       to take the head flit. The buffered tags move up one place as the head leaves, so the lookup
+       starts from a register as before. The top's clk logic now holds 3,499 flops after synthesis.
+     - top scan chain map once it is rebuilt at placement, listed in ``signoff/pending``,
+       ``+test=multicast``
    * - DR-22
      - The reset sequencer had no reset, and its next state looped through the ring handshake. From
        unknown flops the internal reset stayed unknown, so a four-state netlist simulation never

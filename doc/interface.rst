@@ -342,7 +342,9 @@ Each input has a 5-entry buffer and each output one register.
   different inputs at one output is free.
 - The router's credit counter for each PE output starts at 8 (the PE's ingress FIFO) when reset
   ends, and the PE's counter for its router input starts at 5.
-- A route table write takes effect at one clock edge. Flits looked up after it use the new entry.
+- A flit's mask is looked up in its first cycle at the head of its input buffer and is kept until
+  the flit has left, so a route table write never changes a multicast that has partly left. A
+  route table write takes effect at one clock edge. Flits looked up after it use the new entry.
 
 PE tasks
 --------

@@ -352,8 +352,8 @@ The PE is 135.216 x 129.6 um (17,524 um²) until synthesis resizes it.
 The first synthesis gave about 40,000 cells instead of 26,000 (the bank arbiter and the four FP32
 lanes are larger than the estimate), with 5,615 um² of cell area once placed. For 53% the PE was
 resized to 155.52 x 138.24 um (360 x 0.432 um wide, 512 rows high), and placement measured 53.0%.
-The bank block keeps its shape and moves with the outline (first macro at x = 29.808 um, top edge
-at y = 137.952 um). The figures below follow from the first outline. The cluster built on the
+The figures below follow from the first outline, and the bank arrangement from global routing
+(see the last paragraph of this section). The cluster built on the
 resized PE measures 493.344 x 312.12 um, an aspect of 1.58.
 
 The macros form four mirrored pairs. In each pair the MY copy (bank 2p) and the R0 copy (bank 2p+1)
@@ -366,6 +366,14 @@ edge (macro origins at y = 87.6 and 45.6 um). Both are multiples of the 0.048 um
 macros' M4 pins land on tracks. This leaves a band of about 45 um along the south edge for the
 queue, the arbiter and the SIMD lanes, between the banks and the pins, and about 20 um on either
 side of the block.
+
+In the first routed trial this block did not route: the macros block M1 to M4, so no wire could
+cross it from west to east, while the write buffer's entries and their gated clock trees reached
+all four pin channels and both side strips. The pairs now stand at the west and east edges (first
+macro at x = 0.864 um, 58.016 um between the pairs) and the two rows stand 10.8 um apart, with
+the top row still flush with the north edge. The logic then forms one region from the south band
+up through the middle of the PE, and each pin channel opens to it through the row channel and the
+south band.
 
 All PE pins sit on M5 on the PE's south edge, which faces the spine in every placement. West to
 east they follow the data: ring input, test and MBIST controls, the fabric input and output on

@@ -13,11 +13,30 @@ OPENROAD ?= openroad
 RTL_DIR ?= rtl
 
 RTL_FILES = $(RTL_DIR)/pe_pkg.sv $(filter-out $(RTL_DIR)/pe_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The PE's own sources, as its design file lists them, so that a change in the top alone leaves it be.
+PE_RTL_FILES = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pe.json"))["files"]))'))
 FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/lib/run.tcl flow/scan.tcl
+FLOW_ROUTE = flow/lib/clock.tcl flow/lib/route.tcl
+
+# GDS
+# Standard cells from the kit's GDS in the flavours used; the bank macro has none and stays empty.
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS = $(foreach vt,L R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# $(call gds,DEF,TOP,OUT,LEFS,GDS)
+define gds
+	$(PYTHON_EXE) flow/gds.py $(1) $(2) $(3) $(KIT)/KLayout/asap7.lyt --lef $(4) --gds $(5) --empty 'fakeram_.*' \
+	  > $(basename $(3))_gds.log
+	@tail -n 1 $(basename $(3))_gds.log
+endef
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE pe-synth pe-floorplan pe-place pe-abstract cluster-synth cluster-floorplan cluster-place \
-  check-floorplan check-floorplan-cases scan-maps
+.PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-final cluster-cts cluster-grt \
+  cluster-route cluster-eco cluster-final pe-abstract cluster-synth cluster-floorplan cluster-place \
+  check-floorplan check-floorplan-cases scan-maps power-sources
 FORCE:
 
 # CONTENT STAMPS
@@ -31,19 +50,22 @@ endef
 
 # $(call openroad,SCRIPT,LOG)
 # A constraint that matches nothing is only a warning in OpenSTA: the log is searched for one.
+# STA-1111 (an arc that one corner's Liberty lacks) is not such a warning.
 define openroad
 	STAGE=$(1) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(2) flow/lib/run.tcl > /dev/null
-	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(2)
+	@! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(2) | grep -v "STA-1111"
 endef
 
 # PE
 PE = build/pe
+PE_FLOW_SDC = $(addprefix constraints/pe/,clocks.sdc environment.sdc interfaces.sdc flow.sdc)
+PE_REPAIR_SDC = $(addprefix constraints/pe/,clocks.sdc environment.sdc interfaces.sdc repair.sdc)
 
 $(PE)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl,$(PERIOD_PS) $(VTS))
+	$(call stamp,$(PE_RTL_FILES) flow/synth.tcl flow/lib/kit.tcl,$(PERIOD_PS) $(VTS))
 
 $(PE)/synth.v: $(PE)/synth.sha
-	TMPDIR=/tmp TOP=pe OUT=$(PE) PERIOD_PS=$(PERIOD_PS) VTS="$(VTS)" RTL="$(RTL_FILES)" \
+	TMPDIR=/tmp TOP=pe OUT=$(PE) PERIOD_PS=$(PERIOD_PS) VTS="$(VTS)" RTL="$(PE_RTL_FILES)" \
 	  $(YOSYS) -q -l $(PE)/synth.log -c flow/synth.tcl
 	@grep -m1 " cells$$" $(PE)/synth_cells.rpt
 
@@ -51,7 +73,7 @@ pe-synth: $(PE)/synth.v
 
 $(PE)/floorplan.sha: $(PE)/synth.v FORCE
 	$(call stamp,$(PE)/synth.v $(PE)/sync_first.txt $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/floorplan.tcl \
-	  flow/pe/pins.tcl flow/pe/pdn.tcl $(wildcard constraints/pe/*.sdc),$(VTS))
+	  flow/pe/pins.tcl flow/pe/pdn.tcl $(PE_FLOW_SDC),$(VTS))
 
 $(PE)/floorplan.odb: $(PE)/floorplan.sha
 	$(call openroad,flow/pe/floorplan.tcl,$(PE)/floorplan.log)
@@ -59,8 +81,7 @@ $(PE)/floorplan.odb: $(PE)/floorplan.sha
 pe-floorplan: $(PE)/floorplan.odb
 
 $(PE)/place.sha: $(PE)/floorplan.odb FORCE
-	$(call stamp,$(PE)/floorplan.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/place.tcl \
-	  $(wildcard constraints/pe/*.sdc),$(VTS))
+	$(call stamp,$(PE)/floorplan.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/place.tcl $(PE_FLOW_SDC),$(VTS))
 
 $(PE)/place.odb: $(PE)/place.sha
 	$(call openroad,flow/pe/place.tcl,$(PE)/place.log)
@@ -68,21 +89,47 @@ $(PE)/place.odb: $(PE)/place.sha
 
 pe-place: $(PE)/place.odb
 
-$(PE)/abstract.sha: $(PE)/place.odb FORCE
+$(PE)/final.sha: $(PE)/eco.odb FORCE
+	$(call stamp,$(PE)/eco.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/closing.tcl flow/stages/final.tcl flow/gds.py,$(VTS))
+
+$(PE)/final.gds: $(PE)/final.sha
+	LEVEL=pe $(call openroad,flow/stages/final.tcl,$(PE)/final.log)
+	$(call gds,$(PE)/final.def,pe,$@,$(KIT_LEFS),$(KIT_GDS))
+
+pe-final: $(PE)/final.gds
+
+$(PE)/place_views.sha: $(PE)/place.odb FORCE
 	$(call stamp,$(PE)/place.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
 	  constraints/pe/clocks.sdc,$(VTS))
 
-$(PE)/pe.lef: $(PE)/abstract.sha
-	CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_slow.log)
-	CORNER=TT $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_typical.log)
-	CORNER=FF $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_fast.log)
+$(PE)/pe.lef: $(PE)/place_views.sha
+	SOURCE=place CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_place.log)
 
-pe-abstract: $(PE)/pe.lef
+$(PE)/cts_views.sha: $(PE)/cts.odb FORCE
+	$(call stamp,$(PE)/cts.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
+	  constraints/pe/clocks.sdc,$(VTS))
+
+$(PE)/pe_cts_slow.lib: $(PE)/cts_views.sha
+	SOURCE=cts CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_cts_slow.log)
+	SOURCE=cts CORNER=FF $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_cts_fast.log)
+
+$(PE)/views.sha: $(PE)/final.gds FORCE
+	$(call stamp,$(PE)/final.gds $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
+	  constraints/pe/clocks.sdc,$(VTS))
+
+$(PE)/pe_slow.lib: $(PE)/views.sha
+	SOURCE=final CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_slow.log)
+	SOURCE=final CORNER=TT $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_typical.log)
+	SOURCE=final CORNER=FF $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_fast.log)
+
+pe-abstract: $(PE)/pe.lef $(PE)/pe_slow.lib
 
 # CLUSTER
 # The PE is a black box: its Liberty view once the PE has been placed, its RTL header before.
 CLUSTER = build/cluster
-CLUSTER_PE_LIB = $(wildcard $(PE)/pe_slow.lib)
+CLUSTER_FLOW_SDC = $(addprefix constraints/cluster/,clocks.sdc environment.sdc interfaces.sdc flow.sdc)
+CLUSTER_REPAIR_SDC = $(addprefix constraints/cluster/,clocks.sdc environment.sdc interfaces.sdc repair.sdc)
+CLUSTER_PE_LIB = $(wildcard $(PE)/pe_place_slow.lib)
 
 $(CLUSTER)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl,$(PERIOD_PS) $(VTS))
@@ -95,9 +142,9 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.sha
 cluster-synth: $(CLUSTER)/synth.v
 
 $(CLUSTER)/floorplan.sha: $(CLUSTER)/synth.v $(PE)/pe.lef FORCE
-	$(call stamp,$(CLUSTER)/synth.v $(CLUSTER)/sync_first.txt $(PE)/pe.lef $(PE)/pe_slow.lib $(FLOW_COMMON) \
+	$(call stamp,$(CLUSTER)/synth.v $(CLUSTER)/sync_first.txt $(PE)/pe.lef $(PE)/pe_place_slow.lib $(FLOW_COMMON) \
 	  flow/cluster/setup.tcl flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl \
-	  $(wildcard constraints/cluster/*.sdc),$(VTS))
+	  $(CLUSTER_FLOW_SDC),$(VTS))
 
 $(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sha
 	$(call openroad,flow/cluster/floorplan.tcl,$(CLUSTER)/floorplan.log)
@@ -105,14 +152,59 @@ $(CLUSTER)/floorplan.odb: $(CLUSTER)/floorplan.sha
 cluster-floorplan: $(CLUSTER)/floorplan.odb
 
 $(CLUSTER)/place.sha: $(CLUSTER)/floorplan.odb FORCE
-	$(call stamp,$(CLUSTER)/floorplan.odb $(PE)/pe.lef $(PE)/pe_slow.lib $(FLOW_COMMON) flow/cluster/setup.tcl \
-	  flow/cluster/place.tcl $(wildcard constraints/cluster/*.sdc),$(VTS))
+	$(call stamp,$(CLUSTER)/floorplan.odb $(PE)/pe.lef $(PE)/pe_place_slow.lib $(FLOW_COMMON) flow/cluster/setup.tcl \
+	  flow/cluster/place.tcl $(CLUSTER_FLOW_SDC),$(VTS))
 
 $(CLUSTER)/place.odb: $(CLUSTER)/place.sha
 	$(call openroad,flow/cluster/place.tcl,$(CLUSTER)/place.log)
 	@cat $(CLUSTER)/place.rpt
 
 cluster-place: $(CLUSTER)/place.odb
+
+$(CLUSTER)/final.sha: $(CLUSTER)/eco.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/eco.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+	  flow/stages/final.tcl flow/gds.py,$(VTS))
+
+$(CLUSTER)/final.gds: $(CLUSTER)/final.sha
+	LEVEL=cluster $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(PE)/pe.lef,$(KIT_GDS) $(PE)/final.gds)
+
+cluster-final: $(CLUSTER)/final.gds
+
+# CLOCK TREE TO ECO
+# The same stage scripts serve both levels; a level's own settings stand in its closing.tcl.
+# $(call closing_stages,LEVEL,REPAIR_SDC,EXTRA_INPUTS,EXTRA_PREREQUISITES,ECO_INPUTS)
+define closing_stages
+build/$(1)/cts.sha: build/$(1)/place.odb $(4) FORCE
+	$$(call stamp,build/$(1)/place.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	  flow/stages/cts.tcl $(2),$$(VTS))
+
+build/$(1)/grt.sha: build/$(1)/cts.odb FORCE
+	$$(call stamp,build/$(1)/cts.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	  flow/stages/grt.tcl $(2),$$(VTS))
+
+build/$(1)/route.sha: build/$(1)/grt.odb FORCE
+	$$(call stamp,build/$(1)/grt.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	  flow/stages/route.tcl $(2),$$(VTS))
+
+build/$(1)/eco.sha: build/$(1)/route.odb $(5) FORCE
+	$$(call stamp,build/$(1)/route.odb $(3) $(5) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	  flow/stages/eco.tcl $(2),$$(VTS))
+
+build/$(1)/%.odb: build/$(1)/%.sha
+	LEVEL=$(1) $$(call openroad,flow/stages/$$*.tcl,build/$(1)/$$*.log)
+	@cat build/$(1)/$$*.rpt
+
+$(1)-cts: build/$(1)/cts.odb
+$(1)-grt: build/$(1)/grt.odb
+$(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
+endef
+
+# The top's tree and routing read the PE's views from its clock tree, its ECO the final ones.
+$(eval $(call closing_stages,pe,$(PE_REPAIR_SDC),,,))
+$(eval $(call closing_stages,cluster,$(CLUSTER_REPAIR_SDC),$(PE)/pe.lef $(PE)/pe_cts_slow.lib $(PE)/pe_cts_fast.lib \
+  $(PE)/clock_latency_cts_slow.txt,$(PE)/pe_cts_slow.lib,$(PE)/pe_slow.lib))
 
 # SCAN CHAIN MAPS
 # The maps are generated by flow/scan.tcl at placement and kept beside the level's scripts.
@@ -143,3 +235,9 @@ check-floorplan-cases: $(PE)/place.odb $(CLUSTER)/place.odb
 	  grep -qF "FAIL $$expect" $(PE)/case.log || { echo "$$case: no 'FAIL $$expect'"; exit 1; }; \
 	  echo "$$case: fails as expected"; \
 	done
+
+# SUPPLY FEED POINTS
+# The top's pads for the drop analysis, generated from its floorplan and committed.
+power-sources: $(CLUSTER)/floorplan.odb
+	ODB=$< OUT=signoff/cluster.power.toml $(OPENROAD) -exit -no_init scripts/power_sources.tcl > build/cluster/power_sources.log
+	@tail -n 2 build/cluster/power_sources.log

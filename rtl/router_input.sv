@@ -35,31 +35,33 @@ module router_input #(
     sender_alive <= pin_alive;
   end
 
-  assign lookup_tag = in_flit[36:32];
-
   // BUFFER
-  logic [DEPTH-1:0][36:0] buffer_flit;
-  logic [DEPTH-1:0][9:0]  buffer_mask;
+  logic [DEPTH-1:0][31:0] buffer_data;
+  logic [DEPTH-1:0][4:0]  buffer_tag;     // head first
   logic [2:0]  read_ptr;
   logic [2:0]  write_ptr;
   logic [2:0]  count;
-  logic [9:0]  done;              // outputs that already took the head flit
+  logic [9:0]  remaining;         // outputs still owed the head flit, 0 before its first request
   logic        empty;
   logic        head_valid;
   logic [9:0]  head_mask;
-  logic [9:0]  taken;
   logic        head_leaves;
   logic        push;
+  logic        pop;
 
   assign empty = (count == 3'd0);
   assign head_valid = !rst && (!empty || in_valid);
-  assign head_flit = empty ? in_flit : buffer_flit[read_ptr];
-  assign head_mask = empty ? lookup_mask : buffer_mask[read_ptr];
-  assign request = head_valid ? (head_mask & ~done) : 10'd0;
+  assign head_flit = empty ? in_flit : {buffer_tag[0], buffer_data[read_ptr]};
 
-  assign taken = done | grant;
-  assign head_leaves = head_valid && ((head_mask & ~taken) == 10'd0);
+  // The head's mask is looked up in its first cycle at the head and then kept in
+  // remaining, so a route table write never alters a flit that has started to leave.
+  assign lookup_tag = empty ? in_flit[36:32] : buffer_tag[0];
+  assign head_mask = (remaining != 10'd0) ? remaining : lookup_mask;
+  assign request = head_valid ? head_mask : 10'd0;
+
+  assign head_leaves = head_valid && ((head_mask & ~grant) == 10'd0);
   assign push = !rst && in_valid && !(empty && head_leaves);
+  assign pop = !empty && head_leaves;
 
   // Each entry is clocked only when a flit arrives for it. The arriving flit is
   // written at the write pointer even when it bypasses the buffer, which keeps
@@ -67,8 +69,7 @@ module router_input #(
   // sender holds no credit for a full buffer.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clk;
-    logic [36:0] entry_flit;
-    logic [9:0]  entry_mask;
+    logic [31:0] entry_data;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -78,28 +79,46 @@ module router_input #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_flit <= in_flit;
-      entry_mask <= lookup_mask;
+      entry_data <= in_flit[31:0];
     end
 
-    assign buffer_flit[k] = entry_flit;
-    assign buffer_mask[k] = entry_mask;
+    assign buffer_data[k] = entry_data;
   end
 
+  // TAG QUEUE
+  // The tags move up one place when the head leaves, so the head's tag reaches the
+  // table from a register and not through the read pointer mux.
+  logic [DEPTH-1:0][4:0] tag_after_pop;
+  logic [DEPTH-1:0][4:0] tag_after_stay;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_tag
+    logic [4:0] behind;
+
+    if (k < DEPTH - 1) begin : g_shift
+      assign behind = buffer_tag[k + 1];
+    end else begin : g_last
+      assign behind = buffer_tag[k];
+    end
+
+    assign tag_after_pop[k] = (in_valid && count == 3'(k + 1)) ? in_flit[36:32] : behind;
+    assign tag_after_stay[k] = (in_valid && count == 3'(k)) ? in_flit[36:32] : buffer_tag[k];
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_tag <= pop ? tag_after_pop : tag_after_stay;
+  end
+
+  // POINTERS
   function automatic logic [2:0] next_ptr(input logic [2:0] ptr);
     return (ptr == 3'(DEPTH - 1)) ? 3'd0 : ptr + 3'd1;
   endfunction
-
-  logic pop;
-
-  assign pop = !empty && head_leaves;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr <= 3'd0;
       write_ptr <= 3'd0;
       count <= 3'd0;
-      done <= 10'd0;
+      remaining <= 10'd0;
     end else begin
       if (push) begin
         write_ptr <= next_ptr(write_ptr);
@@ -109,9 +128,9 @@ module router_input #(
       end
       count <= count + 3'(push) - 3'(pop);
       if (head_leaves) begin
-        done <= 10'd0;
+        remaining <= 10'd0;
       end else if (head_valid) begin
-        done <= taken;
+        remaining <= head_mask & ~grant;
       end
     end
   end

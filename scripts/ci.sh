@@ -44,10 +44,10 @@ signoff_step() {
 # FUNCTION, BESIDE THE FLOW
 (
     start=$SECONDS
-    signoff_step pe-function signoff/pe.toml --only lock,design,bench,mutants --out build/signoff/ci-pe-function
+    signoff_step pe-function signoff/pe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-pe-function
     echo $? $((SECONDS - start)) > build/ci/pe-function.status
     start=$SECONDS
-    signoff_step cluster-function signoff/cluster.toml --only lock,design,bench,mutants --out build/signoff/ci-cluster-function
+    signoff_step cluster-function signoff/cluster.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-cluster-function
     echo $? $((SECONDS - start)) > build/ci/cluster-function.status
 ) > build/ci/function.out 2>&1 &
 function_job=$!
@@ -61,6 +61,8 @@ step floorplan-check make check-floorplan
 step floorplan-check-cases make check-floorplan-cases
 step four-state make four-state
 step four-state-cases make four-state-cases
+step layout-targets-cases make layout-targets-cases PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb
+step ir-sum-cases make ir-sum-cases
 
 wait $function_job
 cat build/ci/function.out

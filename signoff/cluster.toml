@@ -1,4 +1,4 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster.coverage.toml", "signoff/cluster.power.toml"]
 design = "designs/cluster.json"
 patience = 8
 

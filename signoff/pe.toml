@@ -1,4 +1,4 @@
-include = "signoff/pe.limits.toml"
+include = ["signoff/pe.limits.toml", "signoff/pe.coverage.toml"]
 design = "designs/pe.json"
 patience = 4
 

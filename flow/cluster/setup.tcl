@@ -5,7 +5,7 @@ set build build/cluster
 set vts {LVT RVT}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set pe_lef build/pe/pe.lef
-set pe_lib build/pe/pe_slow.lib
+set pe_lib build/pe/pe_place_slow.lib
 
 # The six PE instances as {index name}, the index being the number in the instance name.
 proc pe_instances {} {

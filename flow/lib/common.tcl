@@ -109,6 +109,7 @@ proc report_stage {name path} {
   puts $handle [format "utilisation_pct %.1f" [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]]
   puts $handle [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $handle [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   if {[info exists ::stage_start]} {
     puts $handle "runtime_s [expr {[clock seconds] - $::stage_start}]"
   }

@@ -1,17 +1,44 @@
 source [file dirname [info script]]/setup.tcl
 
+# VIEWS FOR THE CLUSTER
+# From the placed PE: the LEF, whose outline, pins and blocked layers routing leaves as they are,
+# and a slow timing view that the cluster's floorplan and placement read. From the PE's clock tree:
+# slow and fast views and the clock insertion, which the cluster's tree and routing read, so that
+# the top need not wait for the PE's routing. From the final PE: the views of every corner, which
+# the cluster's ECO and the sign-off read.
 # One corner a session: with several loaded, the fast view would get the slow clock-to-output.
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "final"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set view [dict get {SS slow TT typical FF fast} $corner]
 foreach lib [concat [kit_cell_libs $corner $vts] [list $kit_sram_lib]] {
   read_liberty $lib
 }
-read_stage $build/place.odb constraints/pe/abstract.sdc
-estimate_parasitics -placement
+read_db $build/$source.odb
+if {$source ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/pe/abstract.sdc
+source /opt/signoff/sdc.tcl
+set_kit_rc
 
-# VIEWS FOR THE CLUSTER
-# The placed block stands in for the routed one until routing is done.
-if {$corner eq "SS"} {
+if {$source eq "place"} {
+  estimate_parasitics -placement
   write_abstract_lef -bloat_occupied_layers $build/$block.lef
+  write_timing_model -library_name ${block}_place_$view -cell_name $block $build/${block}_place_$view.lib
+  return
+}
+
+set_propagated_clock [all_clocks]
+if {$source eq "cts"} {
+  estimate_parasitics -placement
+  set view cts_$view
+} else {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 }
 write_timing_model -library_name ${block}_$view -cell_name $block $build/${block}_$view.lib
+
+# CLOCK INSERTION
+set handle [open $build/clock_latency_$view.txt w]
+puts $handle [format "clk %.1f" [mean_clock_arrival clk]]
+puts $handle [format "ring_clk %.1f" [mean_clock_arrival ring_clk]]
+close $handle

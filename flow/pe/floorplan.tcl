@@ -45,7 +45,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
     set x [expr {$x + $sram_width + $sram_channel}]
     set orient R0
   }
-  set y [expr {$sram_top - ($row + 1) * $sram_height}]
+  set y [expr {$sram_top - ($row + 1) * $sram_height - $row * $sram_row_gap}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 

@@ -15,15 +15,18 @@ set die_height 138.24
 set core_margin 0.27
 set site asap7sc7p5t
 
-# The banks are four mirrored pairs in a 2 x 2 block flush with the top row, at a y on the 0.048 um
-# M4 pitch so that their pins sit on tracks. A pin channel of 14.384 um puts the R0 macro of each
-# pair on the 0.432 um grid, and 0.56 um between the pairs does the same for the second pair.
+# The banks are four mirrored pairs, two rows of two, flush with the top row at a y on the 0.048 um
+# M4 pitch so that their pins sit on tracks. The macros block M1 to M4, so the pairs stand at the
+# west and east edges and leave the middle of the PE to the logic, and the rows stand apart by a
+# routing channel. A pin channel of 14.384 um puts the R0 macro of each pair on the 0.432 um grid,
+# and so does the distance between the pairs.
 set sram_width 16.72
 set sram_height 42.0
-set sram_x0 29.808
+set sram_x0 0.864
 set sram_top 137.952
 set sram_channel 14.384
-set sram_gap 0.56
+set sram_gap 58.016
+set sram_row_gap 10.8
 set sram_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 

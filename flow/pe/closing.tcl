@@ -1,0 +1,19 @@
+# CLOCK TREE AND REPAIR
+# Margins in ps. Hold in a block reads a few ps worse in flat timing than alone.
+set clock_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# The stock 0.25 left the PE's global route with overflow around the banks after 30 rounds. At
+# 0.10 it converges, with M2 and M3 at 44%.
+set route_adjustment 0.10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# VIEWS AND CONSTRAINTS
+set repair_sdc constraints/pe/repair.sdc
+set extra_slow {}
+set extra_fast {}
+set clock_rc_layer M5
+set displacement {}

@@ -1,0 +1,47 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+source flow/lib/clock.tcl
+
+read_corner_libs $vts $extra_slow $extra_fast
+read_db $build/place.odb
+read_sdc $repair_sdc
+set_kit_rc
+set_wire_rc -clock -layer $clock_rc_layer
+set_flow_dont_use
+
+# CLOCK TREES
+set detached [detach_macro_clocks $kit_sram clk]
+# Double-width clock wires over the banks left global routing with overflow.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets -obstruction_aware -apply_ndr none
+attach_macro_clocks $detached
+set_placement_padding -global -left 1 -right 1
+detailed_placement {*}$displacement
+set_placement_padding -global -left 0 -right 0
+
+# REPAIR
+# The port budgets count from the mean arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc $repair_sdc
+estimate_parasitics -placement
+repair_design
+if {![info exists skip_tree_setup_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement {*}$displacement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage $build/cts.odb
+report_stage cts $build/cts.rpt
+report_clock_skew >> $build/cts.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+  -corner slow > $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner fast >> $build/cts_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+if {[llength [info procs report_level_clocks]]} {
+  report_level_clocks $build/clock_balance.rpt
+}

@@ -1,0 +1,68 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+
+# A level may read other views of its blocks here than in the stages before.
+if {![info exists eco_slow]} {
+  set eco_slow $extra_slow
+  set eco_fast $extra_fast
+}
+read_clocked_stage $build/route.odb $repair_sdc $vts $eco_slow $eco_fast
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# HOLD ECO
+# Hold is repaired on the extracted routed database. Only new and resized cells move, the nets
+# whose pins changed lose their wires, and the router patches them in. Setup is left as routed:
+# repair on this scale (the PE's datapath is over 100 ps short at global route) needs the RTL or
+# the floorplan, not buffers.
+if {$hold_before < 0} {
+  remove_fillers
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 -allow_setup_violations
+  detailed_placement {*}$displacement
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+}
+
+write_stage $build/eco.odb
+report_routed_stage eco $build

@@ -1,0 +1,34 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+
+read_clocked_stage $build/cts.odb $repair_sdc $vts $extra_slow $extra_fast
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# HOLD
+# Repaired once more before routing, on placement parasitics with a margin of 25 ps, since the
+# banks' write-data pins lost 30 ps of hold to the routed clock wires. Repairs on
+# global-route parasitics reroute their nets at each change: the PE's setup repair took 20 minutes
+# and its hold repair crashed (signal 11) after a switch back to placement parasitics.
+set route_hold_margin 25
+estimate_parasitics -placement
+set_placement_padding -global -left 1 -right 1
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+detailed_placement {*}$displacement
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# SLEW AND CAPACITANCE
+# Setup is repaired in the ECO on the extracted database, since global-route parasitics read it
+# worse than the routed database will.
+repair_design
+legalise_incremental $displacement
+estimate_parasitics -global_routing
+set_placement_padding -global -left 0 -right 0
+
+write_stage $build/grt.odb
+report_routed_stage grt $build

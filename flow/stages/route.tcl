@@ -1,0 +1,23 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+
+read_clocked_stage $build/grt.odb $repair_sdc $vts $extra_slow $extra_fast
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {![grt::have_routes]} {
+  error "$build/grt.odb holds no global routes"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_stage $build/route.odb
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_routed_stage route $build

@@ -1,0 +1,111 @@
+Clock tree and global routing
+=============================
+
+Mesh registers at the edges (top, placement)
+--------------------------------------------
+
+The top's worst placed path ran from the north link's output register on the spine to its pin on
+the north edge (-55.5 ps). We placed every register that drives or samples a mesh pin, through
+its port buffer and the scan flop's output inverter, next to its pin before global placement
+(317 registers, kept FIRM). The first attempt stacked registers on one another, because the
+orientation was set after the location and moved the MX cells down by a row. Once that was
+fixed the placement finished and was far worse:
+
+.. code-block:: text
+
+   stage place
+   cells 25688
+   wns_ps -317.8
+   tns_ps -127899.2
+
+   Startpoint: u_router.g_input[2].u_input.in_flit[32]_reg
+   Endpoint: mesh_s_tx_data[21]_reg
+   ...  1502.37   data arrival time
+       -317.84   slack (VIOLATED)
+
+A flit crosses the router in one cycle, from the input pin register through the route lookup and
+the output arbitration to the output register. With both registers at the edges the path crosses
+the die twice (about 280 um over the PEs). The edge placement was removed. The output paths are
+judged again after global routing, where long nets get their real layers (M6 and M7) instead of
+the average wire resistance that placement assumes.
+
+PE clock tree
+-------------
+
+The first tree put the banks' clock pins on the macro tree, about 220 ps ahead of the registers,
+and the write-data paths into the banks failed by 39.6 ps. The tree builder also inserts five
+delay buffers ahead of the register tree to balance it with the 27 gated branches, so the
+registers see about 400 ps of insertion. The banks' clock pins are now taken off before the tree
+and hung on the nearest leaf of the register tree afterwards:
+
+.. code-block:: text
+
+   macro clock u_bank_4.u_sram.u_macro on clknet_leaf_83_clk_regs, 8.2 um away
+   ...
+   stage cts          first tree    banks on register leaves
+   wns_ps                -39.6           +9.5
+   hold_wns_ps            +3.6           -3.0
+
+scan_en was timed as a 1.25 ns input in the repair constraints, which left it free so that the
+shift paths get hold repair. Its fan-out tree then failed setup by up to 18 ps. It is now bounded
+to the 10 ns of scan_clk there, since it changes only between shift and capture.
+
+PE global routing
+-----------------
+
+Global routing of the PE did not converge. After one round:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              400453        224176           55.98%             8 /  0 / 37457
+   M3              538365        223395           41.50%             1 /  8 / 179
+   M4              415381         84753           20.40%             5 /  1 / 13484
+   M5              393905         43684           11.09%             2 /  5 / 82
+
+Of the overflow, 95% lay in gcells of zero capacity over the banks, in a band at y = 90 to 96 um
+where the two rows of pairs met, and came from the top levels of the eight write-buffer entries'
+gated clock trees. The macros block M1 to M4, so nothing can cross the bank block from west to
+east, yet each entry's registers sat in the west strip, both pin channels and the east strip.
+
+We tried three changes, each judged by one round of global routing after the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan and tree
+     - overflow after one round
+     - of it over macros
+   * - block of pairs in the middle, rows abutting, double-width clock wires
+     - 51,202
+     - 95%
+   * - rows 10.8 um apart
+     - 25,461
+     - 91%
+   * - rows apart, tree obstruction-aware with single-width wires
+     - 17,143
+     - 89%
+   * - pairs at the west and east edges, rows apart, same tree
+     - 19,801
+     - 91%
+   * - same, routability-driven placement
+     - 19,844
+     - 92%
+
+With the pairs at the edges the logic forms one region from the bottom band up through the middle
+of the PE, and the remaining overflow lies over the inner macro of each pair, where the pin
+channel's logic meets the middle. Given 50 rounds, that floorplan converged with a layer
+adjustment of 0.10 in 3.5 minutes, while the stock 0.25 was still at round 18 after 8 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              473977        206970           43.67%             0 /  0 /  0
+   M3              637194        279990           43.94%             0 /  0 /  0
+   M4              470241        144165           30.66%             0 /  0 /  0
+   M5              445461         95833           21.51%             0 /  0 /  0
+   Total wirelength: 506757 um
+
+The PE now places its pairs at the edges (first macro at x = 0.864 um, 58.016 um between the
+pairs), keeps the 10.8 um between the rows, builds its trees obstruction-aware with single-width
+wires, and routes with an adjustment of 0.10.

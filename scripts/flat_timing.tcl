@@ -1,0 +1,321 @@
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc step {name} {
+  puts "[clock format [clock seconds] -format %T] $name"
+}
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# SPEF from another tool may name hierarchy with another divider.
+proc read_parasitics {path {instance ""}} {
+  set handle [open $path]
+  for {set line 0} {$line < 50 && [gets $handle text] >= 0} {incr line} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
+      sta::set_path_divider $divider
+      break
+    }
+  }
+  close $handle
+  if {$instance eq ""} {
+    read_spef $path
+  } else {
+    read_spef -path $instance $path
+  }
+}
+
+# OpenSTA passes no clock edge through an ASAP7 clock gate whose test enable is held, because of
+# the condition on its enabled CLK to GCLK arc. The sequential views are read from a copy without it.
+proc gate_views {libs} {
+  set views {}
+  foreach lib $libs {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      lappend views $lib
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set pattern {(timing_type : combinational_fall;\s*\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {![regsub -all $pattern $text {\1} text]} {
+      error "no clock gate condition in $lib"
+    }
+    file mkdir build/checks/kit
+    set view build/checks/kit/[file tail $lib]
+    set handle [open $view.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $view.[pid] $view
+    lappend views $view
+  }
+  return $views
+}
+
+# The PE instance that holds a pin, or top.
+proc level_of {name partitions} {
+  set first [lindex [split $name /] 0]
+  return [expr {$first in $partitions ? $first : "top"}]
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc run_session {} {
+  global mode corner out results
+  set pe_out $::env(PE_OUT)
+  set cluster_out $::env(CLUSTER_OUT)
+
+  # NETLISTS AND VIEWS
+  # The SLVT views are read only when a netlist uses them.
+  set pe_netlist $pe_out/layout/final.v
+  set cluster_netlist $cluster_out/layout/final.v
+  foreach netlist [list $pe_netlist $cluster_netlist] {
+    if {![file exists $netlist]} {
+      error "no netlist $netlist"
+    }
+  }
+  set vts {LVT RVT}
+  if {![catch {exec grep -q -m1 {_ASAP7_75t_SL } $pe_netlist $cluster_netlist}]} {
+    lappend vts SLVT
+  }
+  foreach lib [gate_views [concat [kit_cell_libs $corner $vts] [list $::kit_sram_lib]]] {
+    read_liberty $lib
+  }
+  read_verilog $pe_netlist
+  read_verilog $cluster_netlist
+  link_design cluster
+
+  set partitions [lsort -dictionary [lmap cell [get_cells * -filter "ref_name == pe"] {get_full_name $cell}]]
+  if {[llength $partitions] != 6} {
+    error "[llength $partitions] PE instances in $cluster_netlist, not 6"
+  }
+  foreach name $partitions {
+    if {![llength [get_cells $name/*]]} {
+      error "$name is empty: $pe_netlist does not define module pe"
+    }
+  }
+  dict set results vts $vts
+
+  # PARASITICS
+  step parasitics
+  set top_spef $cluster_out/parasitics/$corner.spef
+  set pe_spef $pe_out/parasitics/$corner.spef
+  set complete 1
+  foreach spef [list $top_spef $pe_spef] {
+    if {![file exists $spef]} {
+      fail "no parasitics $spef"
+      set complete 0
+    }
+  }
+  if {[file exists $top_spef]} {
+    read_parasitics $top_spef
+  }
+  if {[file exists $pe_spef]} {
+    foreach name $partitions {
+      read_parasitics $pe_spef $name
+    }
+  }
+
+  # CONSTRAINTS
+  # The mean clock arrival in the SDC is taken over both levels here, with the tree propagated.
+  step constraints
+  set ::clock_tree_built 1
+  read_sdc constraints/cluster/$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  # The banks have only a typical view. The top's SDC derates no bank, since it sees the PE as a
+  # Liberty view, so the PE's 10% is applied here.
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$::kit_sram]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$::kit_sram]
+
+  # The SDC's port loads are timed wrongly until the top's parasitics are read again.
+  if {[file exists $top_spef]} {
+    read_parasitics $top_spef
+  }
+
+  # ANNOTATION
+  # A net that crosses a PE's edge has a network on each side, which the delay calculator joins,
+  # but the report counts its driver as partly annotated. Only loads on the driver's side of the
+  # edge count here. The other side is held by that level's own parasitics check.
+  step annotation
+  if {$complete} {
+    report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+  } else {
+    report_parasitic_annotation > $out/annotation.rpt
+  }
+  set handle [open $out/annotation.rpt]
+  set annotation [read $handle]
+  close $handle
+  set section ""
+  set driver ""
+  set unannotated {}
+  set crossing {}
+  set partial {}
+  set counted {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section whole
+      dict set counted whole $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section part
+      dict set counted part $count
+    } elseif {[regexp {^  (\S+)} $line -> load]} {
+      if {$section eq "part" && [level_of $load $partitions] eq [level_of $driver $partitions]} {
+        dict set partial $driver 1
+      }
+    } elseif {[regexp {^ (\S+)} $line -> pin]} {
+      if {$section eq "whole"} {
+        lappend unannotated $pin
+      } elseif {$section eq "part"} {
+        set driver $pin
+        dict set crossing $pin 1
+      }
+    }
+  }
+  if {![dict exists $counted whole] || ![dict exists $counted part]} {
+    error "report_parasitic_annotation gave no counts"
+  }
+  dict set results unannotated [dict get $counted whole]
+  if {$complete} {
+    set crossing [dict remove $crossing {*}[dict keys $partial]]
+    dict set results partially_unannotated [dict size $partial]
+    dict set results crossing_drivers [dict size $crossing]
+    if {[llength $unannotated]} {
+      fail "[llength $unannotated] drivers have no parasitics, such as [lindex $unannotated 0] (list in $out/annotation.rpt)"
+    }
+    if {[dict size $partial]} {
+      fail "[dict size $partial] drivers have loads without parasitics on their own side of the PE edge, such as [lindex [dict keys $partial] 0] (list in $out/annotation.rpt)"
+    }
+  }
+
+  # SLACK
+  step slack
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  if {![finite $setup] || ![finite $hold]} {
+    error "no constrained path"
+  }
+  dict set results setup_ps [format %.1f [ps $setup]]
+  dict set results tns_ps [format %.1f [ps [sta::total_negative_slack_cmd max]]]
+  dict set results hold_ps [format %.1f [ps $hold]]
+  set worst {}
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    set level [expr {[level_of $name $partitions] eq "top" ? "top" : "pe"}]
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {![finite $slack]} continue
+      if {![dict exists $worst $check $level] || $slack < [lindex [dict get $worst $check $level] 0]} {
+        dict set worst $check $level [list $slack $name]
+      }
+    }
+  }
+  dict for {check levels} $worst {
+    dict for {level entry} $levels {
+      dict set results ${check}_${level}_ps [format %.1f [lindex $entry 0]]
+      dict set results ${check}_${level}_endpoint [lindex $entry 1]
+    }
+  }
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $out/setup.rpt
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $out/hold.rpt
+
+  # CLOCK ARRIVALS
+  # Late arrival of the active edge at every register clock pin and bank clock pin, by level.
+  step "clock arrivals"
+  set banks [get_cells -hierarchical * -filter "ref_name == $::kit_sram"]
+  if {![llength $banks]} {
+    error "no $::kit_sram instance"
+  }
+  set bank_pins [lmap bank $banks {get_pins [get_full_name $bank]/clk}]
+  set handle [open $out/arrivals.tsv w]
+  puts $handle "clock\tlevel\tpins\tmin_ps\tmax_ps\tmean_ps"
+  set clocked {}
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set clock_name [get_name $clock]
+    set arrivals [dict create top {} pe {} {*}[concat {*}[lmap name $partitions {list $name {}}]] banks {} all {}]
+    foreach edge {rise fall} {
+      set offset [ps [$clock time $edge]]
+      foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {![finite $arrival]} continue
+        set name [get_full_name $pin]
+        dict set clocked $name 1
+        set level [level_of $name $partitions]
+        set levels [expr {$level eq "top" ? {top all} : [list $level pe all]}]
+        foreach group $levels {
+          dict lappend arrivals $group [expr {$arrival - $offset}]
+        }
+      }
+    }
+    foreach pin $bank_pins {
+      if {$clock_name ni [lmap seen [get_property $pin clocks] {get_name $seen}]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![finite $arrival]} continue
+      dict set clocked [get_full_name $pin] 1
+      dict lappend arrivals banks $arrival
+      dict lappend arrivals all $arrival
+    }
+    dict for {level values} $arrivals {
+      if {![llength $values]} {
+        puts $handle "$clock_name\t$level\t0\t-\t-\t-"
+        continue
+      }
+      puts $handle [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $clock_name $level [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  close $handle
+
+  # Every register and bank must be reached by a clock, or its paths are not timed.
+  set silent {}
+  foreach pin [concat [all_registers -clock_pins] $bank_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+      lappend silent [get_full_name $pin]
+    }
+  }
+  dict set results unclocked [llength $silent]
+  if {[llength $silent]} {
+    fail "[llength $silent] register or bank clock pins see no clock, such as [lindex $silent 0]"
+  }
+}
+
+source flow/lib/kit.tcl
+if {[info exists ::env(UNPACK)]} {
+  foreach corner $::env(UNPACK) {
+    kit_cell_libs $corner {LVT RVT SLVT}
+  }
+  exit 0
+}
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir $out
+set results [dict create mode $mode corner $corner]
+set status 0
+if {[catch run_session message]} {
+  fail $message
+  puts $::errorInfo
+  set status 1
+}
+
+# RESULT
+# One line a figure, then one line a failure, read by flat_timing.py.
+set handle [open $out/result.tsv w]
+dict for {key value} $results {
+  puts $handle "$key\t$value"
+}
+foreach message $failures {
+  puts $handle "fail\t$message"
+}
+close $handle
+exit [expr {$status || [llength $failures] ? 1 : 0}]

@@ -1,0 +1,30 @@
+# expect: drivers have no parasitics
+# The PE's slow-corner parasitics without the section of the first net that has a driver.
+set -eu
+test -f "$PE_OUT/parasitics/SS.spef"
+mkdir -p "$CASE_DIR/pe/parasitics" "$CASE_DIR/cluster"
+for entry in "$CLUSTER_OUT"/*; do
+    ln -s "$(realpath "$entry")" "$CASE_DIR/cluster/"
+done
+for entry in "$PE_OUT"/*; do
+    [[ $(basename "$entry") == parasitics ]] || ln -s "$(realpath "$entry")" "$CASE_DIR/pe/"
+done
+for spef in "$PE_OUT"/parasitics/*.spef; do
+    ln -s "$(realpath "$spef")" "$CASE_DIR/pe/parasitics/"
+done
+rm "$CASE_DIR/pe/parasitics/SS.spef"
+awk '
+    /^\*D_NET/ { inside = 1; section = ""; driven = 0 }
+    inside {
+        section = section $0 "\n"
+        if ($1 == "*I" && $3 == "O") driven = 1
+        if ($1 == "*END") {
+            inside = 0
+            if (driven && !dropped) dropped = 1
+            else printf "%s", section
+        }
+        next
+    }
+    { print }
+    END { exit !dropped }
+' "$PE_OUT/parasitics/SS.spef" > "$CASE_DIR/pe/parasitics/SS.spef"
