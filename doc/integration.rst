@@ -18,10 +18,10 @@ Pins and abutment
      - layer
    * - N edge, centred
      - ``mesh_n_rx_*``, ``mesh_n_tx_*`` (80 pins)
-     - M7
+     - M5
    * - S edge, centred
      - ``mesh_s_rx_*``, ``mesh_s_tx_*`` (80 pins)
-     - M7
+     - M5
    * - E edge
      - ``mesh_e_rx_*``, ``mesh_e_tx_*`` (80 pins, centred), ``ring_out_*`` (18), ``scan_out[105:0]``
      - M6

@@ -109,3 +109,36 @@ adjustment of 0.10 in 3.5 minutes, while the stock 0.25 was still at round 18 af
 The PE now places its pairs at the edges (first macro at x = 0.864 um, 58.016 um between the
 pairs), keeps the 10.8 um between the rows, builds its trees obstruction-aware with single-width
 wires, and routes with an adjustment of 0.10.
+
+PE repairs around global routing
+--------------------------------
+
+Setup repair on global-route parasitics reroutes every changed net at once. On the PE it ran for
+20 minutes over 882 endpoints, and the hold repair after it was still inserting buffers after
+another 15. A second attempt repaired hold on placement parasitics after the incremental route
+and crashed (signal 11). Hold is now repaired once more before global routing, on placement
+parasitics with a margin of 25 ps, since the banks' write-data pins had lost about 30 ps of hold
+to the routed clock wires (``u_bank_2.u_sram.u_macro/wd_in[13]`` at -20.3 ps). Setup is left to
+the routed database.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6073 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7995 hold buffers.
+
+   stage grt
+   cells 53280
+   utilisation_pct 58.8
+   wns_ps -189.7
+   tns_ps -21488.3
+   hold_wns_ps -41.1
+
+Most hold endpoints are scan inputs fed straight from the previous flop's output. The margin
+takes the PE from 44,953 to 53,280 cells, which is more than the hold fix needs, and a smaller
+margin for the shift paths alone is the next change there.
+
+The worst setup path at global route runs from a bank read-data register at the west edge into
+lane 2's partial product register. The read-data registers sit beside the banks, now at the edges,
+about 50 um from the lanes, and their clock arrives at 393 ps on the register tree while the lane's
+register behind the datapath's clock gate gets its edge at 302 ps. That 90 ps of skew against the
+path and the longer wire together cost about 190 ps.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run here is at the slow corner (SS, 5% OCV on cells and nets, 10% on the SRAM macro, 38 ps
-setup uncertainty) with ideal clocks and placement parasitics. No clock tree, routing or
-extraction has been run yet, so hold, overflow and DRC have no figures.
+Setup figures are at the slow corner (SS, 5% OCV on cells and nets, 10% on the SRAM macro, 38 ps
+setup uncertainty) and hold figures at the fast one (FF, 8 ps). Placement runs have ideal clocks
+and placement parasitics, clock-tree runs propagated clocks and placement parasitics, global-route
+runs global-route parasitics, and routed runs extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +108,84 @@ extraction has been run yet, so hold, overflow and DRC have no figures.
      -
      -
      - :doc:`2026-12-20-top-scan-chains`
+
+   * - block of pairs in the middle, first clock tree
+     - PE
+     - clock tree
+     - -39.6
+     - -353.8
+     - +3.6
+     - not run
+     - not run
+     - 45,147
+     - 6,245
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - bank clock pins on register leaves
+     - PE
+     - clock tree, global route stopped
+     - +9.5
+     - 0
+     - -3.0
+     - 51,202 after one round
+     - not run
+     - 45,237
+     - 6,253
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - mesh registers at the edges (reverted)
+     - top
+     - detailed placement
+     - -317.8
+     - -127,899
+     - +18.1
+     - not run
+     - not run
+     - 25,688
+     - 3,792
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - pairs at the edges, rows apart
+     - PE
+     - placement
+     - +0.3
+     - 0
+     - +10.2
+     - not run
+     - not run
+     - 39,942
+     - 5,660
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - pairs at the edges, rows apart
+     - PE
+     - clock tree
+     - +11.2
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 44,953
+     - 6,233
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - pairs at the edges, hold margin 25 ps before routing
+     - PE
+     - global route
+     - -189.7
+     - -21,488
+     - -41.1
+     - 0
+     - not run
+     - 53,280
+     - 6,871
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - route masks at the buffer head
+     - top
+     - detailed placement
+     - -91.6
+     - -1,664.7
+     - +19.2
+     - not run
+     - not run
+     - 25,277
+     - 3,629
+     - :doc:`2026-12-20-clock-tree-and-routing`
 
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.

@@ -341,6 +341,8 @@ package cluster_ref_pkg;
     pe_ref pe[6];
     flit_queue expect_q[40];
     bit capture[32];
+    bit hold[10];                  // flits from this port wait in held until lookup_held
+    flit_queue held[10];
 
     function new();
       for (int k = 0; k < 6; k++)
@@ -349,14 +351,24 @@ package cluster_ref_pkg;
         expect_q[q] = new();
       for (int t = 0; t < 32; t++)
         capture[t] = 0;
+      for (int p = 0; p < 10; p++) begin
+        hold[p] = 0;
+        held[p] = new();
+      end
       reset();
     endfunction
 
     function void reset();
+      flit_queue queue;
       for (int t = 0; t < 32; t++)
         route[t] = '0;
       for (int k = 0; k < 6; k++)
         pe[k].reset();
+      for (int p = 0; p < 10; p++) begin
+        queue = held[p];
+        queue.items.delete();
+        hold[p] = 0;
+      end
     endfunction
 
     function void clear_expected();
@@ -376,8 +388,28 @@ package cluster_ref_pkg;
       end
     endfunction
 
-    // A flit entering the router on port source. PE sends are routed in turn.
+    // A flit entering the router on port source.
     function void inject(int source, logic [4:0] tag, logic [31:0] data, logic known = 1);
+      flit_queue queue;
+      if (hold[source]) begin
+        queue = held[source];
+        queue.items.push_back({known, tag, data});
+        return;
+      end
+      lookup(source, {known, tag, data});
+    endfunction
+
+    // Look up the held flits of a port with the table as it is now.
+    function void lookup_held(int source);
+      flit_queue queue;
+      queue = held[source];
+      hold[source] = 0;
+      while (queue.items.size() > 0)
+        lookup(source, queue.items.pop_front());
+    endfunction
+
+    // PE sends are routed in turn.
+    function void lookup(int source, flit_t first);
       int port_q[$];
       flit_t flit_q[$];
       int port;
@@ -386,7 +418,7 @@ package cluster_ref_pkg;
       flit_queue queue;
       logic [9:0] mask;
       port_q.push_back(source);
-      flit_q.push_back({known, tag, data});
+      flit_q.push_back(first);
       while (flit_q.size() > 0) begin
         port = port_q.pop_front();
         flit = flit_q.pop_front();
@@ -436,6 +468,17 @@ package cluster_ref_pkg;
       flit_queue queue;
       queue = expect_q[10 * side + source];
       return queue.items[0];
+    endfunction
+
+    function int held_count();
+      flit_queue queue;
+      int total;
+      total = 0;
+      for (int p = 0; p < 10; p++) begin
+        queue = held[p];
+        total += queue.items.size();
+      end
+      return total;
     endfunction
 
     function int pending(int side);

@@ -187,6 +187,8 @@ module cluster_tb;
   longint tag_last_edge[32];
   int tag_count[32];
   bit monitors_on = 0;             // outputs are judged only once a reset has acted
+  int record_side = -1;            // side whose send edges are kept in sent_edges
+  longint sent_edges[$];
 
   initial begin
     for (int t = 0; t < 32; t++) begin
@@ -221,13 +223,21 @@ module cluster_tb;
   bit rst_n_set = 0;
   bit ring_rst_n_set = 0;
   bit mbist_mode_set = 0;
+  bit scan_mode_set = 0;
+  bit scan_en_set = 0;
+  bit scan_shift = 0;              // random scan_in on every scan_clk cycle
 
   always @(posedge clk) begin
     rst_n <= rst_n_set;
     mbist_mode <= mbist_mode_set;
+    scan_mode <= scan_mode_set;
+    scan_en <= scan_en_set;
     for (int s = 0; s < 4; s++)
       rx_alive[s] <= nb_alive[s];
   end
+
+  always @(negedge scan_clk)
+    scan_in <= scan_shift ? {42'($urandom), $urandom, $urandom} : '0;
 
   always @(posedge ring_clk)
     ring_rst_n <= ring_rst_n_set;
@@ -327,6 +337,8 @@ module cluster_tb;
         nb_credit[s]--;
         sent_count[s]++;
         last_send_edge[s] = edges;
+        if (s == record_side)
+          sent_edges.push_back(edges);
         last_activity = edges;
         if (model != null)
           model.inject(s, item.tag, item.data);
@@ -727,7 +739,7 @@ module cluster_tb;
 
     function automatic int expected_total();
       int total;
-      total = 0;
+      total = model.held_count();
       for (int s = 0; s < 4; s++)
         total += model.pending(s);
       return total;
@@ -1001,6 +1013,61 @@ module cluster_tb;
       for (int k = 0; k < 6; k++)
         readback(k, 'h010, 16);
       wait_idle();
+
+      mul_count_clear_in_stream();
+    endtask
+
+    // MUL_COUNT is cleared while PE 0 multiplies a weight in every cycle, each 8 cycles after its
+    // flit (one weight a flit, pairs in banks 0, 1, 4 and 5, activations in banks 2 and 3). A weight
+    // in the cycle of the clear counts after it, so MUL_COUNT and FIRST_MUL name the same weight.
+    task automatic mul_count_clear_in_stream();
+      int stream;
+      int first;
+      logic [31:0] count;
+      logic [31:0] first_mul;
+      logic [31:0] last_mul;
+      longint expected;
+
+      stream = 128;
+      post_write(1, 18, 32'h8 | 1);
+      post_write(0, 18, 32'h010);
+      set_store_base(0, 'h100);
+      flush_writes();
+      load_region(0, 'h100, 'h100, 1);
+      wait_idle();
+      for (int trial = 0; trial < 4; trial++) begin
+        set_desc(0, 1, KIND_FMAC, 0, 'h00A, 'h100, 128);
+        flush_writes();
+        sent_edges.delete();
+        record_side = pe_side[0];
+        for (int i = 0; i < stream; i++)
+          send_flit(pe_side[0], 18, {16'h0000, random_bf16()});
+        repeat (7 * trial) @(negedge clk);
+        post_write(1, 'h082, '0);
+        flush_writes();
+        wait_idle();
+        record_side = -1;
+        settle();
+        reg_read(1, 'h082, count);
+        reg_read(1, 'h083, first_mul);
+        reg_read(1, 'h084, last_mul);
+        $display("MUL_COUNT cleared inside a stream: %0d of %0d weights counted", count, stream);
+        check(sent_edges.size() == stream, $sformatf("%0d of %0d stream flits sent", sent_edges.size(), stream));
+        check(count > 0 && count < 32'(stream), $sformatf("MUL_COUNT %0d after a clear inside a stream of %0d weights", count, stream));
+        if (sent_edges.size() == stream && count > 0 && count <= 32'(stream)) begin
+          first = stream - int'(count);
+          expected = sent_edges[first] - e0 + 2;
+          check(longint'(first_mul) == expected, $sformatf("FIRST_MUL %0d with MUL_COUNT %0d, expected %0d", first_mul, count, expected));
+          expected = sent_edges[stream - 1] - e0 + 2;
+          check(longint'(last_mul) == expected, $sformatf("LAST_MUL %0d, expected %0d", last_mul, expected));
+        end
+        // the model cannot tell where the clear fell
+        model.pe[0].mul_count = count;
+      end
+      readback(0, 'h100, 'h100);
+      wait_idle();
+      settle();
+      check_pe_counters(0);
     endtask
 
     // March C- in mbist mode, clean and with one stuck-at fault.
@@ -1491,6 +1558,72 @@ module cluster_tb;
       for (int k = 0; k < 6; k++)
         check_pe_counters(k);
       check_link_credits();
+
+      // SHIFT MODE, THEN A POWER-UP RESET
+      shift_and_power_up();
+      reg_read(0, 'h021, value);
+      check(value[2:0] == 0, $sformatf("MBIST_STATUS %03b after shift and reset", value[2:0]));
+      reg_read(0, 'h030, value);
+      check(value[3:0] == 4'hF, $sformatf("LINK_STATUS %h after shift and reset", value[3:0]));
+      setup_base();
+      for (int k = 0; k < 6; k++)
+        set_store_base(k, 'h040);
+      for (int s = 0; s < 4; s++)
+        post_write(0, 20 + s, 32'(1) << ((s + 2) % 4));
+      flush_writes();
+      for (int k = 0; k < 6; k++)
+        load_region(k, 'h040, 16, 3);
+      cross_traffic(50, 20);
+      for (int k = 0; k < 6; k++)
+        readback(k, 'h040, 16);
+      wait_idle();
+      settle();
+      for (int k = 0; k < 6; k++)
+        check_pe_counters(k);
+      check_link_credits();
+    endtask
+
+    // Shift mode is left with both resets low, as at power-up. In a netlist the shift leaves the
+    // flops and possibly the banks holding anything, so outputs are not judged until the reset has
+    // acted, and no bank word is taken as known.
+    task automatic shift_and_power_up();
+      for (int s = 0; s < 4; s++)
+        fork
+          automatic int side = s;
+          neighbor_down(side);
+        join_none
+      @(negedge clk);
+      rst_n_set = 0;
+      @(negedge ring_clk);
+      ring_rst_n_set = 0;
+      repeat (24) @(negedge ring_clk);
+      monitors_on = 0;
+      ring_monitor_on = 0;
+      scan_mode_set = 1;
+      scan_en_set = 1;
+      repeat (2) @(negedge scan_clk);
+      scan_shift = 1;
+      repeat (64) @(negedge scan_clk);
+      scan_shift = 0;
+      repeat (2) @(negedge scan_clk);
+      scan_en_set = 0;
+      repeat (2) @(negedge scan_clk);
+      scan_mode_set = 0;
+      // the ring reset takes a few cycles to reach the output again
+      repeat (8) @(negedge ring_clk);
+      ring_quiet_check = 1;
+      repeat (16) @(negedge ring_clk);
+      ring_quiet_check = 0;
+      ring_rst_n_set = 1;
+      ring_tx_q.delete();
+      ring_pending.delete();
+      ring_rx_len = 0;
+      repeat (3) @(negedge ring_clk);
+      ring_monitor_on = 1;
+      for (int k = 0; k < 6; k++)
+        for (int a = 0; a < 2048; a++)
+          model.pe[k].known[a] = 0;
+      release_clk_reset();
     endtask
 
     task automatic test_hazards();
@@ -2104,6 +2237,197 @@ module cluster_tb;
       for (int k = 0; k < 6; k++)
         check_pe_counters(k);
       check_link_credits();
+
+      for (int k = 0; k < 6; k++)
+        set_store_base(k, 'h400);
+      flush_writes();
+      mixed_tags();
+      pe_mixed_tags();
+      route_write_behind_head();
+      route_write_in_stream();
+      for (int k = 0; k < 6; k++)
+        if (model.pe[k].ptr[6] > 0)
+          readback(k, 'h400, model.pe[k].ptr[6]);
+      wait_idle();
+      settle();
+      for (int k = 0; k < 6; k++)
+        check_pe_counters(k);
+      check_link_credits();
+    endtask
+
+    // One mesh side at a time sends flits whose tag changes from one flit to the next, over unicast
+    // and multicast routes to mesh sides and PEs, while the neighbors return credits at random.
+    task automatic mixed_tags();
+      int tags[10] = '{0, 1, 2, 3, 4, 19, 20, 21, 22, 23};
+      int count[5];
+      int tag;
+      int source;
+      int rival;
+      int stopped;
+
+      post_write(0, 0, 32'h010);                    // PE 0
+      post_write(0, 1, 32'h022);                    // E, PE 1
+      post_write(0, 2, 32'h240);                    // PE 2, PE 5
+      post_write(0, 3, 32'h085);                    // N, S, PE 3
+      post_write(0, 4, 32'h3F0);                    // every PE, stored by PE 4 alone
+      post_write(0, 19, 32'h002);                   // E
+      post_write(0, 20, 32'h004);                   // S
+      post_write(0, 21, 32'h007);                   // N, E, S
+      post_write(0, 22, 32'h000);                   // dropped
+      post_write(0, 23, 32'h108);                   // W, PE 4 (unmapped there)
+      post_write(6, 2, 32'h8 | 6);
+      flush_writes();
+
+      for (int k = 0; k < 5; k++)
+        count[k] = 0;
+      tag = 0;
+      // Each side sends in turn against a rival side. The gaps of later rounds let its buffer run
+      // nearly empty as well as full.
+      for (int round = 0; round < 12; round++) begin
+        source = (3 + round) % 4;
+        rival = (source + 1 + round % 3) % 4;
+        stopped = round % 3 == 2 ? (source + 2) % 4 : -1;
+        send_idle_pct[source] = 20 * (round / 4);
+        for (int s = 0; s < 4; s++)
+          drain_idle_pct[s] = $urandom_range(60);
+        for (int i = 0; i < 120; i++) begin
+          if ($urandom_range(3) != 0)
+            tag = tags[$urandom_range(9)];
+          if (tag < 5)
+            count[tag]++;
+          send_flit(source, tag, $urandom);
+        end
+        for (int i = 0; i < 80; i++)
+          send_flit(rival, tags[5 + $urandom_range(4)], $urandom);
+        if (stopped >= 0)
+          drain_hold[stopped] = 1;
+        repeat (200) @(posedge clk);
+        if (stopped >= 0)
+          drain_hold[stopped] = 0;
+        wait_idle();
+        send_idle_pct[source] = 0;
+      end
+      for (int s = 0; s < 4; s++)
+        drain_idle_pct[s] = 0;
+
+      // whole words in every store region
+      for (int k = 0; k < 5; k++)
+        if (count[k] % 2 == 1)
+          send_flit(3, k, $urandom);
+      wait_idle();
+    endtask
+
+    // Every PE sends one-word tasks of two descriptors in random order, so the tag on its router
+    // input changes every two flits or more. The second descriptor's flits go to several sides
+    // draining at random, then all to E, where up to six PE inputs take turns.
+    task automatic pe_mixed_tags();
+      int out_tag[6] = '{19, 20, 21, 23, 19, 20};
+      int start;
+
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int k = 0; k < 6; k++) begin
+          set_desc(k, 5, KIND_SEND, phase == 0 ? out_tag[k] : 19, 0, 0, 0);
+          post_write(k + 1, 12 + k, 32'h8 | 5);
+        end
+        flush_writes();
+        for (int s = 0; s < 4; s++)
+          drain_idle_pct[s] = phase == 0 ? $urandom_range(80, 40) : (phase == 1 ? 0 : $urandom_range(50));
+        for (int i = 0; i < 50; i++)
+          for (int k = 0; k < 6; k++) begin
+            start = $urandom_range('h13F);
+            send_flit(pe_side[k], $urandom_range(1) ? 6 + k : 12 + k, {5'd0, 11'd0, 5'd0, 11'(start)});
+          end
+        wait_idle();
+      end
+      for (int s = 0; s < 4; s++)
+        drain_idle_pct[s] = 0;
+    endtask
+
+    // N is held, so the first five flits of tag 20 from W fill its neighbor and the sixth waits at
+    // the head of W after its E and PE 0 copies have left. The route is rewritten with up to four
+    // flits queued behind the head. The head keeps the old mask and every later flit takes the new
+    // one. The model looks up the queued flits only after the write.
+    task automatic route_write_behind_head();
+      logic [9:0] old_mask;
+      longint start_sent;
+      int waiting;
+
+      post_write(1, 20, 32'h8 | 6);
+      post_write(2, 20, 32'h8 | 6);
+      flush_writes();
+      for (int trial = 0; trial < 6; trial++) begin
+        waiting = trial % 5;
+        old_mask = trial % 2 == 0 ? 10'h013 : 10'h001;
+        post_write(0, 20, 32'(old_mask));
+        flush_writes();
+
+        // head looked up before the write
+        drain_hold[0] = 1;
+        start_sent = sent_count[3];
+        for (int i = 0; i < 6; i++)
+          send_flit(3, 20, {8'(trial), 24'(i)});
+        while (send_q[3].size() > 0)
+          @(posedge clk);
+        model.hold[3] = 1;
+        for (int i = 6; i < 6 + waiting; i++)
+          send_flit(3, 20, {8'(trial), 24'(i)});
+        repeat (80) @(posedge clk);
+        check(sent_count[3] - start_sent == 6 + waiting && nb_fill[0] == 5,
+              $sformatf("%0d flits taken from W and %0d held by N, expected %0d and 5", sent_count[3] - start_sent,
+                        nb_fill[0], 6 + waiting));
+        check(model.pending(0) == 1 && model.pending(1) == 0,
+              $sformatf("head of W: %0d copies to N and %0d to E still expected, expected 1 and 0",
+                        model.pending(0), model.pending(1)));
+
+        post_write(0, 20, 32'h024);                 // S, PE 1
+        flush_writes();
+        send_flit(0, 20, {8'hF0, 24'(trial)});
+        send_flit(0, 20, {8'hF1, 24'(trial)});
+        repeat (40) @(posedge clk);
+        check(model.pending(2) == 0, "flits from N did not take the new route while W waits");
+
+        model.lookup_held(3);
+        for (int i = 6 + waiting; i < 12 + waiting; i++)
+          send_flit(3, 20, {8'(trial), 24'(i)});
+        drain_hold[0] = 0;
+        wait_idle();
+      end
+    endtask
+
+    // A multicast stream from W moves from N and E to E and S while the outputs drain at random.
+    // E takes every flit, N a first part and S the rest, with no flit on both or neither.
+    task automatic route_write_in_stream();
+      int count_n;
+      int count_s;
+      int last_n;
+      int first_s;
+
+      post_write(0, 21, 32'h003);
+      flush_writes();
+      model.capture[21] = 1;
+      for (int s = 0; s < 3; s++)
+        drain_idle_pct[s] = 30 + 10 * s;
+      for (int i = 0; i < 300; i++)
+        send_flit(3, 21, {8'd21, 24'(i)});
+      repeat (150) @(posedge clk);
+      post_write(0, 21, 32'h006);
+      flush_writes();
+      wait_idle();
+      for (int s = 0; s < 3; s++)
+        drain_idle_pct[s] = 0;
+
+      count_n = captured[0].size();
+      count_s = captured[2].size();
+      last_n = count_n > 0 ? int'(captured[0][count_n - 1].data[23:0]) : -1;
+      first_s = count_s > 0 ? int'(captured[2][0].data[23:0]) : 300;
+      check_captured_order(1, 21, 300, 1);
+      check_captured_order(0, 21, count_n, 1);
+      check_captured_order(2, 21, count_s, 1);
+      check(count_n > 0 && count_s > 0 && count_n + count_s == 300 && last_n == count_n - 1 && first_s == count_n,
+            $sformatf("multicast route rewrite: N has %0d flits up to %0d, S %0d from %0d", count_n, last_n, count_s, first_s));
+      for (int s = 0; s < 4; s++)
+        captured[s].delete();
+      model.capture[21] = 0;
     endtask
 
     // PE 1 and PE 4 send 64 words to each other, with weights queued behind the sends.
