@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff
+.PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff own-views
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases
 
@@ -118,6 +118,17 @@ flat-timing-cases:
 	  fi; \
 	  grep "^FAIL" $$folder/run.log | grep -qF "$$expect" || { echo "$$case: no FAIL with '$$expect' in $$folder/run.log"; exit 1; }; \
 	  echo "$$case: fails as expected"; \
+	done
+
+# FLOW VIEWS FOR THE OWN CHECKS
+# The flow's own netlists and extraction, laid out as the sign-off command lays out its outputs,
+# so that flat timing and the netlist simulations can run before a full sign-off run. ASAP7 has one
+# set of extraction rules, so the slow and fast corners share one SPEF.
+own-views: pe-final cluster-final
+	for level in pe cluster; do \
+	  mkdir -p build/own/$$level/layout build/own/$$level/parasitics; \
+	  ln -sfn ../../../$$level/final.v build/own/$$level/layout/final.v; \
+	  for corner in SS TT FF; do ln -sfn ../../../$$level/final.spef build/own/$$level/parasitics/$$corner.spef; done; \
 	done
 
 # SIGN-OFF

@@ -22,3 +22,39 @@ proc report_level_clocks {path} {
   close $out
   puts [read [open $path]]
 }
+
+# Each PE whose registers see the edge more than 20 ps ahead of the top's gets buffers ahead of
+# its clock pin, one at a time, placed beside the pin, until the two are closest.
+proc balance_block_clocks {latency_path} {
+  set handle [open $latency_path]
+  set inside [dict get [read $handle] clk]
+  close $handle
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set inserted 0
+  foreach {index name} [pe_instances] {
+    set top [mean_clock_arrival clk slow]
+    set iterm [[$block findInst $name] findITerm clk]
+    for {set count 0} {$count < 12} {incr count} {
+      set pin [get_pins $name/clk]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set early [expr {$top - [sta::time_sta_ui [dict get $arrivals clk slow]] - $inside}]
+      if {$early < 20.0} break
+      set net [$iterm getNet]
+      set delay [odb::dbInst_create $block $buffer clock_balance_${index}_$count]
+      set wire [odb::dbNet_create $block clock_balance_${index}_${count}_net]
+      $wire setSigType CLOCK
+      lassign [$iterm getAvgXY] found x y
+      $delay setLocation [expr {int($x)}] [expr {int($y)}]
+      $delay setPlacementStatus PLACED
+      $iterm disconnect
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $wire
+      $iterm connect $wire
+      incr inserted
+      estimate_parasitics -placement
+    }
+    puts [format "clock balance: %s %d buffers, registers %.1f ps ahead of the top's" $name $count $early]
+  }
+  return $inserted
+}

@@ -8,6 +8,10 @@ set hold_margin 5
 # whose wires placement estimates with the average layer. Setup is judged after routing.
 set skip_tree_setup_repair 1
 
+# The top's hold repair before routing took over 10 minutes at a margin of 25 ps, which its own
+# paths do not need (hold at -0.9 ps after the tree).
+set route_hold_margin 0
+
 # ROUTING
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
@@ -21,6 +25,7 @@ set extra_fast [list build/pe/pe_cts_fast.lib]
 set eco_slow [list build/pe/pe_slow.lib]
 set eco_fast [list build/pe/pe_fast.lib]
 set pe_latency build/pe/clock_latency_cts_slow.txt
+set eco_pe_latency build/pe/clock_latency_slow.txt
 set clock_rc_layer M6
 # Repair buffers on a net that crosses a PE land half a PE away from the nearest row.
 set displacement {-max_displacement {80 80}}

@@ -21,7 +21,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # whose pins changed lose their wires, and the router patches them in. Setup is left as routed:
 # repair on this scale (the PE's datapath is over 100 ps short at global route) needs the RTL or
 # the floorplan, not buffers.
-if {$hold_before < 0} {
+if {$hold_before < 0 || [llength [info procs balance_block_clocks]]} {
   remove_fillers
   set block [ord::get_db_block]
   set before {}
@@ -32,6 +32,10 @@ if {$hold_before < 0} {
     }
   }
   global_route -start_incremental
+  if {[llength [info procs balance_block_clocks]]} {
+    balance_block_clocks $eco_pe_latency
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  }
   repair_timing -hold -hold_margin 0 -allow_setup_violations
   detailed_placement {*}$displacement
   set touched {}

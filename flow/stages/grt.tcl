@@ -12,7 +12,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # banks' write-data pins lost 30 ps of hold to the routed clock wires. Repairs on
 # global-route parasitics reroute their nets at each change: the PE's setup repair took 20 minutes
 # and its hold repair crashed (signal 11) after a switch back to placement parasitics.
-set route_hold_margin 25
+if {![info exists route_hold_margin]} {
+  set route_hold_margin 25
+}
 estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
