@@ -37,13 +37,19 @@ clean:
 	rm -rf build/pe build/cluster build/signoff
 
 # LAYOUT PICTURES
-# runs/*_layout.png are made here from the final databases and committed.
+# runs/*_place.png and runs/*_layout.png are made here from the placed and the final databases and
+# committed.
 runs/%_layout.png: build/%/final.odb scripts/layout_dump.tcl scripts/layout_picture.py
 	mkdir -p build/pictures
 	ODB=$< BOXES=build/pictures/$*_layout.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
 	BOXES=build/pictures/$*_layout.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
 
-pictures: runs/pe_layout.png runs/cluster_layout.png
+runs/%_place.png: build/%/place.odb scripts/layout_dump.tcl scripts/layout_picture.py
+	mkdir -p build/pictures
+	ODB=$< BOXES=build/pictures/$*_place.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
+	BOXES=build/pictures/$*_place.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
+
+pictures: runs/pe_place.png runs/cluster_place.png runs/pe_layout.png runs/cluster_layout.png
 
 # OWN PHYSICAL TARGETS
 # Utilisation, channels and SLVT share on the final databases, the two levels' IR drop added per

@@ -184,8 +184,8 @@ its result.
        reaches the head of its input and held in the register that already tracked the outputs still
        to take the head flit. The buffered tags move up one place as the head leaves, so the lookup
        starts from a register as before. The top's clk logic now holds 3,499 flops after synthesis.
-     - top scan chain map once it is rebuilt at placement, listed in ``signoff/pending``,
-       ``+test=multicast``
+     - top scan chain map (``flow/cluster/scan_chains.map``, longest clk chain 389 flops, checked by
+       ``make check-floorplan``), ``+test=multicast``
    * - DR-22
      - The reset sequencer had no reset, and its next state looped through the ring handshake. From
        unknown flops the internal reset stayed unknown, so a four-state netlist simulation never
@@ -194,3 +194,29 @@ its result.
      - The link drain is a shift register of the request, and while the ring is in reset the state
        follows from the request and the drain alone, which is the case at power-up.
      - ``make four-state`` (in CI), ``+test=resets``
+   * - DR-23
+     - The plan put the four pairs of banks in one 2 x 2 block in the middle of the PE's north half.
+       The macros block M1 to M4, so no wire could cross the block from west to east, while the
+       write buffer's entries and their gated clock trees reached both side strips and both pin
+       channels. Global routing left 51,202 overflows, 95% of them over the banks, and did not
+       converge.
+     - high
+     - The pairs stand at the west and east edges, the two rows 10.8 um apart, and the logic takes
+       the middle of the PE. Global routing converges with a layer adjustment of 0.10.
+     - PE global route with no overflow (``runs/2026-12-20-clock-tree-and-routing.rst``)
+   * - DR-24
+     - With the banks at the edges, the read-data registers beside them lie about 50 um from the
+       lanes' multipliers, and the lanes' gated clock branch arrives 90 ps before the register tree.
+       The partial-product stage then misses setup by 190 ps at global route.
+     - high
+     - Open. The lanes' clock branch must be balanced with the register tree, and the read-data
+       registers moved into the middle or the multiply split over one more stage (latency goal 9
+       of 10 cycles leaves one).
+     - PE setup after routing, listed in ``signoff/pending``
+   * - DR-25
+     - The top's tree balanced its registers against the PEs' clock pins with the insertion that the
+       PE's Liberty gives, and left the PEs' registers 115 to 135 ps ahead of the top's.
+     - medium
+     - The top's ECO puts buffers ahead of each PE's clock pin until the PE's registers, at its pin
+       arrival plus its own insertion, are within 20 ps of the top's mean.
+     - ``build/cluster/clock_balance.rpt`` at the tree; skew and insertion in flat timing

@@ -278,7 +278,7 @@ reset is ORed into every gate's enable.
    * - route table
      - top
      - ring write, or reset
-   * - router input buffers
+   * - router input buffer data entries
      - top
      - a flit arriving, or reset
 
@@ -590,8 +590,10 @@ before scan insertion, and the storage is cut back if the count stands.
    * - total
      - about 6,700
 
-The top holds about 3,000 flops (router buffers and output registers, route table, ring head,
-sequencer), well within its 10 chains of 400.
+The top holds 3,665 flops after synthesis, 3,499 on clk (router buffers and output registers, route
+table, ring head, sequencer) and 166 on ring_clk. Chains stay within one clock domain, so nine
+clk chains of at most 389 flops and one ring_clk chain hold them (review table DR-21). The
+buffered tags move up one place as the head leaves, so their registers are clocked every cycle.
 
 Memory test
 ~~~~~~~~~~~

@@ -142,3 +142,49 @@ lane 2's partial product register. The read-data registers sit beside the banks,
 about 50 um from the lanes, and their clock arrives at 393 ps on the register tree while the lane's
 register behind the datapath's clock gate gets its edge at 302 ps. That 90 ps of skew against the
 path and the longer wire together cost about 190 ps.
+
+Top clock tree
+--------------
+
+The top's tree was built with the PE's views from its own clock tree (insertion 303.7 ps at SS,
+196.7 ps at FF), so that the top did not wait for the PE's routing. The tree builder put the PEs'
+clock pins on the macro tree with the 51 clock gates and inserted 132 delay buffers to balance
+them with the register tree. The top's registers then see 699 ps of insertion, and the PEs'
+registers are early:
+
+.. code-block:: text
+
+   clk top registers 699.1 ps
+   clk u_pe_0 pin 265.7 ps, registers 569.4 ps, -129.7 ps from the top's
+   clk u_pe_1 pin 277.5 ps, registers 581.2 ps, -117.9 ps from the top's
+   ...
+   clk u_pe_5 pin 260.0 ps, registers 563.7 ps, -135.4 ps from the top's
+
+   stage cts
+   cells 31221
+   wns_ps -99.7
+   tns_ps -28587.0
+   hold_wns_ps -0.9
+
+The top's ECO now adds buffers ahead of each PE's clock pin until the two meet within 20 ps, with
+the final PE's insertion. The setup repair after the tree had not ended after 25 minutes and was
+cut. The worst setup paths are inside the router, from one input's occupancy count through the
+arbitration to another input's write pointer (-99.7 ps), and from the south mesh pins to the
+input registers (-93.1 ps).
+
+PE detailed routing
+-------------------
+
+Detailed routing of the PE ran from the global-route database above for 66 minutes on 8
+threads and was stopped after the 7th round, so that this pass could be handed in. It had not
+converged:
+
+.. code-block:: text
+
+   round             0       1      2      3      4      5      6      7
+   violations   25,491   8,384  7,202  2,092  1,363  1,018    906    819
+
+The last rounds removed about 10% each, which points to a few hundred places that the router
+cannot resolve rather than to a lack of rounds. The markers were not written before the stop,
+so where they lie is not known yet. No routed database, GDS or sign-off run of the PE exists
+from this pass.

@@ -60,3 +60,15 @@ issue, which 18 pressure passes reached without hitting. ``pe_bank_arbiter.sv:19
 ``pe_write_buffer.sv:96`` add stall cycles while the sums stay correct, and the specification
 states neither the buffer depth nor when a sum goes straight to its banks, so no check against it
 can see them.
+
+Route masks at the buffer head
+------------------------------
+
+After the router's input buffers moved the route lookup to the head, the top's draw caught 27 of
+30 and 17 of 20. One new survivor, in ``router_input.sv``, inverts the term that writes an
+arriving tag into the fifth slot of the tag queue when the head leaves in the same cycle. The
+slot is written then only when a flit arrives while the buffer already holds five, which needs a
+sixth flit sent without a credit, and a probe over all 12 runs saw no such cycle. The bench's new
+mixed-tag cases in ``+test=multicast`` catch the same kind of fault in slots 0 to 3 on every input
+(all 270 injected faults that can occur, at seeds 1 to 3), of which the bench before them missed
+27.

@@ -187,6 +187,29 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 3,629
      - :doc:`2026-12-20-clock-tree-and-routing`
 
+   * - route masks at the buffer head
+     - top
+     - clock tree
+     - -99.7
+     - -28,587
+     - -0.9
+     - not run
+     - not run
+     - 31,221
+     - 4,227
+     - :doc:`2026-12-20-clock-tree-and-routing`
+   * - pairs at the edges, detailed routing stopped after 7 rounds
+     - PE
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 at global route
+     - 819 router markers
+     - 53,280
+     - 6,871
+     - :doc:`2026-12-20-clock-tree-and-routing`
+
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.
 
