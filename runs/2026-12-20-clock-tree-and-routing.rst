@@ -188,3 +188,43 @@ The last rounds removed about 10% each, which points to a few hundred places tha
 cannot resolve rather than to a lack of rounds. The markers were not written before the stop,
 so where they lie is not known yet. No routed database, GDS or sign-off run of the PE exists
 from this pass.
+
+Top global routing
+------------------
+
+The top's global-route stage repaired hold first, at a margin of 0, on placement parasitics. It
+found a worst hold slack of -135.8 ps at ``u_router.g_input[8].u_input.in_valid_reg`` (a PE's
+input to the router) and 1,173 endpoints, and inserted 3,515 buffers. Global routing with the
+stock adjustment of 0.25 then ran in its overflow rounds for about 45 minutes without finishing,
+and was stopped. The spine holds the router at 86.9% utilisation of the core around the PEs, and
+the congestion map was not written. No routed database of the top exists from this pass.
+
+Scan shift on the current netlists
+----------------------------------
+
+``make scan-shift-sim`` ran on netlists written from the PE's global-route database and the top's
+clock-tree database (both of the frozen RTL, hold buffers included):
+
+.. code-block:: text
+
+   chain  96     top chain 0  length 388  map 388  inverting 0  PASS
+   ...
+   chain 104     top chain 8  length 389  map 389  inverting 1  PASS
+   chain 105     top chain 9  length 166  map 166  inverting 0  PASS
+   PASS: 106 chains flushed over 882 shifts
+   SCAN-SHIFT PASS
+
+MBIST on the current netlists
+-----------------------------
+
+``make mbist-netlist-sim`` on the same two netlists ran March C- over all 48 banks and read each
+result back over the ring:
+
+.. code-block:: text
+
+   PE 0 bank 0: pass
+   ...
+   PE 5 bank 7: pass
+   MBIST_STATUS 010 (any failed, done, busy), MBIST_CYCLES 2566 clk cycles
+   PASS: 48 banks passed March C- in 2566 clk cycles
+   MBIST-NETLIST PASS

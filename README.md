@@ -15,8 +15,8 @@ ingress in blue, the egress in purple and the ring slice in yellow; cells whose 
 did not keep are grey. The placed top, with the router in red along the spine, is in
 `runs/cluster_place.png`.
 
-The design is **not signed off**. Both levels have clock trees and have been globally
-routed or are being routed, but neither has a routed database, GDS or full `signoff run` yet (see
+The design is **not signed off**. Both levels have clock trees, and the PE is globally routed
+without overflow, but neither level has a routed database, GDS or full `signoff run` yet (see
 "Open" below). `make pictures` draws both levels from the placed databases and, once they exist,
 from the final ones.
 
@@ -30,6 +30,9 @@ from the final ones.
 | top after placement | closes | -91.6 ps, mesh output ports | same |
 | PE global route | no overflow | 0 overflow, M2 and M3 at 46 to 47% | same |
 | PE detailed route | no violation | stopped at 819 markers after 7 rounds | same |
+| top global route | no overflow | stopped after 45 minutes of overflow rounds | same |
+| scan shift through every chain | all 106 chains | 106 of 106 pass (PE after global route, top after its tree) | `make scan-shift-sim`, same record |
+| MBIST on the netlist, read over the ring | all 48 macros | 48 of 48 pass in 2,566 cycles (same netlists) | `make mbist-netlist-sim`, same record |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload` |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
@@ -98,11 +101,12 @@ also needs the Debian package `rumur`, which it installs when missing.
 ## Open
 
 - Neither level has a routed database. The PE's detailed routing stopped at 819 markers after
-  seven rounds (66 minutes), and the top was still in global routing when this pass ended. So no
-  GDS, no full `signoff run`, no flat timing, no IR drop and no hand-off views exist yet, and the
-  netlist simulations of scan and MBIST have run only on earlier netlists (a PE after its clock
-  tree and a placed top of the RTL before the route-mask change). `signoff/pending` lists each
-  check with its state.
+  seven rounds (66 minutes), and the top's global routing had not converged after 45 minutes and
+  was stopped. So no GDS, no full `signoff run`, no flat timing, no IR drop and no hand-off views
+  exist yet. The scan shift simulation flushed all 106 chains, and the MBIST simulation passed all
+  48 macros, on netlists of the frozen RTL taken after global routing (PE) and after the clock
+  tree (top). `signoff/pending` lists each check
+  with its state.
 - Setup is not met: the PE's partial-product stage is 190 ps short at global route, from a gated
   clock branch 90 ps ahead of the register tree and the longer wire from the banks at the edges
   (review table DR-24); the top's router arbitration path and the south mesh inputs are about
