@@ -58,7 +58,9 @@ def main(argv):
     print(f"{result.cells()} cells, {vias} via cells")
     if errors:
         return 1
-    result.write(out_path + ".part")
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    result.write(out_path + ".part", save)
     os.replace(out_path + ".part", out_path)
     return 0
 

@@ -36,6 +36,8 @@ proc balance_block_clocks {latency_path} {
     set top [mean_clock_arrival clk slow]
     set iterm [[$block findInst $name] findITerm clk]
     for {set count 0} {$count < 12} {incr count} {
+      # Arrivals are read from the timing graph, which an inserted buffer leaves stale.
+      sta::worst_slack_cmd max
       set pin [get_pins $name/clk]
       set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
       set early [expr {$top - [sta::time_sta_ui [dict get $arrivals clk slow]] - $inside}]

@@ -17,6 +17,14 @@ if {![info exists route_hold_margin]} {
 }
 estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
+# A level with hardened blocks first delays each block's clock pin until the block's registers
+# meet its own, so that hold is not repaired on paths that the clock skews.
+if {[llength [info procs balance_block_clocks]]} {
+  balance_block_clocks $pe_latency
+  detailed_placement {*}$displacement
+  estimate_parasitics -placement
+  report_level_clocks $build/clock_balance_grt.rpt
+}
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 detailed_placement {*}$displacement
 
