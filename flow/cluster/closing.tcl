@@ -13,7 +13,10 @@ set skip_tree_setup_repair 1
 set route_hold_margin 0
 
 # ROUTING
-set route_adjustment 0.25
+# With 0.25, the horizontal layers overflowed around the router in the middle of the spine
+# (M6 1,625, M4 543, M2 367 after three rounds) and the rounds did not converge in 45 minutes;
+# with 0.10, global routing ended without overflow after ten rounds.
+set route_adjustment 0.10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
