@@ -144,11 +144,12 @@ signoff: pe-final pe-abstract cluster-final
 
 # HAND-OFF VIEWS
 HANDOFF = build/handoff
-handoff: pe-final pe-abstract cluster-final
+handoff: pe-final pe-abstract cluster-final cluster-abstract
 	mkdir -p $(HANDOFF)/pe $(HANDOFF)/cluster $(HANDOFF)/constraints
 	cp build/pe/final.gds build/pe/pe.lef build/pe/pe_slow.lib build/pe/pe_typical.lib build/pe/pe_fast.lib \
 	  build/pe/final.v build/pe/final.spef $(HANDOFF)/pe/
-	cp build/cluster/final.gds build/cluster/final.v build/cluster/final.spef $(HANDOFF)/cluster/
+	cp build/cluster/final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_typical.lib \
+	  build/cluster/cluster_fast.lib build/cluster/final.v build/cluster/final.spef $(HANDOFF)/cluster/
 	cp -r constraints/pe constraints/cluster $(HANDOFF)/constraints/
 	cp flow/pe/scan_chains.map $(HANDOFF)/pe/
 	cp flow/cluster/scan_chains.map $(HANDOFF)/cluster/

@@ -35,7 +35,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-final cluster-cts cluster-grt \
-  cluster-route cluster-eco cluster-final pe-abstract cluster-synth cluster-floorplan cluster-place \
+  cluster-route cluster-eco cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
   check-floorplan check-floorplan-cases scan-maps power-sources
 FORCE:
 
@@ -170,6 +170,19 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(PE)/pe.lef,$(KIT_GDS) $(PE)/final.gds)
 
 cluster-final: $(CLUSTER)/final.gds
+
+# The cluster's own views for the chip: LEF and a timing view of each corner, from the final
+# database, with the PE's final views inside.
+$(CLUSTER)/views.sha: $(CLUSTER)/final.gds $(PE)/pe_slow.lib FORCE
+	$(call stamp,$(CLUSTER)/final.gds $(PE)/pe_slow.lib $(PE)/pe_typical.lib $(PE)/pe_fast.lib $(FLOW_COMMON) \
+	  flow/cluster/setup.tcl flow/cluster/abstract.tcl constraints/cluster/abstract.sdc constraints/cluster/clocks.sdc,$(VTS))
+
+$(CLUSTER)/cluster_slow.lib: $(CLUSTER)/views.sha
+	CORNER=SS $(call openroad,flow/cluster/abstract.tcl,$(CLUSTER)/abstract_slow.log)
+	CORNER=TT $(call openroad,flow/cluster/abstract.tcl,$(CLUSTER)/abstract_typical.log)
+	CORNER=FF $(call openroad,flow/cluster/abstract.tcl,$(CLUSTER)/abstract_fast.log)
+
+cluster-abstract: $(CLUSTER)/cluster_slow.lib
 
 # CLOCK TREE TO ECO
 # The same stage scripts serve both levels; a level's own settings stand in its closing.tcl.

@@ -21,7 +21,11 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # whose pins changed lose their wires, and the router patches them in. Setup is left as routed:
 # repair on this scale (the PE's datapath is over 100 ps short at global route) needs the RTL or
 # the floorplan, not buffers.
-if {$hold_before < 0 || [llength [info procs balance_block_clocks]]} {
+# Hold in a PE reads 4 to 6 ps worse in flat timing than alone, so the ECO keeps a margin.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 6
+}
+if {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks]]} {
   remove_fillers
   set block [ord::get_db_block]
   set before {}
@@ -36,7 +40,7 @@ if {$hold_before < 0 || [llength [info procs balance_block_clocks]]} {
     balance_block_clocks $eco_pe_latency
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   }
-  repair_timing -hold -hold_margin 0 -allow_setup_violations
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
   detailed_placement {*}$displacement
   set touched {}
   foreach inst [$block getInsts] {
@@ -61,7 +65,17 @@ if {$hold_before < 0 || [llength [info procs balance_block_clocks]]} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
+  # The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
+  # touch. Then every signal net loses its wires and is routed again along its global route.
+  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco: detailed routing stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
