@@ -11,7 +11,13 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+# A level may stop the router early; the markers it leaves are in route_drc.rpt, and every
+# fifth round's in route_drc.rpt-N.
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_end_iter \
+  -verbose 1
 
 # FILL
 filler_placement $fill_cells
