@@ -3,6 +3,11 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
+# Before global routing, a margin of 25 ps gave 7,995 hold buffers (44,953 to 53,280 cells, 58.8%),
+# about 4,750 of them on scan shift paths into SI pins, in bins up to 76% dense in the south half,
+# and detailed routing stalled there. With 8 ps, what routing takes away (the banks' write-data
+# pins lost 30 ps to the routed clock wires) is left to the ECO on extracted parasitics.
+set route_hold_margin 8
 
 # ROUTING
 # The stock 0.25 left the PE's global route with overflow around the banks after 30 rounds. At

@@ -8,8 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # HOLD
-# Repaired once more before routing, on placement parasitics with a margin of 25 ps, since the
-# banks' write-data pins lost 30 ps of hold to the routed clock wires. Repairs on
+# Repaired once more before routing, on placement parasitics with a level's margin (25 ps unless
+# the level sets its own); what routing takes away is repaired in the ECO. Repairs on
 # global-route parasitics reroute their nets at each change: the PE's setup repair took 20 minutes
 # and its hold repair crashed (signal 11) after a switch back to placement parasitics.
 if {![info exists route_hold_margin]} {
