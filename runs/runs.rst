@@ -210,6 +210,51 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 6,871
      - :doc:`2026-12-20-clock-tree-and-routing`
 
+   * - pairs at the edges, 15 rounds without a limit (stopped in the 16th)
+     - PE
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 at global route
+     - 267 router markers
+     - 53,280
+     - 6,871
+     - :doc:`2026-12-21-first-pass`
+   * - PE clock pins balanced, layer adjustment 0.25
+     - top
+     - global route stopped
+     - not reported
+     - not reported
+     - not reported
+     - 2,535 after three rounds (trial on the tree's database)
+     - not run
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-first-pass`
+   * - PE clock pins balanced, layer adjustment 0.10
+     - top
+     - global route
+     - -881.4
+     - -600,393
+     - -154.6
+     - 0
+     - not run
+     - 34,582
+     - 4,478
+     - :doc:`2026-12-21-first-pass`
+   * - hold margin 8 ps before global routing
+     - PE
+     - global route
+     - -184.2
+     - -19,292
+     - -59.0
+     - 0
+     - not run
+     - 46,460
+     - 6,375
+     - :doc:`2026-12-21-first-pass`
+
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.
 

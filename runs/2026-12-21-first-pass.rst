@@ -1,0 +1,122 @@
+First pass to GDS and sign-off
+==============================
+
+This record follows both levels from the clock-tree databases of
+:doc:`2026-12-20-clock-tree-and-routing` to routed databases, GDS and the first full sign-off run.
+Figures are quoted from the stage reports (``build/LEVEL/STAGE.rpt``) and logs of the runs named.
+
+Top clock balance before hold repair
+------------------------------------
+
+After the top's tree the PEs' registers saw the clock 115 to 135 ps before the top's registers,
+and hold repair before global routing put 3,515 buffers on the paths out of the PEs. The balance
+that puts buffers ahead of each PE's clock pin was written for the ECO; it now runs first in the
+global-route stage, at the slow corner, against the PE's insertion from its clock-tree views. Its
+first trial stopped on the second buffer: the arrivals were read from a timing graph that the
+inserted buffer had left stale. With a timing update after each buffer:
+
+.. code-block:: text
+
+   clock balance: u_pe_0 5 buffers, registers 7.3 ps ahead of the top's
+   clock balance: u_pe_1 5 buffers, registers 10.2 ps ahead of the top's
+   clock balance: u_pe_2 4 buffers, registers 12.6 ps ahead of the top's
+   clock balance: u_pe_3 4 buffers, registers 15.3 ps ahead of the top's
+   clock balance: u_pe_4 5 buffers, registers 2.0 ps ahead of the top's
+   clock balance: u_pe_5 4 buffers, registers 17.3 ps ahead of the top's
+
+Hold repair then still found 1,000 endpoints, worst -129.3 ps at
+``u_router.g_output[3].u_output.above[4]_reg/SI``, and inserted 3,291 buffers: the remaining
+misses are scan shift paths between the top's own registers, whose tree leaves neighbouring
+registers on gated and free branches far apart. ``ring_clk`` is not balanced: its PE registers
+stand 4 to 77 ps ahead of the top's (``build/cluster/clock_balance_grt.rpt``).
+
+Top global routing
+------------------
+
+The first global route of the top ran 45 minutes of overflow rounds without an end. Trials of
+three rounds each on the top's clock-tree database (hold buffers left out) showed where:
+
+.. code-block:: text
+
+   adjustment   M2 overflow   M4 overflow   M6 overflow
+   0.25         367           543           1,625
+   0.15          66           222           2,046
+   0.10          27            45           1,434
+
+All of it is horizontal, in the middle 160 um of the spine (x 170 to 330 um) and on M6 just over
+the PEs' spine edges: the router's links to the outer PEs and the east and west mesh links all
+run along the spine. The vertical layers stay under 13%. With 0.10 and up to 30 rounds, global
+routing ended after ten rounds with no overflow, and the top now uses 0.10 like the PE.
+
+The global-route stage of the top then reported:
+
+.. code-block:: text
+
+   stage grt
+   cells 34582
+   utilisation_pct 87.0
+   wns_ps -881.4
+   tns_ps -600392.8
+   hold_wns_ps -154.6
+
+Three causes stand in its worst path, from ``u_router.g_input[1].u_input.in_flit[36]_reg`` to
+``u_router.g_output[4].u_output.credits[3]_reg``:
+
+- A net of fan-out 10 and 73.6 fF, driven by a placement buffer, spans most of the spine's length
+  from the router's arbitration to the output ports that sit beside their PEs and edges; its
+  global route on the thin layers takes 550 ps of wire delay. Placement had estimated it with the
+  average layer resistance. Setup is not repaired after global routing at the top, so no buffer
+  splits it.
+- 20 hold buffers stand on the same path: hold repair ahead of global routing put them where the
+  launch register's clock was far later than the capture register's on some other path through
+  the same gates.
+- The top's register tree starts with 16 delay buffers (about 370 ps at SS) that the tree
+  builder put in to meet the insertion that the PEs' Liberty views give, and the PE clock pins
+  then got 4 or 5 buffers more to meet the delayed registers. The top's registers see the edge at
+  about 860 ps at SS.
+
+The worst hold path is an interface input (``mesh_s_rx_valid`` to its input register): its
+budget counts from the mean arrival, and the register's leaf arrives 80 ps after it at FF.
+
+PE detailed routing
+-------------------
+
+The PE's router was run again from the globally routed database, on 8 threads, without a limit
+(64 rounds). Markers after each round (``build/pe/route.log``):
+
+.. code-block:: text
+
+   round      1       2      3      4      5      6    7    8    9   10   11   12   13   14   15
+   markers 25,491  8,384  7,202  2,092  1,363  1,018  906  819  749  608  417  329  299  267  267
+
+The rounds took 15, 12, 10 and 6 minutes, then about 3 to 4 minutes each. The 16th round then
+ran on one thread (one process at 100% CPU) for over 55 minutes without a line in the log, and
+the run was stopped. The router cannot be asked where it stands during a round, and the markers
+are written only at its end, so their places are not known from this run. The route stage now
+stops the PE after 14 rounds and writes the markers every fifth round.
+
+A count on the globally routed database (10 um bins, cells other than macros, taps and fill)
+found the densest bins in the PE's south half, below the banks, at 60 to 76% with 100 to 215 hold
+buffers each. Of the 7,995 hold buffers that the repair before global routing had inserted at a
+25 ps margin, about 4,750 drive scan SI pins (arbiter 2,366, ingress 1,178, ring slice 561,
+lanes 495); a shift path from one flop's output to the next one's SI needs two to three buffers to
+meet 25 ps. A replay stopped after 14 rounds was started and then given up for a run with an 8 ps
+margin before global routing, which leaves what routing takes away to the ECO on extracted
+parasitics.
+
+With the 8 ps margin the global-route stage of the PE reported (623 endpoints repaired with 1,179
+buffers, instead of 7,995):
+
+.. code-block:: text
+
+   stage grt
+   cells 46460
+   utilisation_pct 56.4
+   wns_ps -184.2
+   tns_ps -19291.6
+   hold_wns_ps -59.0
+
+The run with the 8 ps margin writes its markers every fifth round. After the 10th round, 441
+markers, 391 of them in one spot of about 20 x 30 um at x 40 to 60 um, y 20 to 50 um: the lower
+right corner of bank 5 (x 31 to 48 um, y 43 to 85 um), where its pins on the east edge meet the
+logic of the middle and the south half. Most are end-of-line keep-outs and shorts on M2 to M4.

@@ -15,28 +15,28 @@ ingress in blue, the egress in purple and the ring slice in yellow; cells whose 
 did not keep are grey. The placed top, with the router in red along the spine, is in
 `runs/cluster_place.png`.
 
-The design is **not signed off**. Both levels have clock trees, and the PE is globally routed
-without overflow, but neither level has a routed database, GDS or full `signoff run` yet (see
-"Open" below). `make pictures` draws both levels from the placed databases and, once they exist,
-from the final ones.
+The design is **not signed off**. Both levels are globally routed without overflow; neither has
+a finished detailed route, GDS or full `signoff run` yet (see "Open" below). `make pictures` draws
+both levels from the placed databases and, once they exist, from the final ones.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.25 ns (800 MHz) | not met: PE setup -189.7 ps at global route, top -99.7 ps after its tree | runs/2026-12-20-clock-tree-and-routing.rst |
+| clock `clk` | 1.25 ns (800 MHz) | not met: PE setup -184.2 ps at global route, top -881.4 ps at global route | runs/2026-12-21-first-pass.rst |
 | PE setup after placement, SS, OCV 5%, 38 ps uncertainty | closes | +0.3 ps (pairs at the edges) | runs/2026-12-20-clock-tree-and-routing.rst |
 | PE after its clock tree, setup and hold | closes | +11.2 ps, hold +8.7 ps | same |
 | top after placement | closes | -91.6 ps, mesh output ports | same |
-| PE global route | no overflow | 0 overflow, M2 and M3 at 46 to 47% | same |
-| PE detailed route | no violation | stopped at 819 markers after 7 rounds | same |
-| top global route | no overflow | stopped after 45 minutes of overflow rounds | same |
+| PE registers against the top's, `clk`, SS | balanced | 2 to 17 ps ahead after 4 or 5 buffers per PE clock pin (115 to 135 ps before); `ring_clk` not balanced, 4 to 77 ps ahead | runs/2026-12-21-first-pass.rst |
+| PE global route | no overflow | 0 overflow, M2 and M3 at 45 to 46% (hold margin 8 ps) | runs/2026-12-21-first-pass.rst |
+| PE detailed route | no violation | 267 markers after 15 rounds, then a 16th round on one thread for over 55 minutes (hold margin 25 ps); the run with 8 ps stops after 14 rounds | runs/2026-12-21-first-pass.rst |
+| top global route | no overflow | 0 overflow after ten rounds at a layer adjustment of 0.10 (0.25 did not converge) | runs/2026-12-21-first-pass.rst |
 | scan shift through every chain | all 106 chains | 106 of 106 pass (PE after global route, top after its tree) | `make scan-shift-sim`, same record |
 | MBIST on the netlist, read over the ring | all 48 macros | 48 of 48 pass in 2,566 cycles (same netlists) | `make mbist-netlist-sim`, same record |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload` |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE utilisation | 53% | 53.1% placed, 58.8% at global route | runs/2026-12-20-clock-tree-and-routing.rst |
+| PE utilisation | 53% | 53.1% placed, 56.4% at global route (hold margin 8 ps; 58.8% at 25 ps) | runs/2026-12-21-first-pass.rst |
 | channels between partitions | at most 12 um | 11.664 um (placed top) | `make layout-targets` on the placed databases |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | 10, longest 389 (3,499 clk and 166 ring_clk flops) | flow/cluster/scan_chains.map |
@@ -100,21 +100,24 @@ also needs the Debian package `rumur`, which it installs when missing.
 
 ## Open
 
-- Neither level has a routed database. The PE's detailed routing stopped at 819 markers after
-  seven rounds (66 minutes), and the top's global routing had not converged after 45 minutes and
-  was stopped. So no GDS, no full `signoff run`, no flat timing, no IR drop and no hand-off views
-  exist yet. The scan shift simulation flushed all 106 chains, and the MBIST simulation passed all
-  48 macros, on netlists of the frozen RTL taken after global routing (PE) and after the clock
-  tree (top). `signoff/pending` lists each check
-  with its state.
-- Setup is not met: the PE's partial-product stage is 190 ps short at global route, from a gated
-  clock branch 90 ps ahead of the register tree and the longer wire from the banks at the edges
-  (review table DR-24); the top's router arbitration path and the south mesh inputs are about
-  100 ps short after its tree.
-- The top's tree left the PEs' registers 115 to 135 ps ahead of its own; the balance by buffers
-  ahead of each PE's clock pin is written into the top's ECO but has not run (DR-25).
-- The PE's hold repair before routing uses a 25 ps margin, which took it from 44,953 to 53,280
-  cells (58.8% utilisation); the shift paths need far less.
+- Neither level has a final database, GDS or full `signoff run` yet, so there is no flat timing,
+  no IR drop and no hand-off view, and the netlist simulations have run only on netlists of the
+  frozen RTL from before detailed routing (all 106 chains flushed; MBIST passed all 48 macros).
+  `signoff/pending` lists each check with its state.
+- PE detailed routing: at a 25 ps hold margin before global routing, the router reached 267
+  markers after 15 rounds and then spent over 55 minutes in its 16th on one thread. With an 8 ps
+  margin (1,179 hold buffers instead of 7,995) and a stop after 14 rounds, PE_ROUTE_STATE
+- Top detailed routing TOP_ROUTE_STATE
+- Setup is far from met. The PE's partial-product stage is 184 ps short at global route: about
+  82 ps of it is the path itself (bank read-data register through the operand select and the
+  multiplier's partial products, 1,267 ps) and about 103 ps the lanes' gated clock branch
+  arriving before the register tree (review table DR-24). The top is 881 ps short at global route: a fan-out-10
+  arbitration net along the spine with 550 ps of wire on the thin layers, hold buffers put on
+  setup-critical paths by the repair before global routing, and about 860 ps of clock insertion
+  from the 16 delay buffers that the tree builder put ahead of the top's register tree
+  (runs/2026-12-21-first-pass.rst). The top repairs no setup after placement.
+- The top's `ring_clk` is not balanced against the PEs' (4 to 77 ps).
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
-- The cluster's own LEF and Liberty are not among the hand-off views yet.
+- ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
+  check is the only one.
