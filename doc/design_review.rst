@@ -217,6 +217,26 @@ its result.
      - The top's tree balanced its registers against the PEs' clock pins with the insertion that the
        PE's Liberty gives, and left the PEs' registers 115 to 135 ps ahead of the top's.
      - medium
-     - The top's ECO puts buffers ahead of each PE's clock pin until the PE's registers, at its pin
-       arrival plus its own insertion, are within 20 ps of the top's mean.
-     - ``build/cluster/clock_balance.rpt`` at the tree; skew and insertion in flat timing
+     - Buffers go ahead of each PE's clock pin until the PE's registers, at its pin arrival plus
+       its own insertion, are within 20 ps of the top's mean: at the top's global-route stage,
+       before hold repair, against the PE's clock-tree views (4 or 5 buffers per PE, 2 to 17 ps
+       left), and again in the ECO against its final views. ``ring_clk`` is not balanced yet.
+     - ``runs/2026-12-21-first-pass.rst``; skew and insertion in flat timing
+   * - DR-26
+     - The PE's detailed routing stalls. With 7,995 hold buffers (25 ps margin before global
+       routing, most of them on scan shift paths) its 16th round ran on one thread for over an
+       hour at 267 markers; with 1,179 (8 ps) its 12th round did the same at 441 markers, 391 of
+       them at the lower right corner of bank 5, where the bank's pins meet the middle's logic.
+     - high
+     - Open. The banks' pin corners need a keep-out or a placement blockage, or the pairs turned
+       so that their pins face the middle's channel.
+     - ``runs/2026-12-21-first-pass.rst``; ``pe:routing`` in ``signoff/pending``
+   * - DR-27
+     - The top misses setup by 881 ps at global route. A fan-out-10 arbitration net runs along the
+       spine on the thin layers (550 ps of wire), the repair before global routing put hold
+       buffers on setup-critical paths, and the tree put 16 delay buffers ahead of the top's
+       registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
+     - high
+     - Open. The top needs setup repair after global routing, a tree that reaches the PEs' clock
+       pins early rather than delaying its own registers, and hold repair after that.
+     - ``runs/2026-12-21-first-pass.rst``; ``cluster:slack`` in ``signoff/pending``

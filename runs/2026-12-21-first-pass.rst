@@ -116,7 +116,34 @@ buffers, instead of 7,995):
    tns_ps -19291.6
    hold_wns_ps -59.0
 
-The run with the 8 ps margin writes its markers every fifth round. After the 10th round, 441
-markers, 391 of them in one spot of about 20 x 30 um at x 40 to 60 um, y 20 to 50 um: the lower
+The run with the 8 ps margin writes its markers every fifth round. Its markers per round:
+
+.. code-block:: text
+
+   round      1      2      3      4      5      6    7    8    9   10   11
+   markers 24,225  7,536  6,520  2,096  1,370  1,134  919  811  718  613  441
+
+Its rounds took longer (up to 8 minutes) with the top's router running beside it on 8 threads.
+Its 12th round, started at 07:12, went on one thread after about ten minutes, like the 16th round
+of the earlier run, and had not ended at 07:35, when this record was written. After the 11th
+round (``route_drc.rpt-10.rpt``), 441 markers, 391 of them in one spot of about 20 x 30 um at x 40 to 60 um, y 20 to 50 um: the lower
 right corner of bank 5 (x 31 to 48 um, y 43 to 85 um), where its pins on the east edge meet the
 logic of the middle and the south half. Most are end-of-line keep-outs and shorts on M2 to M4.
+
+The same spot is the likely cause of both stalls: a router worker that covers it has far more to
+do than the others, and the round waits for it. The next attempt is at the floorplan: a
+placement blockage or wider keep-out at the banks' pin corners, or the pairs turned so that the
+pins of bank 1 and bank 5 face the middle's channel rather than its corner.
+
+Top detailed routing
+--------------------
+
+The top's router started at 05:00 on 8 threads from the globally routed database. Markers per
+round:
+
+.. code-block:: text
+
+   round      1       2       3      4      5      6      7      8
+   markers 34,790  16,692  16,609  8,606  5,804  4,679  4,106  3,827
+
+Its rounds took 12 to 45 minutes. It had not ended when this record was written.

@@ -255,6 +255,29 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 6,375
      - :doc:`2026-12-21-first-pass`
 
+   * - hold margin 8 ps before global routing, stop after 14 rounds
+     - PE
+     - detailed route, 12th round on one thread, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 at global route
+     - 441 router markers after 11 rounds
+     - 46,460
+     - 6,375
+     - :doc:`2026-12-21-first-pass`
+   * - layer adjustment 0.10
+     - top
+     - detailed route, not ended at the commit
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 at global route
+     - 3,827 router markers after 8 rounds
+     - 34,582
+     - 4,478
+     - :doc:`2026-12-21-first-pass`
+
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.
 

@@ -106,14 +106,18 @@ also needs the Debian package `rumur`, which it installs when missing.
   `signoff/pending` lists each check with its state.
 - PE detailed routing: at a 25 ps hold margin before global routing, the router reached 267
   markers after 15 rounds and then spent over 55 minutes in its 16th on one thread. With an 8 ps
-  margin (1,179 hold buffers instead of 7,995) and a stop after 14 rounds, PE_ROUTE_STATE
-- Top detailed routing TOP_ROUTE_STATE
-- Setup is far from met. The PE's partial-product stage is 184 ps short at global route: about
-  82 ps of it is the path itself (bank read-data register through the operand select and the
-  multiplier's partial products, 1,267 ps) and about 103 ps the lanes' gated clock branch
-  arriving before the register tree (review table DR-24). The top is 881 ps short at global route: a fan-out-10
-  arbitration net along the spine with 550 ps of wire on the thin layers, hold buffers put on
-  setup-critical paths by the repair before global routing, and about 860 ps of clock insertion
+  margin (1,179 hold buffers instead of 7,995) and a stop after 14 rounds, it reached 441
+  markers after 11 rounds, 391 of them at the lower right corner of bank 5, and its 12th round
+  then went on one thread as well; the markers' spot points at the floorplan around the banks'
+  pins.
+- Top detailed routing had 3,827 markers after 8 rounds (rounds of 12 to 45 minutes) and had not
+  ended at this commit.
+- Setup is far from met. The PE's partial-product stage is 184 ps short at global route: about 82
+  ps of it is the path itself (bank read-data register through the operand select and the
+  multiplier's partial products, 1,267 ps) and about 103 ps the lanes' gated clock branch arriving
+  before the register tree (review table DR-24). The top is 881 ps short at global route: a
+  fan-out-10 arbitration net along the spine with 550 ps of wire on the thin layers, hold buffers put
+  on setup-critical paths by the repair before global routing, and about 860 ps of clock insertion
   from the 16 delay buffers that the tree builder put ahead of the top's register tree
   (runs/2026-12-21-first-pass.rst). The top repairs no setup after placement.
 - The top's `ring_clk` is not balanced against the PEs' (4 to 77 ps).
