@@ -226,10 +226,12 @@ its result.
      - The PE's detailed routing stalls. With 7,995 hold buffers (25 ps margin before global
        routing, most of them on scan shift paths) its 16th round ran on one thread for over an
        hour at 267 markers; with 1,179 (8 ps) its 12th round did the same at 441 markers, 391 of
-       them at the lower right corner of bank 5, where the bank's pins meet the middle's logic.
+       them at and below the lower right corner of bank 5, where the south half's wiring turns
+       into the middle between the banks.
      - high
-     - Open. The banks' pin corners need a keep-out or a placement blockage, or the pairs turned
-       so that their pins face the middle's channel.
+     - Open. The spot holds cells at 72 to 86% density in 5 um bins, beside 276 of the bank
+       arbiter's registers; it is to be spread at placement (lower target density, padding or a blockage at the banks'
+       lower corners) and judged at global route.
      - ``runs/2026-12-21-first-pass.rst``; ``pe:routing`` in ``signoff/pending``
    * - DR-27
      - The top misses setup by 881 ps at global route. A fan-out-10 arbitration net runs along the

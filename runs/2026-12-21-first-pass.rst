@@ -43,9 +43,9 @@ three rounds each on the top's clock-tree database (hold buffers left out) showe
    0.15          66           222           2,046
    0.10          27            45           1,434
 
-All of it is horizontal, in the middle 160 um of the spine (x 170 to 330 um) and on M6 just over
-the PEs' spine edges: the router's links to the outer PEs and the east and west mesh links all
-run along the spine. The vertical layers stay under 13%. With 0.10 and up to 30 rounds, global
+Nearly all of it is horizontal (one M5 overflow at 0.15), in the middle 160 um of the spine (x 170
+to 330 um) and on M6 just over the PEs' spine edges: the router's links to the outer PEs and the
+east and west mesh links all run along the spine. The vertical layers stay at or under 15%. With 0.10 and up to 30 rounds, global
 routing ended after ten rounds with no overflow, and the top now uses 0.10 like the PE.
 
 The global-route stage of the top then reported:
@@ -126,14 +126,21 @@ The run with the 8 ps margin writes its markers every fifth round. Its markers p
 Its rounds took longer (up to 8 minutes) with the top's router running beside it on 8 threads.
 Its 12th round, started at 07:12, went on one thread after about ten minutes, like the 16th round
 of the earlier run, and had not ended at 07:35, when this record was written. After the 11th
-round (``route_drc.rpt-10.rpt``), 441 markers, 391 of them in one spot of about 20 x 30 um at x 40 to 60 um, y 20 to 50 um: the lower
-right corner of bank 5 (x 31 to 48 um, y 43 to 85 um), where its pins on the east edge meet the
-logic of the middle and the south half. Most are end-of-line keep-outs and shorts on M2 to M4.
+round (``route_drc.rpt-10.rpt``), 441 markers, 391 of them in one spot of about 20 x 30 um at x 40
+to 60 um, y 20 to 50 um: at and below the lower right corner of bank 5 (x 31 to 48 um, y 43 to
+85 um, placed R0 with its pins on its west edge at x 32 um), where the south half's wiring turns
+into the middle's columns between the banks. Most are end-of-line keep-outs and shorts on M2 to
+M4.
 
-The same spot is the likely cause of both stalls: a router worker that covers it has far more to
-do than the others, and the round waits for it. The next attempt is at the floorplan: a
-placement blockage or wider keep-out at the banks' pin corners, or the pairs turned so that the
-pins of bank 1 and bank 5 face the middle's channel rather than its corner.
+That spot may also have stalled the first run, whose markers were not written, so this is not
+shown for it: a router worker that covers a spot with far more to do than the others holds up
+the round. A count in 5 um bins on the 8 ps global-route database puts the densest cells there:
+x 45 to 65 um, y 20 to 30 um at 72 to 86%. The box x 40 to 65 um, y 18 to 45 um holds 1,321
+cells whose module names synthesis did not keep, 276 arbiter registers, 276 hold buffers and 171
+repair buffers. Most of that logic is likely the bank arbiter's, which reaches all eight banks;
+the netlist alone does not show it, since the flat cells carry no module name. The next attempt spreads it at placement (a lower target density or padding for
+its cells, or a blockage at the banks' lower corners), judged at global route before detailed
+routing.
 
 Top detailed routing
 --------------------
