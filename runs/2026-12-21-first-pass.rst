@@ -120,12 +120,14 @@ The run with the 8 ps margin writes its markers every fifth round. Its markers p
 
 .. code-block:: text
 
-   round      1      2      3      4      5      6    7    8    9   10   11
-   markers 24,225  7,536  6,520  2,096  1,370  1,134  919  811  718  613  441
+   round      1      2      3      4      5      6    7    8    9   10   11   12   13
+   markers 24,225  7,536  6,520  2,096  1,370  1,134  919  811  718  613  441  418  340
 
-Its rounds took longer (up to 8 minutes) with the top's router running beside it on 8 threads.
-Its 12th round, started at 07:12, went on one thread after about ten minutes, like the 16th round
-of the earlier run, and had not ended at 07:35, when this record was written. After the 11th
+Its rounds took longer (8 to 11.5 minutes from the 10th on) with the top's router, and later a CI
+trial, running beside it on 8 threads each. From the 12th round on, each round ended with one
+worker on one thread for several minutes (the process at 100% CPU with no line in the log); the
+12th and 13th took 10.8 and 11.5 minutes. The 14th and last, started at 07:39, had not ended at
+08:05, when this record was last written. After the 11th
 round (``route_drc.rpt-10.rpt``), 441 markers, 391 of them in one spot of about 20 x 30 um at x 40
 to 60 um, y 20 to 50 um: at and below the lower right corner of bank 5 (x 31 to 48 um, y 43 to
 85 um, placed R0 with its pins on its west edge at x 32 um), where the south half's wiring turns

@@ -107,8 +107,9 @@ also needs the Debian package `rumur`, which it installs when missing.
 - PE detailed routing: at a 25 ps hold margin before global routing, the router reached 267
   markers after 15 rounds and then spent over 55 minutes in its 16th on one thread. With an 8 ps
   margin (1,179 hold buffers instead of 7,995) and a stop after 14 rounds, it reached 441
-  markers after 11 rounds, 391 of them at and below the lower right corner of bank 5, and its
-  12th round then went on one thread as well (review table DR-26).
+  markers after 11 rounds (391 of them at and below the lower right corner of bank 5) and 340
+  after 13; its rounds from the 12th took 11 minutes each, most of it one worker on one thread,
+  and the 14th and last had not ended at this commit (review table DR-26).
 - Top detailed routing had 3,827 markers after 8 rounds (rounds of 12 to 45 minutes) and had not
   ended at this commit.
 - Setup is far from met. The PE's partial-product stage is 184 ps short at global route: about 82
