@@ -223,10 +223,10 @@ its result.
        left), and again in the ECO against its final views. ``ring_clk`` is not balanced yet.
      - ``runs/2026-12-21-first-pass.rst``; skew and insertion in flat timing
    * - DR-26
-     - One spot holds up the PE's detailed routing. With 7,995 hold buffers (25 ps margin before global
-       routing, most of them on scan shift paths) its 16th round ran on one thread for over an
-       hour at 267 markers; with 1,179 (8 ps) its rounds from the 12th took 11 minutes each, most
-       of it on one thread, at 441, 418 and 340 markers, 391 of the 441 at and below the lower
+     - The PE's detailed routing does not end in time. With 7,995 hold buffers (25 ps margin
+       before global routing, most of them on scan shift paths) its 16th round ran on one thread
+       for over 55 minutes at 267 markers; with 1,179 (8 ps) its rounds from the 12th took 11
+       minutes each, most of it on one thread, at 441, 418 and 340 markers, 391 of the 441 at and below the lower
        right corner of bank 5, where the south half's wiring turns into the middle.
      - high
      - Open. The spot holds cells at 72 to 86% density in 5 um bins, beside 276 of the bank

@@ -15,7 +15,7 @@ set route_hold_margin 8
 set route_adjustment 0.10
 # The detailed router took the PE from 25,491 markers after its first round to 267 after its
 # 14th (about 2 h on 8 threads), stayed there in the 15th, then ran its 16th on one thread for
-# over an hour. It stops after 14 rounds; what is left stands in route_drc.rpt and in the
+# over 55 minutes. It stops after 14 rounds; what is left stands in route_drc.rpt and in the
 # sign-off's routing and drc checks.
 set route_end_iter 14
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
