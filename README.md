@@ -29,7 +29,7 @@ both levels from the placed databases and, once they exist, from the final ones.
 | top after placement | closes | -91.6 ps, mesh output ports | same |
 | PE registers against the top's, `clk`, SS | balanced | 2 to 17 ps ahead after 4 or 5 buffers per PE clock pin (115 to 135 ps before); `ring_clk` not balanced, 4 to 77 ps ahead | runs/2026-12-21-first-pass.rst |
 | PE global route | no overflow | 0 overflow, M2 and M3 at 45 to 46% (hold margin 8 ps) | runs/2026-12-21-first-pass.rst |
-| PE detailed route | no violation | 267 markers after 15 rounds, then a 16th round on one thread for over 55 minutes (hold margin 25 ps); the run with 8 ps stops after 14 rounds | runs/2026-12-21-first-pass.rst |
+| PE detailed route | no violation | 267 markers after 15 rounds, then a 16th round on one thread for over 55 minutes (hold margin 25 ps); at 8 ps, 340 markers after 13 of its 14 rounds, the 14th not ended at this commit | runs/2026-12-21-first-pass.rst |
 | top global route | no overflow | 0 overflow after ten rounds at a layer adjustment of 0.10 (0.25 did not converge) | runs/2026-12-21-first-pass.rst |
 | scan shift through every chain | all 106 chains | 106 of 106 pass (PE after global route, top after its tree) | `make scan-shift-sim`, same record |
 | MBIST on the netlist, read over the ring | all 48 macros | 48 of 48 pass in 2,566 cycles (same netlists) | `make mbist-netlist-sim`, same record |
