@@ -17,8 +17,21 @@ set route_hold_margin 0
 # (M6 1,625, M4 543, M2 367 after three rounds) and the rounds did not converge in 45 minutes;
 # with 0.10, global routing ended without overflow after ten rounds.
 set route_adjustment 0.10
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# The detailed router took the top from 34,790 markers after its first round to 3,827 after its
+# eighth, in rounds of 11 to 28 minutes on 8 threads. It stops after eight rounds, so that the
+# routed top exists in a working day; what is left stands in route_drc.rpt and in the sign-off's
+# routing and drc checks. The ECO's router works on the nets that it touched and on those
+# markers, and stops after four rounds.
+set route_end_iter 7
+set eco_end_iter 3
+# Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
+# (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
+set fill_cells {}
+foreach tag {R L} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # VIEWS AND CONSTRAINTS
 set repair_sdc constraints/cluster/repair.sdc

@@ -15,11 +15,19 @@ set route_hold_margin 8
 set route_adjustment 0.10
 # The detailed router took the PE from 25,491 markers after its first round to 267 after its
 # 14th (about 2 h on 8 threads), stayed there in the 15th, then ran its 16th on one thread for
-# over 55 minutes. It stops after 14 rounds; what is left stands in route_drc.rpt and in the
-# sign-off's routing and drc checks.
+# over 55 minutes. With the hold margin of 8 ps it ended its 15 rounds (0 to 14) at 256 markers
+# after 2 h 22 min on 8 threads. It stops after those rounds; what is left stands in
+# route_drc.rpt and in the sign-off's routing and drc checks. The ECO's router stops after six.
 set route_end_iter 14
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set eco_end_iter 5
+# Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
+# (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
+set fill_cells {}
+foreach tag {R L} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # VIEWS AND CONSTRAINTS
 set repair_sdc constraints/pe/repair.sdc

@@ -28,6 +28,9 @@ if {![info exists eco_hold_margin]} {
 if {![info exists route_end_iter]} {
   set route_end_iter 64
 }
+if {![info exists eco_end_iter]} {
+  set eco_end_iter $route_end_iter
+}
 if {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks]]} {
   remove_fillers
   set block [ord::get_db_block]
@@ -70,14 +73,14 @@ if {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks
   global_route -end_incremental
   # The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
   # touch. Then every signal net loses its wires and is routed again along its global route.
-  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]} {
     puts "eco: detailed routing stopped ($message); routing every signal net again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
   }
   filler_placement $fill_cells
   global_connect

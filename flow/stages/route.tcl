@@ -18,6 +18,8 @@ if {![info exists route_end_iter]} {
 }
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_end_iter \
   -verbose 1
+# Kept before fill, so that a failure after the router does not cost the routing.
+write_stage $build/route_unfilled.odb
 
 # FILL
 filler_placement $fill_cells
