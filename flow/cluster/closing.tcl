@@ -21,9 +21,9 @@ set route_adjustment 0.10
 # eighth, in rounds of 11 to 28 minutes on 8 threads. It stops after eight rounds, so that the
 # routed top exists in a working day; what is left stands in route_drc.rpt and in the sign-off's
 # routing and drc checks. The ECO's router works on the nets that it touched and on those
-# markers, and stops after four rounds.
+# markers, and stops after two rounds.
 set route_end_iter 7
-set eco_end_iter 3
+set eco_end_iter 1
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

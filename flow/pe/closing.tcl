@@ -17,9 +17,10 @@ set route_adjustment 0.10
 # 14th (about 2 h on 8 threads), stayed there in the 15th, then ran its 16th on one thread for
 # over 55 minutes. With the hold margin of 8 ps it ended its 15 rounds (0 to 14) at 256 markers
 # after 2 h 22 min on 8 threads. It stops after those rounds; what is left stands in
-# route_drc.rpt and in the sign-off's routing and drc checks. The ECO's router stops after six.
+# route_drc.rpt and in the sign-off's routing and drc checks. The ECO's router stops after two
+# rounds: the rounds that work on the spot of DR-26 take 10 to 17 minutes each.
 set route_end_iter 14
-set eco_end_iter 5
+set eco_end_iter 1
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
