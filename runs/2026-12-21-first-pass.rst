@@ -156,3 +156,47 @@ round:
    markers 34,790  16,692  16,609  8,606  5,804  4,679  4,106  3,827
 
 Its rounds took 12 to 45 minutes. It had not ended when this record was written.
+
+PE detailed routing to its round limit, and fill
+------------------------------------------------
+
+The run with the 8 ps margin and the limit of 15 rounds (0 to 14) ended its router after
+2 h 22 min on 8 threads (``build/pe/route.log``):
+
+.. code-block:: text
+
+   round     13   14   15
+   markers  340  306  256
+
+The stage then stopped in filler placement, ``[ERROR DPL-0050] No fillers found for LVTN``: the
+fill list named RVT fillers and decaps only, and the detailed placer fills the gaps beside LVT
+cells with LVT fillers. No routed database was written. Both levels now list the fillers and
+decaps in both flavours (``filler_placement`` with the new list on the PE's global-route database:
+85,319 fillers placed, ``check_placement`` clean), and the route stage writes
+``route_unfilled.odb`` straight after the router. The run was started again from the same global
+route database on 8 threads at 08:58; its rounds repeat the first run's markers (24,225 after the
+first round, 441 after the 11th).
+
+Placement trials for the congested spot
+---------------------------------------
+
+Two trials from the PE's floorplan, each on 4 threads beside the routers, judged at placement
+and global route (``boxarea``: cell area in the box x 40 to 65 um, y 18 to 45 um, 675 um2):
+
+.. code-block:: text
+
+   trial                                       box cells (um2)   placement WNS   global route
+   as built                                    286.6 (42%)       +0.3 ps         0 overflow
+   -routability_driven global placement        286.0 (42%)       -2.6 ps         not run
+   partial blockage x 36-66, y 14-50, 40%      121.3 (18%)       -4.4 ps         31 overflow
+
+The box holds 42% cell area at placement and 48% after the clock tree (321.2 um2: 254 hold
+buffers, 76 clock buffers), so the 72 to 86% of single 5 um bins is local. Routability-driven
+placement inflated the cells by 0.2% in total and left the box as it was: at placement the
+router's estimate sees no congestion there. The partial blockage emptied the box but moved the
+overflow to the mouths of the west pin channel between banks 4 and 5: 31 overflows on M2 to M5,
+along its south mouth at y = 43 um (x 17 to 32 um) and on x = 45 um in the row channel (y 85 to
+96 um). The spot is where the wires from the middle of the PE turn around bank 5's south-east
+corner into that pin channel, so the congestion follows the bank pins' access, not the cells'
+density. Both trials were discarded. The next attempt is in the floorplan: a wider south mouth
+or row channel for the west pairs, or the pairs' orientation, judged at global route.

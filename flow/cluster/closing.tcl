@@ -24,6 +24,11 @@ set route_adjustment 0.10
 # markers, and stops after two rounds.
 set route_end_iter 7
 set eco_end_iter 1
+# The top's ECO (balance on the PE's final insertion, hold repair, two rounds of routing) is left
+# out of the first pass: its hold repair alone took about 40 minutes at global route, and the
+# full sign-off run of the top needs the routed database the same day. The top stands as routed,
+# against the PE's clock-tree views.
+set eco_repair 0
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

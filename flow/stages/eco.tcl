@@ -31,7 +31,14 @@ if {![info exists route_end_iter]} {
 if {![info exists eco_end_iter]} {
   set eco_end_iter $route_end_iter
 }
-if {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks]]} {
+# A level may leave the ECO out (eco_repair 0, with its reason in closing.tcl): the routed
+# database then passes through unchanged.
+if {![info exists eco_repair]} {
+  set eco_repair 1
+}
+if {!$eco_repair} {
+  puts "eco: left out at this level"
+} elseif {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks]]} {
   remove_fillers
   set block [ord::get_db_block]
   set before {}
@@ -70,7 +77,9 @@ if {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks
     }
   }
   puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental
+  # The ECO's global route sees the detailed routes around it: on the PE's 220 nets it stopped on
+  # GRT-0116 (congestion). The detailed router resolves what is left, and reports what it cannot.
+  global_route -end_incremental -allow_congestion
   # The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
   # touch. Then every signal net loses its wires and is routed again along its global route.
   if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]} {
