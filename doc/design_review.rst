@@ -229,9 +229,12 @@ its result.
        minutes each, most of it on one thread, at 441, 418 and 340 markers, 391 of the 441 at and below the lower
        right corner of bank 5, where the south half's wiring turns into the middle.
      - high
-     - Open. The spot holds cells at 72 to 86% density in 5 um bins, beside 276 of the bank
-       arbiter's registers; it is to be spread at placement (lower target density, padding or a blockage at the banks'
-       lower corners) and judged at global route.
+     - Open. The router now stops after 15 rounds, at 256 markers (2 h 22 min on 8 threads).
+       Two placement trials did not help: routability-driven placement saw no congestion there
+       and left it as it was, and a partial blockage over the spot emptied it but moved 31
+       global-route overflows to the mouths of the pin channel between banks 4 and 5. The spot is
+       where the middle's wires turn around bank 5 into that channel, so the next attempt is in
+       the floorplan (a wider mouth or row channel, or the pairs' orientation).
      - ``runs/2026-12-21-first-pass.rst``; ``pe:routing`` in ``signoff/pending``
    * - DR-27
      - The top misses setup by 881 ps at global route. A fan-out-10 arbitration net runs along the
@@ -239,6 +242,21 @@ its result.
        buffers on setup-critical paths, and the tree put 16 delay buffers ahead of the top's
        registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
      - high
-     - Open. The top needs setup repair after global routing, a tree that reaches the PEs' clock
-       pins early rather than delaying its own registers, and hold repair after that.
+     - Open. Routed and extracted, the top misses by 443.6 ps; its worst path carries 27 hold
+       buffers (about 750 ps), ten of them straight after the launch register, where the hold
+       path that they serve now has 100 ps to spare at FF: hold repair before routing met a skew
+       that routing took away. Setup repair on the global-route database ran an hour without
+       ending its first pass. The top needs a tree that reaches the PEs' clock pins early rather
+       than delaying its own registers, hold repair only on routed parasitics, and the surplus
+       hold buffers removed.
      - ``runs/2026-12-21-first-pass.rst``; ``cluster:slack`` in ``signoff/pending``
+   * - DR-28
+     - The top's detailed routing stops at 3,827 markers after eight rounds. 3,821 of them lie in
+       the spine (y = 140 to 172 um), 3,596 of those between x = 200 and 350 um, around the router,
+       most on M2 to M4.
+     - high
+     - Open. The spine is 25.92 um high and carries the router's 10 ports and the links along it;
+       the router's cells need more room or fewer wires across its middle (more spine rows, or
+       the output ports placed beside their PEs).
+     - ``runs/2026-12-21-first-pass.rst``; ``cluster:routing`` and ``cluster:drc`` in
+       ``signoff/pending``

@@ -155,7 +155,35 @@ round:
    round      1       2       3      4      5      6      7      8
    markers 34,790  16,692  16,609  8,606  5,804  4,679  4,106  3,827
 
-Its rounds took 12 to 45 minutes. It had not ended when this record was written.
+Its rounds took 12 to 45 minutes. It was stopped before the end of that session. The stage now
+stops the top's router after eight rounds; run again from the same global route on 7 threads at
+08:58 beside the PE's router, it repeated these markers and ended at 11:21 (2 h 24 min), and the
+stage reported, with extracted parasitics:
+
+.. code-block:: text
+
+   stage route
+   cells 133090          (fill included)
+   wns_ps -443.6
+   tns_ps -103377.9
+   hold_wns_ps -75.4
+
+Of the 3,827 markers (1,542 end-of-line keep-outs, 1,199 shorts, 479 spacing; 1,732 on M2, 836 on
+M3, 829 on M4), 3,821 lie in the spine (y = 140 to 172 um) and 3,596 of those between x = 200 and
+350 um, around the router (review table DR-28).
+
+The worst setup path runs from ``u_router.g_input[2].u_input.count[1]_reg`` to
+``u_router.g_output[4].u_output.credits[3]_reg`` and carries 27 hold buffers (about 750 ps), ten
+of them straight after the launch register. A query on the routed database
+(``report_checks -path_delay min -through`` the first of them, FF, extracted) finds the hold
+path that they serve, into ``u_router.g_input[2].u_input.buffer_tag[3]_reg``, at +100.1 ps: the
+repair before routing met a skew between the two registers that the routed tree no longer has
+(42 ps between their clock pins now). Setup repair on the top's global-route database
+(``repair_timing -setup``, 4 threads) was stopped by its one-hour limit before its first pass
+had ended (review table DR-27).
+
+The top's ECO is left out of this pass, so that its full sign-off run can follow on the same
+day; the top's GDS is written from the routed database.
 
 PE detailed routing to its round limit, and fill
 ------------------------------------------------
@@ -200,3 +228,15 @@ along its south mouth at y = 43 um (x 17 to 32 um) and on x = 45 um in the row c
 corner into that pin channel, so the congestion follows the bank pins' access, not the cells'
 density. Both trials were discarded. The next attempt is in the floorplan: a wider south mouth
 or row channel for the west pairs, or the pairs' orientation, judged at global route.
+
+PE ECO
+------
+
+The PE's ECO started from the routed database (setup +106.6 ps, hold -16.4 ps, extracted). Hold
+repair at a 6 ps margin found 819 endpoints and ended with ``RSZ-0064`` (not all within margin);
+220 nets lost their wires. The incremental global route then stopped on ``GRT-0116``
+(congestion): it counts the detailed routes around those nets. With ``-allow_congestion`` it
+passed, and the detailed router ended in a segmentation fault while it read the route guides,
+about 14 minutes into the stage. The PE's ECO is left out of this pass, and the PE's GDS is
+written from the routed database.
+

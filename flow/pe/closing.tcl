@@ -21,6 +21,10 @@ set route_adjustment 0.10
 # rounds: the rounds that work on the spot of DR-26 take 10 to 17 minutes each.
 set route_end_iter 14
 set eco_end_iter 1
+# The ECO is left out of the first pass: after repairing 819 hold endpoints (margin 6 ps) and
+# the incremental global route of 220 nets, the detailed router ended in a segmentation fault
+# while it read the route guides. The PE stands as routed (hold -16.4 ps at FF).
+set eco_repair 0
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
