@@ -1,6 +1,8 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 
+# Liberty only sets the units that the wire model needs.
+read_libs $vts
 read_db $build/eco.odb
 write_stage $build/final.odb
 write_def $build/final.def
