@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed netlist"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is in the PE's port list of the plan; the top holds the PE's resets inactive in shift mode, and the PE has no clock mux, so the PE reads none of it"
+
 # PORT BUDGETS
 # One set for all six placements, against the mean clock arrival at the PE's registers.
 [[timing.port]]

@@ -11,6 +11,19 @@ if {![info exists eco_slow]} {
 read_clocked_stage $build/route.odb $repair_sdc $vts $eco_slow $eco_fast
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# A level may leave the ECO out (eco_repair 0, with its reason in closing.tcl): the routed
+# database then passes through unchanged, copied before extraction, which drops the router's
+# patch wires (the sign-off found none in a database written after it, and the deck 10,052 V1
+# enclosure markers).
+# The repair below still writes its database after extraction, so it loses them too: open.
+if {![info exists eco_repair]} {
+  set eco_repair 1
+}
+if {!$eco_repair} {
+  file copy -force $build/route.odb $build/eco.odb.part
+  file rename -force $build/eco.odb.part $build/eco.odb
+}
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -30,11 +43,6 @@ if {![info exists route_end_iter]} {
 }
 if {![info exists eco_end_iter]} {
   set eco_end_iter $route_end_iter
-}
-# A level may leave the ECO out (eco_repair 0, with its reason in closing.tcl): the routed
-# database then passes through unchanged.
-if {![info exists eco_repair]} {
-  set eco_repair 1
 }
 if {!$eco_repair} {
   puts "eco: left out at this level"
@@ -97,5 +105,7 @@ if {!$eco_repair} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 }
 
-write_stage $build/eco.odb
+if {$eco_repair} {
+  write_stage $build/eco.odb
+}
 report_routed_stage eco $build
