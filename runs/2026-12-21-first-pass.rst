@@ -240,3 +240,49 @@ passed, and the detailed router ended in a segmentation fault while it read the 
 about 14 minutes into the stage. The PE's ECO is left out of this pass, and the PE's GDS is
 written from the routed database.
 
+Final databases and GDS
+-----------------------
+
+With the ECO left out at both levels, the final stage writes each level's database, DEF, netlist
+(fill and taps left out), SPEF and GDS from the routed database. Its first run stopped in
+``set_kit_rc``: ``set_wire_rc`` needs the units that Liberty sets, and the stage read none; it now
+reads the cell views first. The GDS writer reported 139 cells and 10 via cells for the PE, and
+191 cells and 38 via cells for the top with the PE's GDS inside.
+
+The first full sign-off run of the PE then found no patch wire in the database (a note of its
+routing check: ``extract_parasitics`` drops them) and 11,652 DRC markers, 10,052 of them V1
+enclosure by M2 and 1,584 corner spacing on M2 and M3: the ECO stage had written the routed
+database after its own extraction. A level without ECO now copies ``route.odb`` before
+extracting, and both levels were written again. The PE's DRC markers went from 11,652 to 10 and
+the missing GDS wires from 3 to none. The ECO's repair path still writes its database after
+extraction; that stays open for the next pass.
+
+PE sign-off
+-----------
+
+``signoff run signoff/pe.toml --record`` on the second final database (``build/signoff/pe``):
+
+.. code-block:: text
+
+   setup, func, SS     -207.7 ps   bank_rdata[100]_reg to a lane's product_partial_high, 422 endpoints
+   hold, func, FF       -59.9 ps   u_arbiter.u_buffer.data[396]_reg to a lane register's SI
+   hold, shift, SS     -107.3 ps   u_ring.snap_request_reg into its synchroniser
+   router violations    256
+   DRC markers           10        (15,442 more in 14 rules that stock blocks break too, not judged)
+   LVS                   32 shorts
+   IR drop              0.44% (3.07 mV), static, VDD and VSS fed over the M5 pins
+   power                39.0 mW, 30.3 of it the banks
+   clock insertion      322 ps at SS, skew 224.5 ps, clock slew 124.2 ps at TT
+   utilisation          56.44%
+
+The flow's own figure for the routed PE, +106.6 ps setup after ``extract_parasitics``, is 314 ps
+better than the sign-off's: the route stage's report does not stand for setup, and its cause is
+not known yet. The equivalence of the final netlist with the synthesis netlist passes; against
+the RTL, 463 of 6,146 registers and 512 of 600 bank inputs are not proved, downstream of 61
+registers that pair with no partner by name (the age matrix ``u_arbiter.u_buffer.older[4][*]``,
+``u_arbiter.store_source[*]`` and ``queue_free[*]`` among them), while the gate-level bench on
+the final netlist passes. That run's verdict was FAIL: it read the pending list of its start,
+whose rows for the checks that now pass (gatesim, equiv, placement, macros, grid, antenna,
+power, ir, corners, parasitics, levels, goals, record, and structure once ``scan_mode`` is listed
+as the PE's unread input) fail as stale.
+

@@ -1,0 +1,20 @@
+name,figure,value
+pe,bench_cycles,12596
+pe,bench_ingress_latency_cycles,9
+pe,bench_mbist_cycles,2566
+pe,bench_weights_per_cycle,5.869
+pe,bench_workload_end_ns,8874
+pe,bench_workload_start_ns,6393
+pe,cell_area_um2,6374.87
+pe,core_area_um2,21415.1
+pe,die_area_um2,21499.1
+pe,excepted_endpoints,760
+pe,exceptions,10
+pe,hold_slack_ns,-0.107293
+pe,max_delays_ns,1.25
+pe,period_ns,1.25
+pe,power_mw,39.043
+pe,setup_slack_ns,-0.207728
+pe,synth_cells,40139
+pe,timed_endpoints,39111
+pe,wire_length_um,433558

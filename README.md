@@ -15,9 +15,12 @@ ingress in blue, the egress in purple and the ring slice in yellow; cells whose 
 did not keep are grey. The placed top, with the router in red along the spine, is in
 `runs/cluster_place.png`.
 
-The design is **not signed off**. Both levels are globally routed without overflow; neither has
-a finished detailed route, GDS or full `signoff run` yet (see "Open" below). `make pictures` draws
-both levels from the placed databases and, once they exist, from the final ones.
+The design is **not signed off**. Both levels are routed and written to GDS, and `signoff run` has
+run in full on both (runs/2026-12-21-first-pass.rst): setup, hold, routing, DRC and LVS are open
+at both levels, each open check with its figure in `signoff/pending`. `make pictures` draws both
+levels from the placed and the final databases.
+
+![PE partition, final](runs/pe_layout.png)
 
 ## Targets and results
 
