@@ -14,7 +14,11 @@ set ::clock_tree_built 1
 read_sdc constraints/cluster/abstract.sdc
 set_kit_rc
 set_propagated_clock [all_clocks]
+# The timer sees no wire load from extract_parasitics in the session that runs it: the
+# extraction is written out and read back.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/abstract_$view.spef
+read_spef $build/abstract_$view.spef
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$block.lef
 }

@@ -33,7 +33,12 @@ if {$source eq "cts"} {
   estimate_parasitics -placement
   set view cts_$view
 } else {
+  # The timer sees no wire load from extract_parasitics in the session that runs it (a net of
+  # 8.8 fF of wire read as pin load alone, and the PE's setup 314 ps better than the sign-off's):
+  # the extraction is written out and read back.
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/abstract_$view.spef
+  read_spef $build/abstract_$view.spef
 }
 write_timing_model -library_name ${block}_$view -cell_name $block $build/${block}_$view.lib
 
