@@ -13,10 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # A level may leave the ECO out (eco_repair 0, with its reason in closing.tcl): the routed
-# database then passes through unchanged, copied before extraction, which drops the router's
-# patch wires (the sign-off found none in a database written after it, and the deck 10,052 V1
-# enclosure markers).
-# The repair below still writes its database after extraction, so it loses them too: open.
+# database then passes through unchanged. This session does not extract the routed database,
+# since extraction drops the router's patch wires (the sign-off found none in a database written
+# after it, and the deck 10,052 V1 enclosure markers); it times it on the route stage's SPEF.
 if {![info exists eco_repair]} {
   set eco_repair 1
 }
@@ -24,7 +23,7 @@ if {!$eco_repair} {
   file copy -force $build/route.odb $build/eco.odb.part
   file rename -force $build/eco.odb.part $build/eco.odb
 }
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_spef $build/route.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -57,9 +56,9 @@ if {!$eco_repair} {
     }
   }
   global_route -start_incremental
+  # The balance buffers' new nets have no parasitics until the router has drawn them.
   if {[llength [info procs balance_block_clocks]]} {
     balance_block_clocks $eco_pe_latency
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   }
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
   detailed_placement {*}$displacement
@@ -102,10 +101,10 @@ if {!$eco_repair} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-}
-
-if {$eco_repair} {
+  # Written before the extraction, which drops the router's patch wires.
   write_stage $build/eco.odb
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
 }
 report_routed_stage eco $build

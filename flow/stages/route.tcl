@@ -27,5 +27,10 @@ global_connect
 check_placement -verbose
 
 write_stage $build/route.odb
+# The timer sees no wire load from extract_parasitics in the session that runs it: the extraction
+# is written out and read back. The ECO reads the same SPEF, so that it need not extract the
+# routed database, which drops the router's patch wires.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_routed_stage route $build
