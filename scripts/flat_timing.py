@@ -140,6 +140,7 @@ def main():
                 f"| {slack_ps(levels['top'], 'setup', mode, corner)} / {slack_ps(levels['top'], 'hold', mode, corner)} |")
             notes.append(f"{label}: libraries {figures.get('vts', '-')}, {figures.get('crossing_drivers', '-')} drivers "
                          f"on nets across a PE edge, {figures.get('unannotated', '-')} drivers without parasitics, "
+                         f"{figures.get('floating_drivers', '-')} drivers without a load, "
                          f"{figures.get('unclocked', '-')} clock pins without a clock")
             for check in ("setup", "hold"):
                 for level in ("pe", "top"):

@@ -181,7 +181,26 @@ proc run_session {} {
   if {![dict exists $counted whole] || ![dict exists $counted part]} {
     error "report_parasitic_annotation gave no counts"
   }
-  dict set results unannotated [dict get $counted whole]
+  # A driver whose net has no load (a tree's dummy load, a kept net whose readers synthesis
+  # removed) has no wire and needs none: it is counted, not failed.
+  set floating {}
+  set loaded {}
+  foreach pin $unannotated {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+      error "unannotated driver $pin has no net"
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] == 0 && [llength $outputs] == 0} {
+      lappend floating $pin
+    } else {
+      lappend loaded $pin
+    }
+  }
+  set unannotated $loaded
+  dict set results unannotated [llength $unannotated]
+  dict set results floating_drivers [llength $floating]
   if {$complete} {
     set crossing [dict remove $crossing {*}[dict keys $partial]]
     dict set results partially_unannotated [dict size $partial]

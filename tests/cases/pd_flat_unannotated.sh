@@ -1,5 +1,5 @@
 # expect: drivers have no parasitics
-# The PE's slow-corner parasitics without the section of the first net that has a driver.
+# The PE's slow-corner parasitics without the section of the first net that has a driver and a load.
 set -eu
 test -f "$PE_OUT/parasitics/SS.spef"
 mkdir -p "$CASE_DIR/pe/parasitics" "$CASE_DIR/cluster"
@@ -14,13 +14,14 @@ for spef in "$PE_OUT"/parasitics/*.spef; do
 done
 rm "$CASE_DIR/pe/parasitics/SS.spef"
 awk '
-    /^\*D_NET/ { inside = 1; section = ""; driven = 0 }
+    /^\*D_NET/ { inside = 1; section = ""; driven = 0; loaded = 0 }
     inside {
         section = section $0 "\n"
         if ($1 == "*I" && $3 == "O") driven = 1
+        if ($1 == "*I" && $3 == "I") loaded = 1
         if ($1 == "*END") {
             inside = 0
-            if (driven && !dropped) dropped = 1
+            if (driven && loaded && !dropped) dropped = 1
             else printf "%s", section
         }
         next
