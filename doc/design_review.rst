@@ -242,7 +242,8 @@ its result.
        buffers on setup-critical paths, and the tree put 16 delay buffers ahead of the top's
        registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
      - high
-     - Open. Routed and extracted, the top misses by 443.6 ps; its worst path carries 27 hold
+     - Open. Routed, the top misses by 805.5 ps at sign-off (the route stage's 443.6 ps had no
+       wire load, DR-29); its worst path carries 27 hold
        buffers (about 750 ps), ten of them straight after the launch register, where the hold
        path that they serve now has 100 ps to spare at FF: hold repair before routing met a skew
        that routing took away. Setup repair on the global-route database ran an hour without
@@ -260,3 +261,47 @@ its result.
        the output ports placed beside their PEs).
      - ``runs/2026-12-21-first-pass.rst``; ``cluster:routing`` and ``cluster:drc`` in
        ``signoff/pending``
+   * - DR-29
+     - The flow's routed figures disagree with the sign-off's: the PE's route stage reported setup
+       +106.6 ps where the sign-off reads -207.7 ps. In the session that runs
+       ``extract_parasitics`` the timer sees no wire load (``report_net clk``: 0.00 fF of wire,
+       8.84 fF with the SPEF read), so the route and ECO reports, the first pass's ECO hold repair
+       and the PE's final timing views were computed on pin loads alone.
+     - high
+     - Fixed in the flow. The timing views write the extraction out and read it back (the PE's
+       final clk insertion at SS went from 218.3 to 291.0 ps; the top's sign-off reads these
+       views); the route stage does the same and the ECO times the routed database on that SPEF,
+       without extracting it. The ECO stage now reports the PE at -207.7 ps and -59.8 ps hold,
+       the sign-off's figures. The route stage's new report waits for the next routing.
+     - ``runs/2026-12-21-rebuild-and-signoff.rst``
+   * - DR-30
+     - The top's VDD drops 11.97% at SS. The drop is local to the spine's lowest and highest rows
+       (66 to 69 mV mean, against at most 7 mV in the rows between): their VDD rails, on the edge
+       of the PEs' 1.08 um halo, have no M2 to M5 via stack between x = 200 and 300 um and are fed
+       along M2 from the die's ends.
+     - high
+     - Open. The next floorplan keeps the core grid's stacks on the rails at the halo's edge, or
+       starts the spine's rows clear of them; ``signoff run --only ir`` judges it.
+     - ``runs/2026-12-21-rebuild-and-signoff.rst``; ``cluster:ir`` in ``signoff/pending``
+   * - DR-31
+     - 2,203 crossings between clk and ring_clk had no entry (189 in the PE, 2,014 at the top).
+       All belong to the handshakes of the specification: toggles into two-flop synchronisers,
+       the ring reset, held words taken on a synchronised toggle, and the scan ports.
+     - medium
+     - Fixed. Each group is a [[crossing]] entry with its scheme and reason; crossings passes at
+       both levels. The bench does not assert that the held words stand still between toggle and
+       echo: the mutants that load the PE's status snapshot on either side of the handshake
+       (``pe_ring_slice.sv`` lines 327 and 363) survive the bench, and gate-level simulation
+       compiles the same bench without the RTL's hierarchy, so such an assertion needs a place
+       that both can compile.
+     - ``runs/2026-12-21-rebuild-and-signoff.rst``
+   * - DR-32
+     - The top's GDS breaks M6.W.2 (M6 at most 640 nm wide) 695 times in the 320 windows that the
+       sign-off's deck ran, all over the die, on the lines of the M8 straps and at the M5 straps'
+       4.32 um pitch, where the grid's M5 to M8 via stacks stand: their M6 pads likely take the
+       1.6 um width of the M8 straps.
+     - high
+     - Open. The stacks' M6 pads must stay within 640 nm (smaller via arrays at the M8
+       crossings, or M8 straps that the stacks meet in narrower pieces); judged by
+       ``signoff run --only drc``.
+     - ``runs/2026-12-21-rebuild-and-signoff.rst``; ``cluster:drc`` in ``signoff/pending``

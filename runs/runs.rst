@@ -278,6 +278,40 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 4,478
      - :doc:`2026-12-21-first-pass`
 
+   * - rebuild, PE route to its 15th round
+     - PE
+     - detailed route (fill, extraction)
+     - -207.7 (sign-off, SS)
+     - -20,250 (sign-off)
+     - -59.9 (FF), -107.3 (shift, SS)
+     - 0 at global route
+     - 256 router markers, 10 DRC markers
+     - 46,460
+     - 6,375
+     - :doc:`2026-12-21-rebuild-and-signoff`
+   * - rebuild, top route to its eighth round
+     - top
+     - detailed route (fill, extraction)
+     - -805.5 (sign-off, SS)
+     - -528,100 (sign-off)
+     - -113.3 (FF)
+     - 0 at global route
+     - 3,818 router markers, 1,110 DRC markers
+     - 34,582
+     - 4,478
+     - :doc:`2026-12-21-rebuild-and-signoff`
+   * - PE ECO trial on the sign-off's SPEF, two router rounds
+     - PE
+     - ECO detailed route, not taken into the flow
+     - -310.0
+     - not reported
+     - +2.9 (FF), -103.6 (shift, SS)
+     - 0 (incremental, congestion allowed)
+     - 569 router markers
+     - 46,934
+     - not reported
+     - :doc:`2026-12-21-rebuild-and-signoff`
+
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.
 

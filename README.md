@@ -16,48 +16,62 @@ did not keep are grey. The placed top, with the router in red along the spine, i
 `runs/cluster_place.png`.
 
 The design is **not signed off**. Both levels are routed and written to GDS, and `signoff run` has
-run in full on both (runs/2026-12-21-first-pass.rst): setup, hold, routing, DRC and LVS are open
-at both levels, each open check with its figure in `signoff/pending`. `make pictures` draws both
-levels from the placed and the final databases.
+run in full on both (runs/2026-12-21-rebuild-and-signoff.rst): the PE's run ends **SIGNOFF OPEN**,
+with rtl, routing, drc, lvs, slack, clocks and electrical open, and the top's run ends
+**SIGNOFF OPEN** as well, with routing, ir, drc, lvs, slack, clocks, electrical and levels open.
+Each open check stands with its figure in `signoff/pending`. `make pictures` draws both levels
+from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
+The final PE, coloured as above, fill, decaps and taps left out: the clock tree, hold and repair
+buffers carry no module name and are grey with the rest. The final top is in `runs/cluster_layout.png`.
+
 ## Targets and results
+
+Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
+`signoff run signoff/cluster.toml --record`, with the sign-off configuration of commit 5a4fb50,
+on the databases that `make` rebuilt from commit e5969fc and the PE's timing views written again
+by commit 5a4fb50 (runs/2026-12-21-rebuild-and-signoff.rst);
+`runs/signoff.csv` holds their main figures. Setup is at SS and hold at every corner, with 5% OCV
+on cells and nets and 10% on the typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk` | 1.25 ns (800 MHz) | not met: PE setup -184.2 ps at global route, top -881.4 ps at global route | runs/2026-12-21-first-pass.rst |
-| PE setup after placement, SS, OCV 5%, 38 ps uncertainty | closes | +0.3 ps (pairs at the edges) | runs/2026-12-20-clock-tree-and-routing.rst |
-| PE after its clock tree, setup and hold | closes | +11.2 ps, hold +8.7 ps | same |
-| top after placement | closes | -91.6 ps, mesh output ports | same |
-| PE registers against the top's, `clk`, SS | balanced | 2 to 17 ps ahead after 4 or 5 buffers per PE clock pin (115 to 135 ps before); `ring_clk` not balanced, 4 to 77 ps ahead | runs/2026-12-21-first-pass.rst |
-| PE global route | no overflow | 0 overflow, M2 and M3 at 45 to 46% (hold margin 8 ps) | runs/2026-12-21-first-pass.rst |
-| PE detailed route | no violation | 267 markers after 15 rounds, then a 16th round on one thread for over 55 minutes (hold margin 25 ps); at 8 ps, 340 markers after 13 of its 14 rounds, the 14th not ended at this commit | runs/2026-12-21-first-pass.rst |
-| top global route | no overflow | 0 overflow after ten rounds at a layer adjustment of 0.10 (0.25 did not converge) | runs/2026-12-21-first-pass.rst |
-| scan shift through every chain | all 106 chains | 106 of 106 pass (PE after global route, top after its tree) | `make scan-shift-sim`, same record |
-| MBIST on the netlist, read over the ring | all 48 macros | 48 of 48 pass in 2,566 cycles (same netlists) | `make mbist-netlist-sim`, same record |
-| weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload` |
+| clock `clk`, PE | 1.25 ns (800 MHz) | not met: setup -207.7 ps at SS (422 endpoints, bank read data into the lanes' partial products); hold -59.9 ps at FF in func, -107.3 ps at SS in shift | PE sign-off |
+| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -805.5 ps at SS (1,031 endpoints, router credits), mesh outputs -173.4 ps; hold -113.3 ps at FF | top sign-off |
+| routing | no violation | PE 256 router markers after 15 rounds; top 3,818 after 8 rounds, nearly all in the spine around the router | both sign-off runs |
+| DRC (ASAP7 deck) | no marker | PE 10 markers in one spot (x 49 to 54 um, y 33 to 38 um) in 45 of 224 windows; top 1,110 markers in 320 of 1,600 windows: 695 M6 pads of the grid's via stacks over the die, the rest in the spine and at each PE copy's own spot | both sign-off runs |
+| LVS (metal traced to pins) | no short or open | PE 32 shorts, top 189 shorts (a VDD to VSS short among them) | both sign-off runs |
+| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE 0.44%; top VDD 11.97% (the spine's two edge rows, review table DR-30), VSS 5.66% | both sign-off runs |
+| IR drop, both levels added | at most 2% per rail | not met: VDD 12.36% (6.14% at a PE's pins), VSS 6.10%, nearly all of it the top's own drop | `make ir-sum` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -805.5 ps at SS (as the top alone); hold -215.1 ps at FF into the top's ring output registers (-113.3 ps with the PE's timing view), -203.2 ps at SS in shift inside a PE | `make flat-timing` |
+| clock arrival, PEs' registers against the top's, SS, func | balanced | clk: PEs' 703.2 to 915.1 ps (mean 759.8), top's 693.7 to 879.0 ps (mean 806.2); `ring_clk`: PEs' 553.2 to 624.1 ps, top's 716.5 to 1,050.0 ps, not balanced | `make flat-timing` |
+| clock slew | at most 60 ps | PE 124.2 ps at TT on 13 of 6,175 clock pins; top 165.7 ps on 20 of 3,665 | both sign-off runs |
+| top port registers against the mean arrival | within 62.5 ps | up to 104.2 ps (11 of 329 registers) | top sign-off |
+| data slew | at most 320 ps | PE 472 pins over at SS (worst 583 ps); top 210 (worst 1,144 ps) | both sign-off runs |
+| scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
+| MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring | `make mbist-netlist-sim` |
+| weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload`, both sign-off runs |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE utilisation | 53% | 53.1% placed, 56.4% at global route (hold margin 8 ps; 58.8% at 25 ps) | runs/2026-12-21-first-pass.rst |
-| channels between partitions | at most 12 um | 11.664 um (placed top) | `make layout-targets` on the placed databases |
+| PE utilisation | 53% | 53.1% placed, 56.44% final (tree, hold and repair buffers) | PE sign-off, `make layout-targets` |
+| channels between partitions | at most 12 um | 11.664 um between PEs; 9.720 and 3.456 um to abutting clusters | `make layout-targets` |
+| SLVT share | at most 28% of cells | 0% (PE 0 of 46,460 cells, top 0 of 34,582): synthesis and repair use LVT and RVT only | `make layout-targets` |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | 10, longest 389 (3,499 clk and 166 ring_clk flops) | flow/cluster/scan_chains.map |
-| SLVT share | at most 28% of cells | 0%: synthesis and repair use LVT and RVT only | flow/synth.tcl, flow/lib/common.tcl |
-| line and branch coverage | at least 90% | 100% at both levels, two exclusions with reasons | `signoff run --only coverage`, in CI |
-| static IR drop | 2% per rail (0.6% PE, 1.4% top) | not run | |
-| flat timing in all modes with parasitics | closes | not run | |
+| line and branch coverage | at least 90% | 100% at both levels, five points left out with reasons | both sign-off runs, and CI |
+| PE power, cluster workload | | 39.0 mW, 30.3 mW of it the banks | PE sign-off |
 
-The bench figures come from `signoff run signoff/cluster.toml --only bench` and the coverage
-figures from `--only coverage`, on the RTL of the commit that adds this table. Placement timing is
-at SS with ideal clocks and placement parasitics, timing after the tree with propagated clocks and
-placement parasitics, and at global route with its parasitics. The throughput, latency and MBIST
-figures rest on the typical-only SRAM model and are estimates in that sense.
+Stage figures before sign-off (placement, tree, global route) are in `runs/runs.rst`. The
+throughput, latency and MBIST figures rest on the typical-only SRAM model and are estimates in
+that sense.
 
-Closed so far: the testbench (12 runs) passes, mutants meet both bars at both levels (PE 26 of 30
-and 18 of 20, top 27 of 30 and 17 of 20), coverage is 100% of lines and branches, early sign-off
-passes at both levels, the floorplan check passes with every chain under 400 flops, the four-state
-reset simulation passes, and `make model` passes with every failing variant rejected.
+Closed: crossings at both levels (every clk to ring_clk crossing listed with its scheme), the
+bench (12 runs), coverage, mutants at both levels, equivalence of the final netlists with
+synthesis, the top's comparison with the RTL, the gate-level bench at both levels, placement,
+grid, macros, power, corners, parasitics, constraints and exceptions, the PE's IR drop, the
+floorplan check, the four-state reset simulation and `make model`.
 
 ## RTL freeze
 
@@ -103,28 +117,44 @@ also needs the Debian package `rumur`, which it installs when missing.
 
 ## Open
 
-- Neither level has a final database, GDS or full `signoff run` yet, so there is no flat timing,
-  no IR drop and no hand-off view, and the netlist simulations have run only on netlists of the
-  frozen RTL from before detailed routing (all 106 chains flushed; MBIST passed all 48 macros).
-  `signoff/pending` lists each check with its state.
-- PE detailed routing: at a 25 ps hold margin before global routing, the router reached 267
-  markers after 15 rounds and then spent over 55 minutes in its 16th on one thread. With an 8 ps
-  margin (1,179 hold buffers instead of 7,995) and a stop after 14 rounds, it reached 441
-  markers after 11 rounds (391 of them at and below the lower right corner of bank 5) and 340
-  after 13; its rounds from the 12th took 11 minutes each, most of it one worker on one thread,
-  and the 14th and last had not ended at this commit (review table DR-26).
-- Top detailed routing had 3,827 markers after 8 rounds (rounds of 12 to 45 minutes) and had not
-  ended at this commit.
-- Setup is far from met. The PE's partial-product stage is 184 ps short at global route: about 82
-  ps of it is the path itself (bank read-data register through the operand select and the
-  multiplier's partial products, 1,267 ps) and about 103 ps the lanes' gated clock branch arriving
-  before the register tree (review table DR-24). The top is 881 ps short at global route: a
-  fan-out-10 arbitration net along the spine with 550 ps of wire on the thin layers, hold buffers put
-  on setup-critical paths by the repair before global routing, and about 860 ps of clock insertion
-  from the 16 delay buffers that the tree builder put ahead of the top's register tree
-  (runs/2026-12-21-first-pass.rst). The top repairs no setup after placement.
-- The top's `ring_clk` is not balanced against the PEs' (4 to 77 ps).
+Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
+
+- Setup at both levels (review tables DR-24 and DR-27). The PE misses by 207.7 ps on the path from
+  the bank read-data register through the operand select into the lanes' partial products, part
+  of it the lanes' gated clock branch arriving before the register tree. The top misses by
+  -805.5 ps: its worst paths carry hold buffers that the repair before routing put there for a
+  skew that routing took away, a fan-out-10 arbitration net runs along the spine on the thin
+  layers, and the tree put 16 delay buffers ahead of the top's registers. The top repairs no setup
+  after placement.
+- Hold, slews and clock slews after routing: the ECO is left out at both levels. A trial of the
+  PE's ECO on the sign-off's parasitics met func hold but lost 102 ps of setup and left 569
+  router markers after two rounds (runs/2026-12-21-rebuild-and-signoff.rst). The shift-mode hold
+  misses in the PE are the ring slice's crossings, which the repair constraints leave without a
+  hold check.
+- Routing, DRC and LVS. The PE's router leaves 256 markers, most where the wires from the middle
+  of the PE turn round bank 5 into its pin channel (DR-26); two placement trials moved the
+  congestion but did not remove it, and the next attempt is in the floorplan. The top's router
+  leaves 3,818 markers in the spine around the router (DR-28), and their shorts, a VDD to
+  VSS short among them, stand in its LVS. The cause of the top's 11.97% VDD drop is not yet known;
+  that short is one candidate.
+- The PE's comparison with the RTL: 463 of 6,146 registers and 512 of 600 bank inputs are not
+  proved, downstream of the write buffer's age matrix, which synthesis takes as a memory, and of
+  registers that stand under the same name in both designs and find no partner. Equivalence with
+  the synthesis netlist and the gate-level bench pass.
+- The flow's routed databases of this pass were reported from the session that extracts, in
+  which the timer sees no wire load (+106.6 ps for the PE against the sign-off's -207.7 ps,
+  review table DR-29). The timing views, the route stage and the ECO stage now read their SPEF
+  back; the ECO stage, run again on the routed PE, reports -207.7 ps setup and -59.8 ps hold. The
+  route stage's new report is first seen at the next routing.
+- The top's `ring_clk` is not balanced against the PEs': flat, the PEs' ring registers see it at
+  553.2 to 624.1 ps at SS and the top's at 716.5 to 1,050.0 ps. The top's ring output registers
+  hang on a repair chain on the tree (192.5 ps at FF), which sets the flat hold miss of -215.1 ps
+  and the top's clock slew miss; flat hold is 102 ps worse there than the top's own run reads
+  with the PE's timing view.
+- The crossings check judges structure only: that the words of each handshake stand still between
+  the toggle and its echo follows from their load enables and is not asserted in the bench.
+- The sign-off's DRC runs on 45 of the PE's 224 windows, drawn at random.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
-  check is the only one.
+  check is N/A for the kit.
