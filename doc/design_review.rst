@@ -280,8 +280,9 @@ its result.
        of the PEs' 1.08 um halo, have no M2 to M5 via stack between x = 200 and 300 um and are fed
        along M2 from the die's ends.
      - high
-     - Open. The next floorplan keeps the core grid's stacks on the rails at the halo's edge, or
-       starts the spine's rows clear of them; ``signoff run --only ir`` judges it.
+     - Open. pdngen ends the spine's M5 straps at the first rail of their net inside the spine.
+       A floorplan trial with the rows' halo 0.27 um taller put the stacks on every rail; the next
+       floorplan of the top takes it, judged by ``signoff run --only ir``.
      - ``runs/2026-12-21-rebuild-and-signoff.rst``; ``cluster:ir`` in ``signoff/pending``
    * - DR-31
      - 2,203 crossings between clk and ring_clk had no entry (189 in the PE, 2,014 at the top).

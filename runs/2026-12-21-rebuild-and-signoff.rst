@@ -144,9 +144,17 @@ highest (y = 167.94 um, 68.8 mV mean, 77.7 mV worst), against 2.4 to 3.8 mV mean
 6.8 mV in every row between them. A query of the final database's VDD special wires over the
 same span finds the M1 and M2 rails of both rows drawn across the die, but with no M2 to M5 via
 stack on either (23 stacks of VIA23, VIA34 and VIA45 on each inner VDD rail), so that they are fed
-along M2 from the die's ends alone. Both rails lie on the edge of the PEs' 1.08 um halo; that
-the partitions' grid and its halo kept pdngen's stacks off them is likely, and not yet shown. The next floorplan keeps the core grid's stacks
-on the rails at the halo's edge, or starts the spine's rows clear of them.
+along M2 from the die's ends alone. Both rails lie on the edge of the PEs' 1.08 um row halo.
+
+Two floorplan trials in a scratch copy of the top (the ``floorplan`` stage alone, under two
+minutes each), judged by the same query, showed where the stacks go missing. With the
+partitions' grid halo 54 nm smaller than the rows' halo, nothing changed. The spine's M5 straps run from y = 144.697 to 167.423 um (VDD) and
+144.427 to 167.693 um (VSS) in both the built top and the trials: pdngen ends them at the first
+rail of their net inside the spine, short of the rail on the halo's edge. With the rows' halo
+0.27 um taller, so that the spine's rows start at 144.45 um, the outermost rails are VSS at
+144.45 and 167.67 um, and every VDD and VSS rail between x = 200 and 300 um has its 23 stacks;
+the spine gives up one row at each edge. The change is for the next floorplan of the top, judged
+by ``signoff run --only ir``; these databases keep the rows as built.
 
 Top routing and sign-off
 ------------------------

@@ -25,7 +25,13 @@ from the placed and the final databases.
 ![PE partition, final](runs/pe_layout.png)
 
 The final PE, coloured as above, fill, decaps and taps left out: the clock tree, hold and repair
-buffers carry no module name and are grey with the rest. The final top is in `runs/cluster_layout.png`.
+buffers carry no module name and are grey with the rest.
+
+![Cluster top, final](runs/cluster_layout.png)
+
+The final top: the six PEs as placed macros around the spine, the router in red, the MBIST
+sequencer in teal and the ring head in yellow, the clock tree and the repair and hold buffers in
+grey.
 
 ## Targets and results
 
@@ -135,8 +141,11 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   of the PE turn round bank 5 into its pin channel (DR-26); two placement trials moved the
   congestion but did not remove it, and the next attempt is in the floorplan. The top's router
   leaves 3,818 markers in the spine around the router (DR-28), and their shorts, a VDD to
-  VSS short among them, stand in its LVS. The cause of the top's 11.97% VDD drop is not yet known;
-  that short is one candidate.
+  VSS short among them, stand in its LVS. The top's M6.W.2 markers (695) are the grid's own
+  (review table DR-32).
+- IR drop at the top: 11.97% on VDD, all of it in the spine's two edge rows, whose rails pdngen
+  left without via stacks (review table DR-30). A floorplan trial with the spine's rows one row
+  clear of the PEs' halo put the stacks on every rail; it waits for the next floorplan of the top.
 - The PE's comparison with the RTL: 463 of 6,146 registers and 512 of 600 bank inputs are not
   proved, downstream of the write buffer's age matrix, which synthesis takes as a memory, and of
   registers that stand under the same name in both designs and find no partner. Equivalence with
