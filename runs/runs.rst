@@ -312,6 +312,11 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - not reported
      - :doc:`2026-12-21-rebuild-and-signoff`
 
+RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
+commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
+first pass to GDS on is of that RTL. The setup misses (review table DR-24 and DR-27) may call for
+an RTL change in a later pass, with its reason from those reports.
+
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset
 simulation in :doc:`2026-12-20-four-state`.
 
