@@ -128,7 +128,7 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - Setup at both levels (review tables DR-24 and DR-27). The PE misses by 207.7 ps on the path from
   the bank read-data register through the operand select into the lanes' partial products, part
   of it the lanes' gated clock branch arriving before the register tree. The top misses by
-  -805.5 ps: its worst paths carry hold buffers that the repair before routing put there for a
+  805.5 ps: its worst paths carry hold buffers that the repair before routing put there for a
   skew that routing took away, a fan-out-10 arbitration net runs along the spine on the thin
   layers, and the tree put 16 delay buffers ahead of the top's registers. The top repairs no setup
   after placement.
@@ -161,8 +161,13 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   and the top's clock slew miss; flat hold is 102 ps worse there than the top's own run reads
   with the PE's timing view.
 - The crossings check judges structure only: that the words of each handshake stand still between
-  the toggle and its echo follows from their load enables and is not asserted in the bench.
-- The sign-off's DRC runs on 45 of the PE's 224 windows, drawn at random.
+  the toggle and its echo follows from their load enables and is not asserted in the bench. The
+  two mutants at `pe_ring_slice.sv` lines 327 and 363, which load the status snapshot outside the
+  handshake, survive for that reason. The gate-level check compiles the same bench against the
+  netlist, where the RTL's internal names do not exist, so an assertion on them needs a place that
+  both can compile (review table DR-31).
+- The sign-off's DRC runs on 45 of the PE's 224 windows and 320 of the top's 1,600, drawn at
+  random.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
