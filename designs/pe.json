@@ -62,7 +62,8 @@
       "tb/sram_fault_pkg.sv",
       "tb/fakeram_256x64.sv",
       "tb/cluster_ref.sv",
-      "tb/cluster_tb.sv"
+      "tb/cluster_tb.sv",
+      "tb/ring_handshake_check.sv"
     ],
     "inc": [],
     "data": [],
