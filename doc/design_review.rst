@@ -290,11 +290,10 @@ its result.
        the ring reset, held words taken on a synchronised toggle, and the scan ports.
      - medium
      - Fixed. Each group is a [[crossing]] entry with its scheme and reason; crossings passes at
-       both levels. The bench does not assert that the held words stand still between toggle and
-       echo: the mutants that load the PE's status snapshot on either side of the handshake
-       (``pe_ring_slice.sv`` lines 327 and 363) survive the bench, and gate-level simulation
-       compiles the same bench without the RTL's hierarchy, so such an assertion needs a place
-       that both can compile.
+       both levels. The bench checks the handshake words' stability, bound into every
+       ``pe_ring_slice``; hand-made faults at ``pe_ring_slice.sv`` lines 327, 363, 239 and 205
+       fail it. The sign-off's mutants at lines 327 and 363 still survive its draw, which runs a
+       flattened model without the bound check.
      - ``runs/2026-12-21-rebuild-and-signoff.rst``
    * - DR-32
      - The top's GDS breaks M6.W.2 (M6 at most 640 nm wide) 695 times in the 320 windows that the

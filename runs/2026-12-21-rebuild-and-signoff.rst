@@ -236,3 +236,31 @@ Own checks on the final netlists and databases
                                   9.720 and 3.456 um to abutting clusters; SLVT 0 of 313,342 cells
    make ir-sum              FAIL  VDD 12.36% (6.14% at a PE's pins), VSS 6.10%, against 2%
    make flat-timing         FAIL  setup and hold missed in every mode, as above
+
+Handshake stability in the bench
+--------------------------------
+
+The crossings check judges structure only, and the top's mutant draw kept two survivors that
+break the PE's status snapshot: ``pe_ring_slice.sv:327`` (the clk side loads the words outside
+its turn) and ``:363`` (the ring side copies them before the echo). ``tb/ring_handshake_check.sv``,
+bound into every ``pe_ring_slice``, now checks on each side's falling clock edge that a held word
+changes only on the side and in the cycle that the handshake gives it: the snapshot words, their
+copies, the write's address and data, and the configuration words that clk takes from them.
+
+Each of its four checks was seen to fail on a hand-made fault in a scratch copy of the RTL
+(``signoff run signoff/cluster.toml --only bench``, all 12 runs fail with the check's message):
+line 363 with ``if (1'b1)``, line 327 inverted, line 239 (clk takes the configuration words on
+every cycle) with ``if (1'b1)``, and line 205 (the write's words loaded on every ring cycle) with
+``if (1'b1)``. A fault that loads the write's words on a write that finds the crossing busy
+(``if (write_launch)`` at line 205) passes: no write in the bench finds the crossing busy, the
+reason of the coverage exclusion in the same lines. On the RTL the bench passes at both levels
+(17 of 17 items at the top, 16 of 16 for the PE), and the gate-level runs, which compile the same
+bench against the netlists where no ``pe_ring_slice`` is elaborated, pass at both levels (24 of 24
+items each).
+
+The sign-off's own mutant draw still keeps survivors 92 and 108 (``--only mutants`` at the top:
+27 of 30 and 17 of 20, as before). Its mutants are drawn in the logic of a flattened model
+(``in the logic of u_pe_5.u_ring.snap_drop``), in which the bound check is not elaborated either,
+so these two survive the draw while the same faults in the RTL fail the bench. The full sign-off
+runs above ran before this check was added; their bench and mutant figures are those of the bench
+without it.
