@@ -11,7 +11,7 @@ Rebuild from the committed files
 
 The build folder started empty. The PE ran from synthesis to its final views on 8 threads
 (``make THREADS=8``), the top from synthesis on 7 threads once the PE's placed views existed, each
-stage with the thread count of the first pass. Every stage report so far repeats the first pass:
+stage with the thread count of the first pass. Every stage report repeats the first pass:
 
 .. code-block:: text
 
@@ -46,14 +46,15 @@ Each group is now an entry in the level's configuration, with its scheme and rea
 crossings passed on both placed databases (PE 9 of 9 items, top 11 of 11). The scan entries are
 of scheme 'other', which the command takes on their reason and prints as not verified. The
 command judges structure only: that the held words stand still between the toggle and its echo
-follows from their load enables in the RTL and is not asserted in the bench.
+follows from their load enables in the RTL; the bench's check of it is under "Handshake
+stability in the bench" below.
 
 RTL comparison of the PE
 ------------------------
 
 ``signoff run --only rtl`` on the placed PE (150 s) repeats the final's result: 463 of 6,146
-registers not proved (306 differ, 157 unmatched, 6 undecided) and 512 of 600 bank inputs. Its
-``points.txt`` shows registers that stand in both designs under the same name and still find no
+registers and 512 of 600 bank inputs not proved. Its ``points.txt`` lists 306 registers that
+differ, 157 unmatched and 6 undecided, and shows registers that stand in both designs under the same name and still find no
 partner (``u_arbiter.store_source[0]`` to ``[7]``, ``u_arbiter.drain_source[*]``, ``queue_free[*]``,
 ``u_arbiter.u_buffer.drain_entry[*]``), and the write buffer's age matrix, an unpacked array in the
 RTL, named ``older[4][0]`` to ``[7]`` in the RTL and ``older[0][8]_reg`` to ``[15]_reg`` in the
