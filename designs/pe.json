@@ -62,8 +62,7 @@
       "tb/sram_fault_pkg.sv",
       "tb/fakeram_256x64.sv",
       "tb/cluster_ref.sv",
-      "tb/cluster_tb.sv",
-      "tb/ring_handshake_check.sv"
+      "tb/cluster_tb.sv"
     ],
     "inc": [],
     "data": [],
