@@ -289,11 +289,11 @@ its result.
        All belong to the handshakes of the specification: toggles into two-flop synchronisers,
        the ring reset, held words taken on a synchronised toggle, and the scan ports.
      - medium
-     - Fixed. Each group is a [[crossing]] entry with its scheme and reason; crossings passes at
-       both levels. The bench checks the handshake words' stability, bound into every
-       ``pe_ring_slice``; hand-made faults at ``pe_ring_slice.sv`` lines 327, 363, 239 and 205
-       fail it. The sign-off's mutants at lines 327 and 363 still survive its draw, which runs a
-       flattened model without the bound check.
+     - Partly fixed. Each group is a [[crossing]] entry with its scheme and reason; crossings
+       passes at both levels. The stability of the held words is not checked: a checker bound
+       into ``pe_ring_slice`` caught hand-made faults at lines 327, 363, 239 and 205, but the
+       sign-off's design check refuses a bench that reaches inside the design, so it was taken
+       out. The mutants at lines 327 and 363 survive.
      - ``runs/2026-12-21-rebuild-and-signoff.rst``
    * - DR-32
      - The top's GDS breaks M6.W.2 (M6 at most 640 nm wide) 695 times in the 320 windows that the

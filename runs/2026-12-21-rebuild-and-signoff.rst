@@ -46,8 +46,8 @@ Each group is now an entry in the level's configuration, with its scheme and rea
 crossings passed on both placed databases (PE 9 of 9 items, top 11 of 11). The scan entries are
 of scheme 'other', which the command takes on their reason and prints as not verified. The
 command judges structure only: that the held words stand still between the toggle and its echo
-follows from their load enables in the RTL; the bench's check of it is under "Handshake
-stability in the bench" below.
+follows from their load enables in the RTL and is not checked by the bench (see "Handshake
+stability in the bench, tried and taken out" below).
 
 RTL comparison of the PE
 ------------------------
@@ -238,30 +238,31 @@ Own checks on the final netlists and databases
    make ir-sum              FAIL  VDD 12.36% (6.14% at a PE's pins), VSS 6.10%, against 2%
    make flat-timing         FAIL  setup and hold missed in every mode, as above
 
-Handshake stability in the bench
---------------------------------
+Handshake stability in the bench, tried and taken out
+-----------------------------------------------------
 
 The crossings check judges structure only, and the top's mutant draw kept two survivors that
 break the PE's status snapshot: ``pe_ring_slice.sv:327`` (the clk side loads the words outside
-its turn) and ``:363`` (the ring side copies them before the echo). ``tb/ring_handshake_check.sv``,
-bound into every ``pe_ring_slice``, now checks on each side's falling clock edge that a held word
-changes only on the side and in the cycle that the handshake gives it: the snapshot words, their
-copies, the write's address and data, and the configuration words that clk takes from them.
+its turn) and ``:363`` (the ring side copies them before the echo). A checker bound into every
+``pe_ring_slice`` (``bind pe_ring_slice``, commit dbc51af) checked on each side's falling clock edge
+that a held word changes only on the side and in the cycle that the handshake gives it: the
+snapshot words, their copies, the write's address and data, and the configuration words that
+clk takes from them.
 
 Each of its four checks was seen to fail on a hand-made fault in a scratch copy of the RTL
 (``signoff run signoff/cluster.toml --only bench``, all 12 runs fail with the check's message):
 line 363 with ``if (1'b1)``, line 327 inverted, line 239 (clk takes the configuration words on
 every cycle) with ``if (1'b1)``, and line 205 (the write's words loaded on every ring cycle) with
 ``if (1'b1)``. A fault that loads the write's words on a write that finds the crossing busy
-(``if (write_launch)`` at line 205) passes: no write in the bench finds the crossing busy, the
-reason of the coverage exclusion in the same lines. On the RTL the bench passes at both levels
-(17 of 17 items at the top, 16 of 16 for the PE), and the gate-level runs, which compile the same
-bench against the netlists where no ``pe_ring_slice`` is elaborated, pass at both levels (24 of 24
-items each).
+(``if (write_launch)`` at line 205) passed: no write in the bench finds the crossing busy, the
+reason of the coverage exclusion in the same lines. On the RTL the bench passed at both levels,
+and so did the gate-level runs (24 of 24 items each). The sign-off's own mutant draw still kept
+survivors 92 and 108 (27 of 30 and 17 of 20 at the top), since its mutants run in a flattened
+model in which the bound checker is not elaborated.
 
-The sign-off's own mutant draw still keeps survivors 92 and 108 (``--only mutants`` at the top:
-27 of 30 and 17 of 20, as before). Its mutants are drawn in the logic of a flattened model
-(``in the logic of u_pe_5.u_ring.snap_drop``), in which the bound check is not elaborated either,
-so these two survive the draw while the same faults in the RTL fail the bench. The full sign-off
-runs above ran before this check was added; their bench and mutant figures are those of the bench
-without it.
+The CI run on that commit then failed at both levels in the sign-off's design check:
+``bench/inside: 1 places where the bench reaches inside the design: tb/ring_handshake_check.sv:76
+bind pe_ring_slice``. The bench must stay outside the design, so the checker was taken out again
+(commit bcff4d0), and the two survivors stay as they were listed in
+:doc:`2026-12-20-mutants`. Their stability is left to a check at the ports or in a formal model,
+which this pass did not write.

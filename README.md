@@ -160,11 +160,12 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   hang on a repair chain on the tree (192.5 ps at FF), which sets the flat hold miss of -215.1 ps
   and the top's clock slew miss; flat hold is 102 ps worse there than the top's own run reads
   with the PE's timing view.
-- The crossings check judges structure only. The bench now checks the ring slice's handshake
-  words for stability (`tb/ring_handshake_check.sv`), and hand-made faults at
-  `pe_ring_slice.sv` lines 327, 363, 239 and 205 fail it; the sign-off's mutant draw still keeps
-  survivors 92 and 108 at those first two lines, since its mutants run in a flattened model where
-  the bound check is not elaborated (runs/2026-12-21-rebuild-and-signoff.rst, review table DR-31).
+- The crossings check judges structure only: that the words of each handshake stand still between
+  the toggle and its echo follows from their load enables and is not checked by the bench. The
+  mutants at `pe_ring_slice.sv` lines 327 and 363, which load the status snapshot outside the
+  handshake, survive for that reason. A checker bound into the ring slice caught them in the RTL
+  bench, but the sign-off's design check refuses a bench that reaches inside the design, and it
+  was taken out (runs/2026-12-21-rebuild-and-signoff.rst, review table DR-31).
 - The sign-off's DRC runs on 45 of the PE's 224 windows and 320 of the top's 1,600, drawn at
   random.
 - Mutant survivors that the bench does not reach are listed with their reasons in
