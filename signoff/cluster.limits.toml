@@ -75,3 +75,9 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"          # full March C- run over all 48 macros
 max = 25000
+
+# Outline from six PE outlines at 53% utilization, channels of at most 12 um and a spine of at
+# most 50 um: 493.344 um x 336.2 um, about 3:2 (fixed at RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 166000

@@ -34,3 +34,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at the partition's 53% utilization: 155.52 um x 138.24 um, measured at placement with
+# scan flops (the outline fixed at RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 21500
