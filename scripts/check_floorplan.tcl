@@ -149,33 +149,37 @@ proc check_pe {block macros width height utilisation} {
   if {$utilisation < 45.0 || $utilisation > 60.0} { fail [format "utilisation %.1f%% is far from 53%%" $utilisation] }
 
   # BANKS
-  # Four pairs, MY beside R0 across a pin channel, flush with the north edge, on the 0.432 um
-  # grid in x and on the M4 pitch in y.
+  # Two columns at each side, a pin channel apart, flush with the north edge, on the 0.432 um grid
+  # in x and on the M4 pitch in y. Every bank's pins face the middle of the PE: MY in the west half,
+  # R0 in the east half.
   if {[llength $macros] != 8} { fail "[llength $macros] bank macros, not 8" }
+  set middle [expr {[um [[$block getDieArea] xMax]] / 2.0}]
   set top 0.0
   foreach macro $macros {
     lassign [$macro getLocation] x y
     if {![on_grid [um $x] 0.432] || ![on_grid [um $y] 0.048]} {
       fail "[$macro getName] at [um $x] [um $y] is off the 0.432 um grid or the M4 pitch"
     }
-    set top [expr {max($top, [um [[$macro getBBox] yMax]])}]
-    if {[$macro getOrient] eq "MY"} {
-      set partner ""
-      foreach other $macros {
-        if {[$other getOrient] ne "R0" || [lindex [$other getLocation] 1] != $y} continue
-        set gap [um [expr {[[$other getBBox] xMin] - [[$macro getBBox] xMax]}]]
-        if {abs($gap - $sram_channel) < 0.01} {
+    set box [$macro getBBox]
+    set top [expr {max($top, [um [$box yMax]])}]
+    set wanted [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2.0 < $middle ? "MY" : "R0"}]
+    if {[$macro getOrient] ne $wanted} {
+      fail "[$macro getName] is placed [$macro getOrient], its pins facing away from the middle"
+    }
+    set partner ""
+    foreach other $macros {
+      if {$other eq $macro || [lindex [$other getLocation] 1] != $y} continue
+      set other_box [$other getBBox]
+      foreach gap [list [expr {[$other_box xMin] - [$box xMax]}] [expr {[$box xMin] - [$other_box xMax]}]] {
+        if {abs([um $gap] - $sram_channel) < 0.01} {
           set partner $other
         }
       }
-      if {$partner eq ""} { fail "[$macro getName] has no R0 partner across a pin channel" }
-    } elseif {[$macro getOrient] ne "R0"} {
-      fail "[$macro getName] is placed [$macro getOrient]"
     }
+    if {$partner eq ""} { fail "[$macro getName] has no partner across a pin channel" }
   }
   set core_top [um [[$block getCoreArea] yMax]]
   if {$core_top - $top > 0.05} { fail "banks end [expr {$core_top - $top}] um below the top row" }
-  if {[llength [lsearch -all [lmap m $macros {$m getOrient}] MY]] != 4} { fail "banks are not four MY and R0 pairs" }
 
   # PINS
   foreach bterm [$block getBTerms] {

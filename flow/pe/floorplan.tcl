@@ -23,8 +23,10 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # BANKS
-# Bank 2k sits MY, pins facing east, and bank 2k+1 R0 across the channel, so that each
-# accumulator pair shares one channel. Banks 0 to 3 take the row on the north edge.
+# Every bank's pins face the middle of the PE: the west pairs sit MY, the east pairs R0. With the
+# pairs' pins facing each other across their channel, the middle reached the inner bank's pins only
+# over the bank, where M2 to M4 are blocked: global routing at an adjustment of 0.30 left 4,724
+# overflows, 3,697 of them on capacity 0 over the inner banks. Banks 0 to 3 take the north row.
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -40,11 +42,10 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
   set pair [expr {($index / 2) % 2}]
   set row [expr {$index / 4}]
   set x [expr {$sram_x0 + $pair * $pair_pitch}]
-  set orient MY
   if {$index % 2} {
     set x [expr {$x + $sram_width + $sram_channel}]
-    set orient R0
   }
+  set orient [lindex {MY R0} $pair]
   set y [expr {$sram_top - ($row + 1) * $sram_height - $row * $sram_row_gap}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }

@@ -15,11 +15,11 @@ set die_height 138.24
 set core_margin 0.27
 set site asap7sc7p5t
 
-# The banks are four mirrored pairs, two rows of two, flush with the top row at a y on the 0.048 um
-# M4 pitch so that their pins sit on tracks. The macros block M1 to M4, so the pairs stand at the
-# west and east edges and leave the middle of the PE to the logic, and the rows stand apart by a
-# routing channel. A pin channel of 14.384 um puts the R0 macro of each pair on the 0.432 um grid,
-# and so does the distance between the pairs.
+# The banks are four pairs, two rows of two, flush with the top row at a y on the 0.048 um M4 pitch
+# so that their pins sit on tracks. The macros block M1 to M4, so the pairs stand at the west and
+# east edges and leave the middle of the PE to the logic, and the rows stand apart by a routing
+# channel. The outer bank's pins face a pin channel of 14.384 um, which puts the inner bank on the
+# 0.432 um grid, and so does the distance between the pairs.
 set sram_width 16.72
 set sram_height 42.0
 set sram_x0 0.864

@@ -1,5 +1,5 @@
-# expect: banks are not four MY and R0 pairs
-# Bank 0 turned to R0, so that its pins face away from its channel.
+# expect: is placed R0, its pins facing away from the middle
+# Bank 0 turned to R0, so that its pins face the west edge.
 set bank [lindex [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] 0]
 set inst [[ord::get_db_block] findInst $bank]
