@@ -32,10 +32,14 @@ detailed_placement {*}$displacement
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# SLEW AND CAPACITANCE
-# Setup is repaired in the ECO on the extracted database, since global-route parasitics read it
-# worse than the routed database will.
+# SLEW, CAPACITANCE AND SETUP
+# Setup is repaired on global-route parasitics: the PE lost 195 ps from the tree's placement
+# estimate (+11.2 ps) to global route (-184.2 ps), and with no repair there the sign-off read
+# -207.7 ps. A level may leave it out (skip_route_setup_repair, with its reason).
 repair_design
+if {![info exists skip_route_setup_repair]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 legalise_incremental $displacement
 estimate_parasitics -global_routing
 set_placement_padding -global -left 0 -right 0
