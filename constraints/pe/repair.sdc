@@ -1,5 +1,12 @@
 source constraints/pe/clocks.sdc
 
+# SHIFT HOLD
+# In shift one scan_clk drives both clock trees, so the crossings between clk and ring_clk are
+# paths of one clock that must meet hold. Repair checks them with the two edges aligned, as in
+# shift; in func they are asynchronous and the buffers only add margin.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # MODE
 # From the clock tree on, repair sees every mode at once: scan_en and mbist_en are left free, so
 # that the shift paths get their hold repair on the clk tree.
