@@ -10,21 +10,18 @@ set hold_margin 10
 set route_hold_margin 8
 
 # ROUTING
-# The stock 0.25 left the PE's global route with overflow around the banks after 30 rounds. At
-# 0.10 it converges, with M2 and M3 at 44%.
-set route_adjustment 0.10
-# The detailed router took the PE from 25,491 markers after its first round to 267 after its
-# 14th (about 2 h on 8 threads), stayed there in the 15th, then ran its 16th on one thread for
-# over 55 minutes. With the hold margin of 8 ps it ended its 15 rounds (0 to 14) at 256 markers
-# after 2 h 22 min on 8 threads. It stops after those rounds; what is left stands in
-# route_drc.rpt and in the sign-off's routing and drc checks. The ECO's router stops after two
-# rounds: the rounds that work on the spot of DR-26 take 10 to 17 minutes each.
+# At 0.10 global routing converged on the first floorplan and hid what the detailed router could not
+# clear (256 markers at bank 5's corner after 15 rounds, 1 h 26 min); at 0.30 the same database left
+# 4,724 overflows. With every bank's pins facing the middle, 0.30 converges without overflow
+# (M2 48.6%, M3 47.9% after 13 rounds).
+set route_adjustment 0.30
+# The router stops after 15 rounds; what is left stands in route_drc.rpt and in the sign-off's
+# routing and drc checks.
 set route_end_iter 14
-set eco_end_iter 1
-# The ECO is left out of the first pass: after repairing 819 hold endpoints (margin 6 ps) and
-# the incremental global route of 220 nets, the detailed router ended in a segmentation fault
-# while it read the route guides. The PE stands as routed (hold -16.4 ps at FF).
-set eco_repair 0
+# The ECO repairs slews, capacitance and hold on the routed parasitics and keeps setup: a trial on
+# the first pass's SPEF with hold repair allowed to break setup put 391 hold buffers on the paths
+# and lost 102 ps of setup.
+set eco_repair 1
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

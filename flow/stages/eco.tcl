@@ -28,11 +28,10 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# HOLD ECO
-# Hold is repaired on the extracted routed database. Only new and resized cells move, the nets
-# whose pins changed lose their wires, and the router patches them in. Setup is left as routed:
-# repair on this scale (the PE's datapath is over 100 ps short at global route) needs the RTL or
-# the floorplan, not buffers.
+# ECO
+# Slews, capacitance and hold are repaired on the extracted routed database. Only new and resized
+# cells move, the nets whose pins changed lose their wires, and the router patches them in. Hold
+# repair keeps setup unless the level allows it to break setup (eco_hold_options).
 # Hold in a PE reads 4 to 6 ps worse in flat timing than alone, so the ECO keeps a margin.
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 6
@@ -45,7 +44,7 @@ if {![info exists eco_end_iter]} {
 }
 if {!$eco_repair} {
   puts "eco: left out at this level"
-} elseif {$hold_before < $eco_hold_margin || [llength [info procs balance_block_clocks]]} {
+} else {
   remove_fillers
   set block [ord::get_db_block]
   set before {}
@@ -60,7 +59,11 @@ if {!$eco_repair} {
   if {[llength [info procs balance_block_clocks]]} {
     balance_block_clocks $eco_pe_latency
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  if {![info exists eco_hold_options]} {
+    set eco_hold_options {}
+  }
+  repair_design
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   detailed_placement {*}$displacement
   set touched {}
   foreach inst [$block getInsts] {
