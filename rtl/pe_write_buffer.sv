@@ -40,7 +40,7 @@ module pe_write_buffer #(
   logic [9:0]              pair [DEPTH];
   logic [3:0]              group [DEPTH];          // bank pair of the entry, decoded
   logic [127:0]            data [DEPTH];
-  logic [DEPTH-1:0]        older [DEPTH];          // older[i][j]: entry j was written before entry i
+  logic [DEPTH-1:0][DEPTH-1:0] older;            // older[i][j]: entry j was written before entry i
 
   logic [DEPTH-1:0]        check_match;
   logic [DEPTH-1:0]        slot_match;
