@@ -28,6 +28,14 @@ yosys read_slang {*}$sources {*}$slang_args
 yosys hierarchy -check -top $top
 yosys proc
 
+# REGISTER ARRAYS
+# Unpacked arrays are mapped to flops here, one word an entry, because the memory passes of the
+# generic synthesis merge their ports into wider words. That renames the flops (row 4 of the
+# write buffer's age matrix came out as older[0][8] to [15]), and the comparison with the RTL
+# then finds no partner for them.
+yosys memory_collect
+yosys memory_map
+
 # SYNCHRONISERS
 # Every first stage is marked, so that no scan chain ends on one.
 yosys setattr -set sync_first 1 sync_2ff*/w:d %co1 sync_2ff*/t:\$dff %i
