@@ -22,6 +22,9 @@ set route_end_iter 14
 # the first pass's SPEF with hold repair allowed to break setup put 391 hold buffers on the paths
 # and lost 102 ps of setup.
 set eco_repair 1
+# Setup too: the PE left global routing at -86.5 ps after the repair there (-40.5 ps before the
+# repaired cells were legalised).
+set eco_setup_margin 0
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -29,9 +29,10 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # ECO
-# Slews, capacitance and hold are repaired on the extracted routed database. Only new and resized
-# cells move, the nets whose pins changed lose their wires, and the router patches them in. Hold
-# repair keeps setup unless the level allows it to break setup (eco_hold_options).
+# Slews, capacitance, hold and, where a level sets a margin, setup are repaired on the extracted
+# routed database. Only new and resized cells move, the nets whose pins changed lose their wires,
+# and the router patches them in. Hold repair keeps setup unless the level allows it to break
+# setup (eco_hold_options).
 # Hold in a PE reads 4 to 6 ps worse in flat timing than alone, so the ECO keeps a margin.
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 6
@@ -63,6 +64,9 @@ if {!$eco_repair} {
     set eco_hold_options {}
   }
   repair_design
+  if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  }
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   detailed_placement {*}$displacement
   set touched {}
