@@ -44,7 +44,9 @@ foreach {k name} [pe_instances] {
 # TAPS
 set ::env(TAP_CELL_NAME) $tap_cell
 set ::env(MACRO_ROWS_HALO_X) $pe_halo
-set ::env(MACRO_ROWS_HALO_Y) $pe_halo
+# Rows one row clear of the PEs' halo: with the rows at the halo, pdngen ended the spine's M5 straps
+# at the first inner rail of their net, and the spine's edge rows lost their rail vias.
+set ::env(MACRO_ROWS_HALO_Y) [expr {$pe_halo + 0.27}]
 source $kit_dir/openRoad/tapcell.tcl
 
 require_legal_macros

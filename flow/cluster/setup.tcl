@@ -30,7 +30,7 @@ set site asap7sc7p5t
 set pe_margin 1.728
 set pe_channel 11.664
 set strip_height 4.86
-set spine_height 25.92
+set spine_height 43.2
 set pe_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
 
