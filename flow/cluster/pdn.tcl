@@ -28,17 +28,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.1
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+# The M9 straps run to the die's edges, where they meet their copies in the abutted neighbours; at
+# the core boundary they ended 0.261 um short of the N and S edges.
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M6 and M7 cuts of the stack need a wider pitch than pdngen's default to meet via spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack as tall as the 1.6 um M8 strap leaves M6 pads wider than the deck's 640 nm (M6.W.2):
+# its cut rows are capped.
+set stack_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
 # Via stacks from the mesh down to each PE's M5 straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pe \
   -halo [list $pe_halo $pe_halo $pe_halo $pe_halo]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 pdngen
