@@ -60,3 +60,82 @@ proc balance_block_clocks {latency_path} {
   }
   return $inserted
 }
+
+# PE CLOCK TAPS
+# The tree builder took the PEs' clock pins as sinks with their insertion and delayed the top's
+# registers by 16 buffers to meet them (the top's registers at 699 ps, the PEs' at 569 ps). The
+# pins are taken off before the tree and fed after it from the root, each by a buffer of its own
+# beside the clock pin, with repeaters on the long wires. The top's registers keep the tree's own
+# insertion; what is left between the levels is balanced before routing.
+proc tap_block_clocks {detached buffer_name} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $buffer_name]
+  foreach entry $detached {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL"} {
+      set box [[$driver getInst] getBBox]
+    } elseif {[llength [$root getBTerms]]} {
+      set box [[lindex [$root getBTerms] 0] getBBox]
+    } else {
+      error "clock net $root_name has no driver to tap"
+    }
+    set name clock_tap_[[$iterm getInst] getName]
+    set tap [odb::dbInst_create $block $buffer $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $wire setSigType CLOCK
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $root
+    [$tap findITerm Y] connect $wire
+    $iterm connect $wire
+  }
+  repair_clock_nets
+}
+
+# The top's tree gets buffers between the root net and its first buffers, one at a time, while the
+# latest PE's registers see the edge more than 20 ps after the top's; the earlier PEs are delayed
+# to the top's before routing. The taps stay on the root net.
+proc delay_register_tree {clock root_name buffer_name latency_path} {
+  set handle [open $latency_path]
+  set inside [dict get [read $handle] $clock]
+  close $handle
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $buffer_name]
+  set root [$block findNet $root_name]
+  set added 0
+  for {set count 0} {$count < 16} {incr count} {
+    sta::worst_slack_cmd max
+    set top [mean_clock_arrival $clock slow]
+    set blocks {}
+    foreach {index name} [pe_instances] {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/$clock] vertices] 0] rise]
+      lappend blocks [expr {[sta::time_sta_ui [dict get $arrivals $clock slow]] + $inside}]
+    }
+    set late [expr {[tcl::mathfunc::max {*}$blocks] - $top}]
+    if {$late < 20.0} break
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && ![string match clock_tap_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set delay [odb::dbInst_create $block $buffer clock_delay_${clock}_$count]
+    set wire [odb::dbNet_create $block clock_delay_${clock}_${count}_net]
+    $wire setSigType CLOCK
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    [$delay findITerm A] connect $root
+    [$delay findITerm Y] connect $wire
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock delay: %s %d buffers on %s, the latest PE's registers %.1f ps after the top's" \
+    $clock $added $root_name $late]
+}

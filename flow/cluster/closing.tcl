@@ -2,33 +2,29 @@
 # Margins in ps.
 set clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
-set hold_margin 5
 
 # The top's setup repair after the tree had not ended after 25 minutes, on the mesh output paths
-# whose wires placement estimates with the average layer. Setup is judged after routing.
+# whose wires placement estimates with the average layer. Setup is repaired at global route.
 set skip_tree_setup_repair 1
 
-# The top's hold repair before routing took over 10 minutes at a margin of 25 ps, which its own
-# paths do not need (hold at -0.9 ps after the tree).
-set route_hold_margin 0
+# The PEs' clock pins are fed from the root after the tree (balance.tcl).
+set block_clock_taps {pe clk}
+
+# Hold is repaired on routed parasitics only, in the ECO, with setup kept: in the first pass the
+# repair before routing put 27 hold buffers on the worst setup path for a skew that routing took
+# away (DR-27).
+set hold_margin none
+set route_hold_margin none
 
 # ROUTING
-# With 0.25, the horizontal layers overflowed around the router in the middle of the spine
-# (M6 1,625, M4 543, M2 367 after three rounds) and the rounds did not converge in 45 minutes;
-# with 0.10, global routing ended without overflow after ten rounds.
-set route_adjustment 0.10
-# The detailed router took the top from 34,790 markers after its first round to 3,827 after its
-# eighth, in rounds of 11 to 28 minutes on 8 threads. It stops after eight rounds, so that the
-# routed top exists in a working day; what is left stands in route_drc.rpt and in the sign-off's
-# routing and drc checks. The ECO's router works on the nets that it touched and on those
-# markers, and stops after two rounds.
-set route_end_iter 7
-set eco_end_iter 1
-# The top's ECO (balance on the PE's final insertion, hold repair, two rounds of routing) is left
-# out of the first pass: its hold repair alone took about 40 minutes at global route, and the
-# full sign-off run of the top needs the routed database the same day. The top stands as routed,
-# against the PE's clock-tree views.
-set eco_repair 0
+# At 0.10 global routing converged on the 25.92 um spine and hid what detailed routing left there
+# (3,818 markers around the router). With the 43.2 um spine, 0.30 converges without overflow.
+set route_adjustment 0.30
+# The router stops after ten rounds, so that the routed top exists in a working day; what is left
+# stands in route_drc.rpt and in the sign-off's routing and drc checks.
+set route_end_iter 9
+set eco_repair 1
+set eco_end_iter 4
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -11,10 +11,16 @@ set_flow_dont_use
 
 # CLOCK TREES
 set detached [detach_macro_clocks $kit_sram clk]
+if {[info exists block_clock_taps]} {
+  set tapped [detach_macro_clocks {*}$block_clock_taps]
+}
 # Double-width clock wires over the banks left global routing with overflow.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -repair_clock_nets -obstruction_aware -apply_ndr none
 attach_macro_clocks $detached
+if {[info exists tapped]} {
+  tap_block_clocks $tapped $clock_buffer
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$displacement
 set_placement_padding -global -left 0 -right 0
@@ -24,11 +30,18 @@ set_placement_padding -global -left 0 -right 0
 set ::clock_tree_built 1
 read_sdc $repair_sdc
 estimate_parasitics -placement
+if {[info exists tapped]} {
+  delay_register_tree clk [lindex [lindex $tapped 0] 1] BUFx4_ASAP7_75t_L $pe_latency
+  detailed_placement {*}$displacement
+  estimate_parasitics -placement
+}
 repair_design
 if {![info exists skip_tree_setup_repair]} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {$hold_margin ne "none"} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement {*}$displacement
 optimize_mirroring
 check_placement -verbose

@@ -9,7 +9,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # HOLD
 # Repaired once more before routing, on placement parasitics with a level's margin (25 ps unless
-# the level sets its own); what routing takes away is repaired in the ECO. Repairs on
+# the level sets its own, none to leave hold to the ECO); what routing takes away is repaired in
+# the ECO. Repairs on
 # global-route parasitics reroute their nets at each change: the PE's setup repair took 20 minutes
 # and its hold repair crashed (signal 11) after a switch back to placement parasitics.
 if {![info exists route_hold_margin]} {
@@ -25,7 +26,9 @@ if {[llength [info procs balance_block_clocks]]} {
   estimate_parasitics -placement
   report_level_clocks $build/clock_balance_grt.rpt
 }
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+if {$route_hold_margin ne "none"} {
+  repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+}
 detailed_placement {*}$displacement
 
 # GLOBAL ROUTE
