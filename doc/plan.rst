@@ -38,8 +38,11 @@ Levels
 
 PE 0, 1 and 2 form the north row, west to east, and PE 3, 4 and 5 the south row. Both levels have
 the timing modes ``func``, ``mbist`` and ``shift``. The only sizing parameter is ``LANES`` on
-``pe_simd``. We build 4 lanes, and 2 or 3 remain acceptable if the first synthesis shows that 4 do
-not fit. The multiply-accumulates per cycle scale with it.
+``pe_simd``. We build 4 lanes. The requirements accept 2 to 4, and the multiply-accumulates per
+cycle scale with the lane count. A trial synthesis at 2 lanes takes 4,168 cells out of the lanes
+and none out of the other units, because the arbiter, the write buffer and the accumulate path are
+built for four words (section "Cells"). That is about a tenth of the PE for half the throughput,
+so 4 lanes stay.
 
 Units
 -----
@@ -331,8 +334,9 @@ the interface specification (section "Resets").
 Floorplan
 ---------
 
-All sizes here are first figures. They are recomputed from the first synthesis, and utilization
-counts standard cells and macros over the core area, as ``initialize_floorplan -utilization`` does.
+The first sizes here were recomputed from the first synthesis. Utilization counts standard cells,
+tap cells and macros over the core area, as ``initialize_floorplan -utilization`` does, and leaves
+out fill and decap cells. The PE's 53% is read at placement (section "PE outline").
 
 Every height is a whole number of 0.27 um rows, and the PE's is an even number so that its MX copies
 keep rail polarity. Every x position and width is a multiple of 0.432 um, the least common multiple
@@ -341,17 +345,50 @@ of the 0.054 um site and the 0.048 um M5 pitch, so all six PE copies land on sit
 PE outline
 ~~~~~~~~~~
 
-- Macros: 8 x 702 um² = 5,618 um².
-- Standard cells: about 26,000 at about 0.14 um², or 3,640 um².
-- At 53% utilization: (5,618 + 3,640) / 0.53 = 17,470 um².
-- Height: 480 rows of 0.27 um = 129.6 um. Width: 17,470 / 129.6 = 134.8 um, rounded up to 313 x
-  0.432 um = 135.216 um.
+The PE is sized for 53% at placement. The figure counts the placed standard cells (the scan flops
+and the cells that the repair at placement adds included), the tap cells and the eight banks over
+the core area, before the clock tree. This is the figure that the outline goal in the PE's limits
+names. The clock tree, the hold buffers and the later repair add cells that the outline is not
+sized for, so the final figure is reported beside it and is not held to 53%.
 
-The PE is 135.216 x 129.6 um (17,524 um²) until synthesis resizes it.
+- Macros: 8 x 702 um² = 5,617.9 um².
+- Standard cells at placement: 39,942 cells of 5,659.7 um², and 3,234 tap cells of 94.3 um².
+- At 53%: (5,617.9 + 5,659.7 + 94.3) / 0.53 = 21,456 um² of core.
+- Height: 512 rows of 0.27 um = 138.24 um, of which the core takes 510 rows (137.70 um), one row
+  being kept free at the north and at the south edge. Width: 21,456 / 137.70 = 155.8 um, rounded
+  to 360 x 0.432 um = 155.52 um.
 
-The first synthesis gave about 40,000 cells instead of 26,000 (the bank arbiter and the four FP32
-lanes are larger than the estimate), with 5,615 um² of cell area once placed. For 53% the PE was
-resized to 155.52 x 138.24 um (360 x 0.432 um wide, 512 rows high), and placement measured 53.0%.
+The PE is 155.52 x 138.24 um (21,499 um² of die, 21,415 um² of core). The utilization of the
+rebuilt PE at each stage, read from its databases on 2026-12-21 (run record *Sizes by unit and
+the utilization stage*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - standard cells
+     - cell area (um²)
+     - utilization
+   * - floorplan, scan flops inserted
+     - 40,154
+     - 5,632.1
+     - 52.97%
+   * - placement (the outline's figure)
+     - 39,942
+     - 5,659.7
+     - 53.10%
+   * - clock tree
+     - 44,953
+     - 6,233.4
+     - 55.78%
+   * - final (tree, hold and repair buffers)
+     - 46,460
+     - 6,374.9
+     - 56.44%
+
+The first estimate of 26,000 cells at about 0.14 um² gave 135.216 x 129.6 um. The first synthesis
+gave about 40,000 cells (the ingress, the bank arbiter with its write buffer, and the four FP32
+lanes are larger than the estimate, section "Cells"), and the PE was resized to the outline above.
 The figures below follow from the first outline, and the bank arrangement from global routing
 (see the last paragraph of this section). The cluster built on the
 resized PE measures 493.344 x 312.12 um, an aspect of 1.58.
@@ -508,8 +545,146 @@ Cells
 ~~~~~
 
 Synthesis maps to LVT, and SLVT is used only where a path needs it, at most 28% of the cells at each
-level, counted by a script of our own on each final netlist. The cell estimates are 26,000 per PE
-and 15,000 at the top, about 171,000 placed cells in all.
+level, counted by a script of our own on each final netlist.
+
+The first estimates were 26,000 cells per PE and 15,000 at the top, about 171,000 in all. The
+sizes below are measured, with ``LANES`` = 4. They count standard cells without taps, fill and
+macros, and the top's figures leave out the six PEs. Synthesis is that of the flow at commit
+5631273, run on 2026-12-21, and the later stages are those of the rebuilt databases (run records
+*Sizes by unit and the utilization stage* and *Rebuild, crossings and sign-off of both levels*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesis
+     - placement
+     - final
+   * - PE
+     - 26,000
+     - 40,139
+     - 39,942
+     - 46,460
+   * - top
+     - 15,000
+     - 21,829
+     - 25,277
+     - 34,582
+   * - cluster, six PEs and the top
+     - 171,000
+     - 262,663
+     - 264,929
+     - 313,342
+
+The split by unit comes from a synthesis that keeps every module boundary, in which no logic is
+removed or merged across a boundary. Its totals differ from the flat ones (PE 44,925 against
+40,139, top 21,312 against 21,829), so the tables give each unit's share of its level rather than
+a flat count. The flops are those of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PE unit
+     - cells
+     - flops
+     - share
+   * - ``pe_ingress``: FIFO, tag map, descriptors
+     - 9,692
+     - 1,405
+     - 21.6%
+   * - ``pe_zero_filter``, one for each of the 8 descriptors
+     - 1,696
+     - 0
+     - 3.8%
+   * - ``pe_bank_arbiter``: hazard check, request registers, read crossbar, accumulate input
+     - 5,633
+     - 508
+     - 12.5%
+   * - ``pe_operand_queue``
+     - 1,978
+     - 783
+     - 4.4%
+   * - ``pe_write_buffer``
+     - 8,340
+     - 1,227
+     - 18.6%
+   * - ``pe_send_engine``
+     - 1,518
+     - 143
+     - 3.4%
+   * - ``pe_simd``, 4 lanes and their clock gate
+     - 8,347
+     - 724
+     - 18.6%
+   * - ``pe_egress``
+     - 873
+     - 185
+     - 1.9%
+   * - ``pe_sram_bank`` and ``sram_256x64`` (8): read-data flops, collar muxes
+     - 3,536
+     - 520
+     - 7.9%
+   * - ``pe_bist``
+     - 622
+     - 26
+     - 1.4%
+   * - ``pe_ring_slice``
+     - 2,656
+     - 685
+     - 5.9%
+   * - ``pe``: reset pin registers
+     - 34
+     - 6
+     - 0.1%
+   * - total
+     - 44,925
+     - 6,212
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - cells
+     - flops
+     - share
+   * - ``router_input`` (10): pin registers, 5-entry buffers, credit return
+     - 7,810
+     - 2,456
+     - 36.6%
+   * - ``router_output`` (10): arbiters, crossbar columns, output registers
+     - 5,040
+     - 534
+     - 23.6%
+   * - ``router``: route table and its ten lookups
+     - 6,847
+     - 320
+     - 32.1%
+   * - ``mbist_sequencer``
+     - 550
+     - 94
+     - 2.6%
+   * - ``ring_head``
+     - 910
+     - 221
+     - 4.3%
+   * - ``reset_ctrl`` and the two ``reset_sync``
+     - 72
+     - 25
+     - 0.3%
+   * - ``cluster``: clock muxes, reset tree stages
+     - 83
+     - 24
+     - 0.4%
+   * - total
+     - 21,312
+     - 3,674
+     -
+
+At 2 lanes the lanes take 4,179 cells and 364 flops. Every other unit keeps its size, so a 2-lane
+PE would come to about 36,000 cells flat, before the control for the second issue cycle of each
+weight, which the RTL does not have.
 
 Throughput, latency and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
