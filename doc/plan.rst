@@ -579,8 +579,8 @@ macros, and the top's figures leave out the six PEs. Synthesis is that of the fl
 
 The split by unit comes from a synthesis that keeps every module boundary, in which no logic is
 removed or merged across a boundary. Its totals differ from the flat ones (PE 44,925 against
-40,139, top 21,312 against 21,829), so the tables give each unit's share of its level rather than
-a flat count. The flops are those of the same run.
+40,139, top 21,312 against 21,829), so a unit's share, not its count, carries over to a flat
+total. The flops are those of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,7 @@ a flat count. The flops are those of the same run.
      - 3,674
      -
 
-At 2 lanes the lanes take 4,179 cells and 364 flops. Every other unit keeps its size, so a 2-lane
+At 2 lanes the lanes take 4,179 cells and 364 flops. Every other unit keeps its size within 1%, so a 2-lane
 PE would come to about 36,000 cells flat, before the control for the second issue cycle of each
 weight, which the RTL does not have.
 
