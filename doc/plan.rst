@@ -682,9 +682,9 @@ total. The flops are those of the same run.
      - 3,674
      -
 
-At 2 lanes the lanes take 4,179 cells and 364 flops. Every other unit keeps its size within 1%, so a 2-lane
-PE would come to about 36,000 cells flat, before the control for the second issue cycle of each
-weight, which the RTL does not have.
+At 2 lanes the lanes take 4,179 cells and 364 flops. Every other unit keeps its size within 1%,
+so a 2-lane PE would come to about 36,000 cells flat, before the control for the second issue
+cycle of each weight, which the RTL does not have.
 
 Throughput, latency and MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

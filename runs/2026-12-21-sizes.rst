@@ -52,10 +52,10 @@ Such a netlist writes no sum into the second accumulator word of a pair. Slang e
 width mismatch at the ports of ``pe_simd`` without a warning. The hierarchical runs keep the
 boundaries, so they show the lanes alone: 4,168 cells and 360 flops fewer at two lanes. Every
 other unit is the same in both runs except the ingress, whose RTL is unchanged and which comes out
-118 cells larger at two lanes. A working 2-lane PE would therefore come to about 36,000 cells before the control for a
-second issue cycle of each weight, which the RTL does not have, and it would halve the weights per
-cycle (the record *PE synthesis: adders, cell count, lane count and flops* puts six PEs near 3
-against the goal of 5.7). Four lanes
+118 cells larger at two lanes. A working 2-lane PE would therefore come to about 36,000 cells
+before the control for a second issue cycle of each weight, which the RTL does not have, and it
+would halve the weights per cycle (the record *PE synthesis: adders, cell count, lane count and
+flops* puts six PEs near 3 against the goal of 5.7). Four lanes
 stay.
 
 Split by unit
