@@ -55,8 +55,7 @@ other unit is the same in both runs except the ingress, whose RTL is unchanged a
 118 cells larger at two lanes. A working 2-lane PE would therefore come to about 36,000 cells
 before the control for a second issue cycle of each weight, which the RTL does not have, and it
 would halve the weights per cycle (the record *PE synthesis: adders, cell count, lane count and
-flops* puts six PEs near 3 against the goal of 5.7). Four lanes
-stay.
+flops* puts six PEs near 3 against the goal of 5.7). Four lanes stay.
 
 Split by unit
 -------------
