@@ -52,10 +52,12 @@ runs/%_place.png: build/%/place.odb scripts/layout_dump.tcl scripts/layout_pictu
 pictures: runs/pe_place.png runs/cluster_place.png runs/pe_layout.png runs/cluster_layout.png
 
 # OWN PHYSICAL TARGETS
-# Utilisation, channels and SLVT share on the final databases, the two levels' IR drop added per
-# rail, and flat timing with clock arrivals across both levels. Each cases target runs the bad
-# inputs tests/cases/pd_*, every one of which must fail with the message named in it.
+# PE utilisation on the placed database, channels and SLVT share on the final databases, the two
+# levels' IR drop added per rail, and flat timing with clock arrivals across both levels. Each cases
+# target runs the bad inputs tests/cases/pd_*, every one of which must fail with the message named
+# in it.
 PE_DB ?= build/pe/final.odb
+PE_PLACE_DB ?= build/pe/place.odb
 CLUSTER_DB ?= build/cluster/final.odb
 SIGNOFF_PE ?= build/signoff/pe
 SIGNOFF_CLUSTER ?= build/signoff/cluster
@@ -63,8 +65,8 @@ PD_OUT = build/checks
 
 layout-targets:
 	@mkdir -p $(PD_OUT)
-	@PE_DB=$(PE_DB) CLUSTER_DB=$(CLUSTER_DB) $(OPENROAD) -exit -no_init -threads 1 scripts/layout_targets.tcl \
-	  > $(PD_OUT)/layout_targets.log 2>&1; status=$$?; \
+	@PE_DB=$(PE_DB) PE_PLACE_DB=$(PE_PLACE_DB) CLUSTER_DB=$(CLUSTER_DB) $(OPENROAD) -exit -no_init -threads 1 \
+	  scripts/layout_targets.tcl > $(PD_OUT)/layout_targets.log 2>&1; status=$$?; \
 	grep -E "^(FAIL|utilisation|channel|spine|strip|slvt|layout_targets)" $(PD_OUT)/layout_targets.log; \
 	exit $$status
 
@@ -75,8 +77,8 @@ layout-targets-cases:
 	for case in $$cases; do \
 	  log=$(PD_OUT)/cases/$$(basename $$case .tcl).log; \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
-	  if CASE=$$case PE_DB=$(PE_DB) CLUSTER_DB=$(CLUSTER_DB) $(OPENROAD) -exit -no_init -threads 1 \
-	      scripts/layout_targets.tcl > $$log 2>&1; then \
+	  if CASE=$$case PE_DB=$(PE_DB) PE_PLACE_DB=$(PE_PLACE_DB) CLUSTER_DB=$(CLUSTER_DB) \
+	      $(OPENROAD) -exit -no_init -threads 1 scripts/layout_targets.tcl > $$log 2>&1; then \
 	    echo "$$case: check passed a bad input"; exit 1; \
 	  fi; \
 	  grep -qF "FAIL $$expect" $$log || { echo "$$case: no 'FAIL $$expect' in $$log"; exit 1; }; \

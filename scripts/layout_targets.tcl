@@ -41,6 +41,16 @@ proc share {part whole} {
   return [expr {$whole ? 100.0 * $part / $whole : 0.0}]
 }
 
+# Cells, taps and macros over the core, as initialize_floorplan -utilization counts them
+proc utilisation {block counts} {
+  set core [$block getCoreArea]
+  set core_area [expr {[um $block [$core dx]] * [um $block [$core dy]]}]
+  set used [expr {[dict get $counts cell_area] + [dict get $counts tap_area] + [dict get $counts macro_area]}]
+  set percent [share $used $core_area]
+  return [list $percent [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2)" $percent \
+    [dict get $counts cell_area] [dict get $counts tap_area] [dict get $counts macro_area] $core_area]]
+}
+
 set slvt_limit 28.0
 set utilisation_target 53.0
 set utilisation_tolerance 1.0
@@ -50,11 +60,12 @@ proc check_layout {} {
   global slvt_limit utilisation_target utilisation_tolerance channel_limit
 
   # DATABASES
-  # The PE is the session's design, so that a case script can add libraries to it. The top is
-  # read into a database of its own.
+  # The final PE is the session's design, so that a case script can add libraries to it. The
+  # placed PE and the top are read into databases of their own.
   set pe_path [expr {[info exists ::env(PE_DB)] ? $::env(PE_DB) : "build/pe/final.odb"}]
+  set pe_place_path [expr {[info exists ::env(PE_PLACE_DB)] ? $::env(PE_PLACE_DB) : "build/pe/place.odb"}]
   set cluster_path [expr {[info exists ::env(CLUSTER_DB)] ? $::env(CLUSTER_DB) : "build/cluster/final.odb"}]
-  foreach path [list $pe_path $cluster_path] {
+  foreach path [list $pe_path $pe_place_path $cluster_path] {
     if {![file exists $path]} {
       fail "no database $path"
       return
@@ -62,12 +73,15 @@ proc check_layout {} {
   }
   read_db $pe_path
   set pe_block [ord::get_db_block]
+  set pe_place_db [odb::dbDatabase_create]
+  odb::read_db $pe_place_db $pe_place_path
+  set pe_place_block [[$pe_place_db getChip] getBlock]
   set cluster_db [odb::dbDatabase_create]
   odb::read_db $cluster_db $cluster_path
   set cluster_block [[$cluster_db getChip] getBlock]
-  puts "PE database $pe_path, top database $cluster_path"
-  if {[$pe_block getName] ne "pe" || [$cluster_block getName] ne "cluster"} {
-    fail "expected blocks pe and cluster, read [$pe_block getName] and [$cluster_block getName]"
+  puts "PE database $pe_path, placed PE database $pe_place_path, top database $cluster_path"
+  if {[$pe_block getName] ne "pe" || [$pe_place_block getName] ne "pe" || [$cluster_block getName] ne "cluster"} {
+    fail "expected blocks pe, pe and cluster, read [$pe_block getName], [$pe_place_block getName] and [$cluster_block getName]"
     return
   }
   if {[info exists ::env(CASE)]} {
@@ -75,17 +89,18 @@ proc check_layout {} {
   }
 
   # PE UTILISATION
+  # The outline goal names the figure at placement, so the placed database is held to it. The
+  # clock tree, hold and repair cells that come later are not in the outline, and the final
+  # figure is only reported.
+  lassign [utilisation $pe_place_block [census $pe_place_block]] placed_percent placed
   set pe [census $pe_block]
-  set core [$pe_block getCoreArea]
-  set core_area [expr {[um $pe_block [$core dx]] * [um $pe_block [$core dy]]}]
-  set used [expr {[dict get $pe cell_area] + [dict get $pe tap_area] + [dict get $pe macro_area]}]
-  set utilisation [share $used $core_area]
-  puts [format "utilisation: PE %.2f%% (cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2), target %.0f%% +- %.0f" \
-    $utilisation [dict get $pe cell_area] [dict get $pe tap_area] [dict get $pe macro_area] $core_area \
-    $utilisation_target $utilisation_tolerance]
-  if {abs($utilisation - $utilisation_target) > $utilisation_tolerance} {
-    fail [format "utilisation of the PE is %.2f%%, more than %.0f point from %.0f%%" \
-      $utilisation $utilisation_tolerance $utilisation_target]
+  lassign [utilisation $pe_block $pe] final_percent final
+  puts [format "utilisation: PE at placement %s, target %.0f%% +- %.0f" $placed $utilisation_target $utilisation_tolerance]
+  puts [format "utilisation: PE final %s, %+.2f points from placement, not held to the target" $final \
+    [expr {$final_percent - $placed_percent}]]
+  if {abs($placed_percent - $utilisation_target) > $utilisation_tolerance} {
+    fail [format "utilisation of the PE at placement is %.2f%%, more than %.0f point from %.0f%%" \
+      $placed_percent $utilisation_tolerance $utilisation_target]
   }
 
   # PARTITION CHANNELS

@@ -1,7 +1,7 @@
-# expect: utilisation of the PE
-# Every fourth logic cell of the PE removed.
+# expect: utilisation of the PE at placement
+# Every fourth logic cell of the placed PE removed.
 set index 0
-foreach inst [$pe_block getInsts] {
+foreach inst [$pe_place_block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [incr index] % 4 == 0} {
     odb::dbInst_destroy $inst
   }
