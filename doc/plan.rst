@@ -349,7 +349,9 @@ The PE is sized for 53% at placement. The figure counts the placed standard cell
 and the cells that the repair at placement adds included), the tap cells and the eight banks over
 the core area, before the clock tree. This is the figure that the outline goal in the PE's limits
 names. The clock tree, the hold buffers and the later repair add cells that the outline is not
-sized for, so the final figure is reported beside it and is not held to 53%.
+sized for, so the final figure is reported beside it and is not held to 53%. ``make
+layout-targets`` holds the placed database to 53% within one point and prints the final figure
+and its growth from placement in points on the next line.
 
 - Macros: 8 x 702 um² = 5,617.9 um².
 - Standard cells at placement: 39,942 cells of 5,659.7 um², and 3,234 tap cells of 94.3 um².
@@ -843,5 +845,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ``
 ``cluster``. CI runs ``signoff run --only lock,design,bench`` and ``signoff run --early`` on each level,
 and the flow through global placement. ``make signoff`` rebuilds both levels from a clean checkout
 to GDS and runs the full command and our own scripts: the scan shift simulation through every chain,
-the four-state simulation, flat timing across both levels, the summed IR drop and the SLVT share.
+the four-state simulation, flat timing across both levels, the summed IR drop, the PE's utilization
+at placement, the channels and the SLVT share.
 Misses that remain stand in ``signoff/pending`` with their figures.

@@ -131,10 +131,45 @@ cell, plus taps and macros, over ``getCoreArea``.
    final.odb       46,460   6,175         1,304           6,374.9          56.44%
 
 The placement figure, 53.10%, is the one that the locked text names, and it meets 53%. The plan
-now says so and gives the final 56.44% beside it. ``scripts/layout_targets.tcl`` reads
-``build/pe/final.odb`` unless ``PE_DB`` names another database, and holds its 56.44% to 53% within
-one point, so it measures at the final stage, not at placement, and fails there. The script was
-not changed.
+now says so and gives the final 56.44% beside it.
+
+``scripts/layout_targets.tcl`` read ``build/pe/final.odb`` (or ``PE_DB``) and held its 56.44% to
+53% within one point, so it measured at the final stage, not at placement, and failed there. It
+now reads the placed PE from ``PE_PLACE_DB`` (``build/pe/place.odb`` by default, passed by the
+Makefile as ``PE_DB`` and ``CLUSTER_DB`` are) and holds that figure to 53% +- 1. The final figure
+and its growth from placement follow on a line of their own that never fails. The channels and
+the SLVT share are still read on the final databases. The bad case
+``tests/cases/pd_layout_utilisation.tcl`` removes every fourth logic cell of the placed PE instead
+of the final one. Both targets were run on 2026-12-21 on the main build's databases, read only,
+with ``PD_OUT`` in this worktree's build folder:
+
+.. code-block:: text
+
+   make layout-targets PE_DB=/var/cache/brampton/build/pe/final.odb \
+     PE_PLACE_DB=/var/cache/brampton/build/pe/place.odb \
+     CLUSTER_DB=/var/cache/brampton/build/cluster/final.odb PD_OUT=build/checks
+
+before:
+
+.. code-block:: text
+
+   utilisation: PE 56.44% (cells 6374.9, taps 94.3, macros 5617.9 um2 over a core of 21415.1 um2), target 53% +- 1
+   FAIL utilisation of the PE is 56.44%, more than 1 point from 53%
+   layout_targets: 1 failures
+
+after:
+
+.. code-block:: text
+
+   utilisation: PE at placement 53.10% (cells 5659.7, taps 94.3, macros 5617.9 um2 over a core of 21415.1 um2), target 53% +- 1
+   utilisation: PE final 56.44% (cells 6374.9, taps 94.3, macros 5617.9 um2 over a core of 21415.1 um2), +3.34 points from placement, not held to the target
+   layout_targets: PASS
+
+The channel and SLVT lines are the same before and after. ``make layout-targets-cases`` fails all
+three cases as intended, and the utilisation case now reads
+``FAIL utilisation of the PE at placement is 46.48%, more than 1 point from 53%``. Before the
+change the channel and SLVT cases also failed on the real 56.44%, so each of them now fails on
+its own fault alone. A missing ``PE_PLACE_DB`` fails with ``FAIL no database``.
 
 Not checked
 -----------
