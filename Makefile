@@ -6,6 +6,7 @@ export THREADS
 
 .PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff own-views
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
+.PHONY: hop-timing hop-timing-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases
 
 all: handoff
@@ -105,26 +106,44 @@ ir-sum-cases:
 flat-timing:
 	@PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) OUT=$(PD_OUT)/flat_timing bash scripts/flat_timing.sh
 
-# A case builds sign-off folders of its own from the real ones, and is timed in func at SS alone.
-flat-timing-cases:
+# A case builds sign-off folders of its own from the real ones in $$input, and the command that
+# follows times them into $$output. Each case's first line names the FAIL that it must give.
+define timing_cases
 	@mkdir -p $(PD_OUT)/cases
-	@cases="$(wildcard tests/cases/pd_flat_*.sh)"; \
-	[ -n "$$cases" ] || { echo "no cases tests/cases/pd_flat_*.sh"; exit 1; }; \
+	@cases="$(wildcard tests/cases/$(1))"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/$(1)"; exit 1; }; \
 	for case in $$cases; do \
 	  folder=$(PD_OUT)/cases/$$(basename $$case .sh); \
+	  input=$$folder/input; \
+	  output=$$folder/out; \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  if ! CASE_DIR=$$folder/input PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) bash $$case \
+	  if ! CASE_DIR=$$input PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) bash $$case \
 	      > $$folder/prepare.log 2>&1; then \
 	    echo "$$case: its input cannot be made (see $$folder/prepare.log)"; exit 1; \
 	  fi; \
-	  if PE_OUT=$$folder/input/pe CLUSTER_OUT=$$folder/input/cluster OUT=$$folder/out MODES=func CORNERS=SS \
-	      bash scripts/flat_timing.sh > $$folder/run.log 2>&1; then \
+	  if $(2) > $$folder/run.log 2>&1; then \
 	    echo "$$case: check passed a bad input"; exit 1; \
 	  fi; \
 	  grep "^FAIL" $$folder/run.log | grep -qF "$$expect" || { echo "$$case: no FAIL with '$$expect' in $$folder/run.log"; exit 1; }; \
 	  echo "$$case: fails as expected"; \
 	done
+endef
+
+# Flat timing cases are timed in func at SS alone.
+flat-timing-cases:
+	$(call timing_cases,pd_flat_*.sh,PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output MODES=func CORNERS=SS bash scripts/flat_timing.sh)
+
+# HOPS BETWEEN ABUTTED CLUSTERS
+# Two copies of the cluster per pair, east to west and north to south, timed flat over every mesh
+# link at SS and FF with the copies' clocks in step and 50 ps apart either way.
+hop-timing:
+	@PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) OUT=$(PD_OUT)/hop_timing bash scripts/hop_timing.sh
+
+# A hop case is timed on the east-west pair at SS with the clocks in step. A case that leaves a
+# folder wrappers/ in its input is timed on the wrapper netlist found there.
+hop-timing-cases:
+	$(call timing_cases,pd_hop_*.sh,WRAPPERS=$$([ -d $$input/wrappers ] && echo $$input/wrappers) PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output PAIRS=ew CORNERS=SS SKEWS=0 bash scripts/hop_timing.sh)
 
 # FLOW VIEWS FOR THE OWN CHECKS
 # The flow's own netlists and extraction, laid out as the sign-off command lays out its outputs,

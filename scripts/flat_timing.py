@@ -75,6 +75,17 @@ def worst_endpoint(figures, check):
     return figures[f"{check}_{level}_endpoint"]
 
 
+def close_report(name, folder, lines, failures, say):
+    """Ends the report with its failures and verdict, writes it as summary.rpt and gives the exit status."""
+    say()
+    for text in failures:
+        say(f"FAIL {text}")
+    say(f"{name}: {len(failures)} failures" if failures else f"{name}: PASS")
+    with open(os.path.join(folder, "summary.rpt"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pe", default="build/signoff/pe")
@@ -182,13 +193,7 @@ def main():
     say("|---|---|---|---|---|---|---|---|---|---|")
     for row in arrival_rows:
         say(row)
-    say()
-    for text in failures:
-        say(f"FAIL {text}")
-    say(f"flat_timing: {len(failures)} failures" if failures else "flat_timing: PASS")
-    with open(os.path.join(options.out, "summary.rpt"), "w") as stream:
-        stream.write("\n".join(lines) + "\n")
-    return 1 if failures else 0
+    return close_report("flat_timing", options.out, lines, failures, say)
 
 
 if __name__ == "__main__":

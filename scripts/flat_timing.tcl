@@ -1,70 +1,4 @@
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-  puts "FAIL $message"
-}
-
-proc step {name} {
-  puts "[clock format [clock seconds] -format %T] $name"
-}
-
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
-
-# SPEF from another tool may name hierarchy with another divider.
-proc read_parasitics {path {instance ""}} {
-  set handle [open $path]
-  for {set line 0} {$line < 50 && [gets $handle text] >= 0} {incr line} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
-      sta::set_path_divider $divider
-      break
-    }
-  }
-  close $handle
-  if {$instance eq ""} {
-    read_spef $path
-  } else {
-    read_spef -path $instance $path
-  }
-}
-
-# OpenSTA passes no clock edge through an ASAP7 clock gate whose test enable is held, because of
-# the condition on its enabled CLK to GCLK arc. The sequential views are read from a copy without it.
-proc gate_views {libs} {
-  set views {}
-  foreach lib $libs {
-    if {![string match *_SEQ_* [file tail $lib]]} {
-      lappend views $lib
-      continue
-    }
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set pattern {(timing_type : combinational_fall;\s*\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-    if {![regsub -all $pattern $text {\1} text]} {
-      error "no clock gate condition in $lib"
-    }
-    file mkdir build/checks/kit
-    set view build/checks/kit/[file tail $lib]
-    set handle [open $view.[pid] w]
-    puts -nonewline $handle $text
-    close $handle
-    file rename -force $view.[pid] $view
-    lappend views $view
-  }
-  return $views
-}
-
-# The PE instance that holds a pin, or top.
-proc level_of {name partitions} {
-  set first [lindex [split $name /] 0]
-  return [expr {$first in $partitions ? $first : "top"}]
-}
-
-proc finite {value} {
-  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
-}
+source scripts/timing_common.tcl
 
 proc run_session {} {
   global mode corner out results
@@ -72,21 +6,9 @@ proc run_session {} {
   set cluster_out $::env(CLUSTER_OUT)
 
   # NETLISTS AND VIEWS
-  # The SLVT views are read only when a netlist uses them.
   set pe_netlist $pe_out/layout/final.v
   set cluster_netlist $cluster_out/layout/final.v
-  foreach netlist [list $pe_netlist $cluster_netlist] {
-    if {![file exists $netlist]} {
-      error "no netlist $netlist"
-    }
-  }
-  set vts {LVT RVT}
-  if {![catch {exec grep -q -m1 {_ASAP7_75t_SL } $pe_netlist $cluster_netlist}]} {
-    lappend vts SLVT
-  }
-  foreach lib [gate_views [concat [kit_cell_libs $corner $vts] [list $::kit_sram_lib]]] {
-    read_liberty $lib
-  }
+  set vts [read_views $corner [list $pe_netlist $cluster_netlist]]
   read_verilog $pe_netlist
   read_verilog $cluster_netlist
   link_design cluster
@@ -140,78 +62,8 @@ proc run_session {} {
   }
 
   # ANNOTATION
-  # A net that crosses a PE's edge has a network on each side, which the delay calculator joins,
-  # but the report counts its driver as partly annotated. Only loads on the driver's side of the
-  # edge count here. The other side is held by that level's own parasitics check.
   step annotation
-  if {$complete} {
-    report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-  } else {
-    report_parasitic_annotation > $out/annotation.rpt
-  }
-  set handle [open $out/annotation.rpt]
-  set annotation [read $handle]
-  close $handle
-  set section ""
-  set driver ""
-  set unannotated {}
-  set crossing {}
-  set partial {}
-  set counted {}
-  foreach line [split $annotation \n] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
-      set section whole
-      dict set counted whole $count
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
-      set section part
-      dict set counted part $count
-    } elseif {[regexp {^  (\S+)} $line -> load]} {
-      if {$section eq "part" && [level_of $load $partitions] eq [level_of $driver $partitions]} {
-        dict set partial $driver 1
-      }
-    } elseif {[regexp {^ (\S+)} $line -> pin]} {
-      if {$section eq "whole"} {
-        lappend unannotated $pin
-      } elseif {$section eq "part"} {
-        set driver $pin
-        dict set crossing $pin 1
-      }
-    }
-  }
-  if {![dict exists $counted whole] || ![dict exists $counted part]} {
-    error "report_parasitic_annotation gave no counts"
-  }
-  # A driver whose net has no load (a tree's dummy load, a kept net whose readers synthesis
-  # removed) has no wire and needs none: it is counted, not failed.
-  set floating {}
-  set loaded {}
-  foreach pin $unannotated {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-      error "unannotated driver $pin has no net"
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $loads] == 0 && [llength $outputs] == 0} {
-      lappend floating $pin
-    } else {
-      lappend loaded $pin
-    }
-  }
-  set unannotated $loaded
-  dict set results unannotated [llength $unannotated]
-  dict set results floating_drivers [llength $floating]
-  if {$complete} {
-    set crossing [dict remove $crossing {*}[dict keys $partial]]
-    dict set results partially_unannotated [dict size $partial]
-    dict set results crossing_drivers [dict size $crossing]
-    if {[llength $unannotated]} {
-      fail "[llength $unannotated] drivers have no parasitics, such as [lindex $unannotated 0] (list in $out/annotation.rpt)"
-    }
-    if {[dict size $partial]} {
-      fail "[dict size $partial] drivers have loads without parasitics on their own side of the PE edge, such as [lindex [dict keys $partial] 0] (list in $out/annotation.rpt)"
-    }
-  }
+  set results [dict merge $results [check_annotation $out/annotation.rpt $partitions $complete]]
 
   # SLACK
   step slack
@@ -320,21 +172,4 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 file mkdir $out
 set results [dict create mode $mode corner $corner]
-set status 0
-if {[catch run_session message]} {
-  fail $message
-  puts $::errorInfo
-  set status 1
-}
-
-# RESULT
-# One line a figure, then one line a failure, read by flat_timing.py.
-set handle [open $out/result.tsv w]
-dict for {key value} $results {
-  puts $handle "$key\t$value"
-}
-foreach message $failures {
-  puts $handle "fail\t$message"
-}
-close $handle
-exit [expr {$status || [llength $failures] ? 1 : 0}]
+run_and_exit $out/result.tsv

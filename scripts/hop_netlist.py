@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# PAIRS
+# Each pair names its two copies, the edge of the first that faces the second, and the direction
+# of travel of each link as seen from the first copy.
+PAIRS = {
+    "ew": (("west", "e"), ("east", "w"), ("eastward", "westward")),
+    "ns": (("north", "s"), ("south", "n"), ("southward", "northward")),
+}
+SHARED = ("ring_clk", "scan_clk", "rst_n", "ring_rst_n", "scan_mode", "scan_en", "mbist_mode")
+FLIT = ("valid", "tag", "data", "alive")
+
+
+def read_ports(path, module):
+    with open(path) as stream:
+        text = stream.read()
+    found = re.search(rf"^module\s+{module}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not found:
+        raise SystemExit(f"FAIL no module {module} in {path}")
+    ports = {}
+    for direction, msb, lsb, name in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", found.group(2), re.M):
+        ports[name] = (direction, None if msb == "" else (int(msb), int(lsb)))
+    if "clk" not in ports:
+        raise SystemExit(f"FAIL module {module} in {path} has no clk port")
+    return ports
+
+
+def width(shape):
+    return "" if shape is None else f"[{shape[0]}:{shape[1]}] "
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--module", default="cluster")
+    parser.add_argument("--pair", choices=sorted(PAIRS), required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--leave-open", action="append", default=[],
+                        help="a link net bit, such as eastward_data[3], whose receiver is left undriven")
+    options = parser.parse_args()
+
+    ports = read_ports(options.netlist, options.module)
+    (first, first_side), (second, second_side), (outward, inward) = PAIRS[options.pair]
+
+    # LINKS
+    # {(copy, port): net}; the sender's flit outputs and the receiver's credit output drive each net.
+    links = {}
+    for sender, sender_side, receiver, receiver_side, travel in (
+            (first, first_side, second, second_side, outward),
+            (second, second_side, first, first_side, inward)):
+        for field in FLIT:
+            links[(sender, f"mesh_{sender_side}_tx_{field}")] = f"{travel}_{field}"
+            links[(receiver, f"mesh_{receiver_side}_rx_{field}")] = f"{travel}_{field}"
+        links[(receiver, f"mesh_{receiver_side}_rx_credit")] = f"{travel}_credit"
+        links[(sender, f"mesh_{sender_side}_tx_credit")] = f"{travel}_credit"
+    for copy, port in links:
+        if port not in ports:
+            raise SystemExit(f"FAIL module {options.module} has no port {port}")
+
+    nets = {}
+    for (copy, port), net in links.items():
+        nets[net] = ports[port][1]
+    opened = set()
+    for name in options.leave_open:
+        match = re.fullmatch(r"(\w+?)(?:\[(\d+)\])?", name)
+        if not match or match.group(1) not in nets:
+            raise SystemExit(f"FAIL no link net {name}")
+        opened.add(name)
+
+    # WRAPPER
+    top_ports = [f"clk_{copy}" for copy in (first, second)] + list(SHARED)
+    declarations = [f"  input clk_{copy};" for copy in (first, second)]
+    declarations += [f"  input {name};" for name in SHARED]
+    for copy in (first, second):
+        for port, (direction, shape) in ports.items():
+            if port == "clk" or port in SHARED or (copy, port) in links:
+                continue
+            top_ports.append(f"{copy}_{port}")
+            declarations.append(f"  {direction} {width(shape)}{copy}_{port};")
+    wires = [f"  wire {width(shape)}{net};" for net, shape in sorted(nets.items())]
+
+    def connection(copy, port):
+        if port == "clk":
+            return f"clk_{copy}"
+        if port in SHARED:
+            return port
+        if (copy, port) not in links:
+            return f"{copy}_{port}"
+        net = links[(copy, port)]
+        receiving = ports[port][0] == "input"
+        shape = ports[port][1]
+        if not receiving:
+            return net
+        if shape is None:
+            if net in opened:
+                wires.append(f"  wire open_{net};")
+                return f"open_{net}"
+            return net
+        bits = []
+        for bit in range(shape[0], shape[1] - 1, -1):
+            if f"{net}[{bit}]" in opened:
+                wires.append(f"  wire open_{net}_{bit};")
+                bits.append(f"open_{net}_{bit}")
+            else:
+                bits.append(f"{net}[{bit}]")
+        if all(not bit.startswith("open_") for bit in bits):
+            return net
+        return "{" + ", ".join(bits) + "}"
+
+    instances = []
+    for copy in (first, second):
+        pins = [f"    .{port}({connection(copy, port)})" for port in ports]
+        instances.append(f"  {options.module} u_{copy} (\n" + ",\n".join(pins) + "\n  );")
+
+    name = f"hop_{options.pair}"
+    with open(options.out, "w") as stream:
+        stream.write(f"// Generated by scripts/hop_netlist.py from {options.netlist}.\n")
+        stream.write(f"// Two abutted copies of {options.module}; the nets between abutted pins have no length.\n")
+        stream.write(f"module {name} (\n  " + ",\n  ".join(top_ports) + "\n);\n")
+        stream.write("\n".join(declarations + wires) + "\n\n")
+        stream.write("\n\n".join(instances) + "\n")
+        stream.write("endmodule\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+pe_out=${PE_OUT:-build/signoff/pe}
+cluster_out=${CLUSTER_OUT:-build/signoff/cluster}
+out=${OUT:-build/checks/hop_timing}
+pairs=${PAIRS:-ew ns}
+corners=${CORNERS:-SS FF}
+skews=${SKEWS:-0 50 -50}
+wrappers=${WRAPPERS:-}
+sessions=2
+
+# WRAPPERS
+# Two copies of the cluster per pair, generated unless a folder of wrappers is given. Each session
+# fails on a missing netlist of either level.
+rm -rf "$out"
+mkdir -p "$out"
+for pair in $pairs; do
+    if [[ -n $wrappers ]]; then
+        if [[ ! -f $wrappers/hop_$pair.v ]]; then
+            echo "FAIL no wrapper $wrappers/hop_$pair.v"
+            exit 1
+        fi
+        cp "$wrappers/hop_$pair.v" "$out/hop_$pair.v"
+    elif ! python3 scripts/hop_netlist.py --netlist "$cluster_out/layout/final.v" --pair "$pair" \
+            --out "$out/hop_$pair.v"; then
+        echo "FAIL cannot write the wrapper of pair $pair"
+        exit 1
+    fi
+done
+
+# VIEWS
+# The compressed Liberty files are unpacked once here, not by two sessions at the same time.
+if ! UNPACK="$corners" sta -no_init -exit -threads 1 scripts/flat_timing.tcl > "$out/unpack.log" 2>&1; then
+    echo "FAIL cannot unpack the Liberty views (see $out/unpack.log)"
+    exit 1
+fi
+
+session() {
+    local folder=$out/$1_$2
+    local checks=hold
+    [[ $2 == SS ]] && checks="setup hold"
+    mkdir -p "$folder"
+    PAIR=$1 CORNER=$2 CHECKS=$checks SKEWS=$skews PE_OUT=$pe_out CLUSTER_OUT=$cluster_out \
+        NETLIST=$out/hop_$1.v OUT=$folder \
+        sta -no_init -exit -threads 1 scripts/hop_timing.tcl > "$folder/sta.log" 2>&1
+    echo $? > "$folder/status"
+    grep "^FAIL" "$folder/sta.log" | sed "s|^|$1 $2: |"
+}
+
+# SESSIONS
+# Two at a time, on one thread each.
+for pair in $pairs; do
+    for corner in $corners; do
+        while (( $(jobs -rp | wc -l) >= sessions )); do
+            wait -n
+        done
+        echo "hop timing: $pair $corner"
+        session "$pair" "$corner" &
+    done
+done
+wait
+
+python3 scripts/hop_timing.py --cluster "$cluster_out" --out "$out" --pairs "$pairs" --corners "$corners" \
+    --skews "$skews"
