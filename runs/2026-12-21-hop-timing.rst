@@ -250,7 +250,9 @@ Flat timing after the change
 The session procedures of ``scripts/flat_timing.tcl`` moved into ``scripts/timing_common.tcl`` so
 that both checks share them. ``scripts/flat_timing.sh`` was run again at func SS on the same
 sign-off folders (``MODES=func CORNERS=SS``, 5 min), and its ``result.tsv`` equals that of the last
-full run line for line (setup -805.5 ps, hold -161.5 ps).
+full run line for line (setup -805.5 ps, hold -161.5 ps). The cases runner of the Makefile is now
+shared by both checks, and ``make flat-timing-cases`` still sees both of its bad cases fail
+(5 min).
 
 Not checked
 -----------
