@@ -6,7 +6,8 @@ export THREADS
 
 .PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff own-views
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
-.PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases
+.PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases abutment abutment-cases
+.PHONY: mbist-map map-cases integration-tables
 
 all: handoff
 
@@ -55,8 +56,10 @@ pictures: runs/pe_place.png runs/cluster_place.png runs/pe_layout.png runs/clust
 # Utilisation, channels and SLVT share on the final databases, the two levels' IR drop added per
 # rail, and flat timing with clock arrivals across both levels. Each cases target runs the bad
 # inputs tests/cases/pd_*, every one of which must fail with the message named in it.
-PE_DB ?= build/pe/final.odb
-CLUSTER_DB ?= build/cluster/final.odb
+PE_VIEWS ?= build/pe
+CLUSTER_VIEWS ?= build/cluster
+PE_DB ?= $(PE_VIEWS)/final.odb
+CLUSTER_DB ?= $(CLUSTER_VIEWS)/final.odb
 SIGNOFF_PE ?= build/signoff/pe
 SIGNOFF_CLUSTER ?= build/signoff/cluster
 PD_OUT = build/checks
@@ -81,6 +84,40 @@ layout-targets-cases:
 	  fi; \
 	  grep -qF "FAIL $$expect" $$log || { echo "$$case: no 'FAIL $$expect' in $$log"; exit 1; }; \
 	  echo "$$case: fails as expected"; \
+	done
+
+# ABUTMENT
+# The top's final database against copies of itself on all four sides: edge pins facing their
+# partners, M8 and M9 straps meeting their copies, and the kit's spacing across every edge. Each
+# case edits a copy of the database in a scratch folder, and the check must fail on it with the
+# message named in the case.
+TECH_LEF ?= $(KIT)/lef/asap7_tech_1x_201209.lef
+
+abutment:
+	@mkdir -p $(PD_OUT)
+	@CLUSTER_DB=$(CLUSTER_DB) TECH_LEF=$(TECH_LEF) $(OPENROAD) -exit -no_init -threads 1 scripts/abutment.tcl \
+	  > $(PD_OUT)/abutment.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|spacing|pins|straps|shapes|database|abutment)" $(PD_OUT)/abutment.log; \
+	exit $$status
+
+abutment-cases:
+	@cases="$(wildcard tests/cases/pd_abut_*.tcl)"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/pd_abut_*.tcl"; exit 1; }; \
+	for case in $$cases; do \
+	  folder=$(PD_OUT)/cases/$$(basename $$case .tcl); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if ! CASE=$$case CLUSTER_DB=$(CLUSTER_DB) OUT=$$folder/cluster.odb $(OPENROAD) -exit -no_init -threads 1 \
+	      scripts/abutment_case.tcl > $$folder/prepare.log 2>&1 || [ ! -s $$folder/cluster.odb ]; then \
+	    echo "$$case: its database cannot be made (see $$folder/prepare.log)"; exit 1; \
+	  fi; \
+	  if CLUSTER_DB=$$folder/cluster.odb TECH_LEF=$(TECH_LEF) $(OPENROAD) -exit -no_init -threads 1 \
+	      scripts/abutment.tcl > $$folder/run.log 2>&1; then \
+	    echo "$$case: check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -qF "FAIL $$expect" $$folder/run.log || { echo "$$case: no 'FAIL $$expect' in $$folder/run.log"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	  rm -f $$folder/cluster.odb; \
 	done
 
 ir-sum:
@@ -143,17 +180,59 @@ signoff: pe-final pe-abstract cluster-final
 	bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
+# The cluster as a hard block for the wafer, with the PE's views beside it: GDS, LEF, Liberty at
+# SS, TT and FF, netlist, SPEF, the SDC of each mode written whole from the final database, and the
+# scan and MBIST maps. The views come from PE_VIEWS and CLUSTER_VIEWS, the build's own folders
+# unless named. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF = build/handoff
+MODES = func mbist shift
+
 handoff: pe-final pe-abstract cluster-final cluster-abstract
-	mkdir -p $(HANDOFF)/pe $(HANDOFF)/cluster $(HANDOFF)/constraints
-	cp build/pe/final.gds build/pe/pe.lef build/pe/pe_slow.lib build/pe/pe_typical.lib build/pe/pe_fast.lib \
-	  build/pe/final.v build/pe/final.spef $(HANDOFF)/pe/
-	cp build/cluster/final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_typical.lib \
-	  build/cluster/cluster_fast.lib build/cluster/final.v build/cluster/final.spef $(HANDOFF)/cluster/
+	mkdir -p $(HANDOFF)/pe $(HANDOFF)/cluster $(HANDOFF)/constraints $(HANDOFF)/logs
+	for level in pe cluster; do \
+	  views=$$([ $$level = pe ] && echo $(PE_VIEWS) || echo $(CLUSTER_VIEWS)); \
+	  cp $$views/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$views/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$views/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib \
+	    $(HANDOFF)/$$level/; \
+	done
 	cp -r constraints/pe constraints/cluster $(HANDOFF)/constraints/
-	cp flow/pe/scan_chains.map $(HANDOFF)/pe/
-	cp flow/cluster/scan_chains.map $(HANDOFF)/cluster/
+	for level in pe cluster; do \
+	  views=$$([ $$level = pe ] && echo $(PE_VIEWS) || echo $(CLUSTER_VIEWS)); \
+	  for mode in $(MODES); do \
+	    LEVEL=$$level MODE=$$mode DB=$$views/final.odb SPEF=$$views/final.spef PE_LIB=$(PE_VIEWS)/pe_slow.lib \
+	      OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc $(OPENROAD) -exit -no_init -threads 1 scripts/handoff_sdc.tcl \
+	      > $(HANDOFF)/logs/$${level}_$$mode.sdc.log 2>&1 || { tail -n 3 $(HANDOFF)/logs/$${level}_$$mode.sdc.log; exit 1; }; \
+	    tail -n 1 $(HANDOFF)/logs/$${level}_$$mode.sdc.log; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory scan-maps mbist-map PE_DB=$(PE_VIEWS)/final.odb CLUSTER_DB=$(CLUSTER_VIEWS)/final.odb
 	@ls -l $(HANDOFF)/pe $(HANDOFF)/cluster
+
+# MBIST MAP
+# Each bank's fail bit traced through the final databases: the PE's mbist_fail[b] back to the one
+# macro whose read data its sticky flag compares, and forward at the top to the sequencer's result
+# bit, with the macro's place on the die.
+mbist-map:
+	@mkdir -p $(HANDOFF)/logs
+	@PE_DB=$(PE_DB) CLUSTER_DB=$(CLUSTER_DB) OUT=$(HANDOFF) $(OPENROAD) -exit -no_init -threads 1 scripts/mbist_map.tcl \
+	  > $(HANDOFF)/logs/mbist_map.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|mbist_map)" $(HANDOFF)/logs/mbist_map.log; \
+	exit $$status
+
+# INTEGRATION TABLES
+# The pin, clock and macro tables of doc/integration.rst, generated from the cluster's hand-off
+# LEF, Liberty and MBIST map, and committed.
+integration-tables:
+	python3 scripts/integration_tables.py --lef $(HANDOFF)/cluster/cluster.lef \
+	  --lib $(HANDOFF)/cluster/cluster_slow.lib $(HANDOFF)/cluster/cluster_typical.lib $(HANDOFF)/cluster/cluster_fast.lib \
+	  --mbist $(HANDOFF)/cluster/mbist_map.csv --pins-out doc/integration_pins.rst \
+	  --clocks-out doc/integration_clocks.rst --mbist-out doc/integration_mbist.rst
+
+# Both map scripts on a missing, a truncated and an unreadable database, in a scratch folder.
+map-cases:
+	@bash scripts/map_cases.sh $(PE_DB) $(CLUSTER_DB) $(PD_OUT)/map_cases
 
 # NETLIST SIMULATIONS
 # Icarus on the final netlists of both levels: scan shift through all 106 chains, and March C-
