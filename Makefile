@@ -107,8 +107,8 @@ abutment-cases:
 	  folder=$(PD_OUT)/cases/$$(basename $$case .tcl); \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  if ! CASE=$$case CLUSTER_DB=$(CLUSTER_DB) OUT=$$folder/cluster.odb $(OPENROAD) -exit -no_init -threads 1 \
-	      scripts/abutment_case.tcl > $$folder/prepare.log 2>&1 || [ ! -s $$folder/cluster.odb ]; then \
+	  if ! CASE=$$case DB=$(CLUSTER_DB) OUT=$$folder/cluster.odb $(OPENROAD) -exit -no_init -threads 1 \
+	      scripts/database_case.tcl > $$folder/prepare.log 2>&1 || [ ! -s $$folder/cluster.odb ]; then \
 	    echo "$$case: its database cannot be made (see $$folder/prepare.log)"; exit 1; \
 	  fi; \
 	  if CLUSTER_DB=$$folder/cluster.odb TECH_LEF=$(TECH_LEF) $(OPENROAD) -exit -no_init -threads 1 \
@@ -230,7 +230,8 @@ integration-tables:
 	  --mbist $(HANDOFF)/cluster/mbist_map.csv --pins-out doc/integration_pins.rst \
 	  --clocks-out doc/integration_clocks.rst --mbist-out doc/integration_mbist.rst
 
-# Both map scripts on a missing, a truncated and an unreadable database, in a scratch folder.
+# Both map scripts on a missing, a truncated and an unreadable database, and on copies edited by
+# the cases tests/cases/map_*.tcl, in a scratch folder.
 map-cases:
 	@bash scripts/map_cases.sh $(PE_DB) $(CLUSTER_DB) $(PD_OUT)/map_cases
 

@@ -62,6 +62,7 @@ step floorplan-check-cases make check-floorplan-cases
 step four-state make four-state
 step four-state-cases make four-state-cases
 step layout-targets-cases make layout-targets-cases PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb
+step abutment-cases make abutment-cases CLUSTER_DB=build/cluster/place.odb
 step ir-sum-cases make ir-sum-cases
 
 wait $function_job

@@ -37,4 +37,25 @@ for script in scripts/scan_maps.tcl scripts/mbist_map.tcl; do
     run_case ${base}_truncated "$script" "$folder/truncated.odb" "$cluster_db" "$folder/truncated.odb cannot be read"
     run_case ${base}_text "$script" "$pe_db" "$folder/text.odb" "$folder/text.odb cannot be read"
 done
+# EDITED DATABASES
+# Each case edits a copy of one level's database, named by the case file's second word.
+for case in tests/cases/map_*.tcl; do
+    name=$(basename "$case" .tcl)
+    expect=$(sed -n '1s/^# expect: //p' "$case")
+    level=$(echo "$name" | cut -d_ -f2)
+    script=scripts/$( [[ $level == mbist ]] && echo mbist_map || echo scan_maps ).tcl
+    source_db=$( [[ $level == mbist ]] && echo "$pe_db" || echo "$cluster_db" )
+    if ! CASE=$case DB=$source_db OUT=$folder/$name.odb ${OPENROAD:-openroad} -exit -no_init -threads 1 \
+        scripts/database_case.tcl > "$folder/$name.prepare.log" 2>&1 || [[ ! -s $folder/$name.odb ]]; then
+        echo "$name: its database cannot be made (see $folder/$name.prepare.log)"
+        status=1
+        continue
+    fi
+    if [[ $level == mbist ]]; then
+        run_case "$name" "$script" "$folder/$name.odb" "$cluster_db" "$expect"
+    else
+        run_case "$name" "$script" "$pe_db" "$folder/$name.odb" "$expect"
+    fi
+    rm -f "$folder/$name.odb"
+done
 exit $status

@@ -1,12 +1,12 @@
-# A copy of the top's database with one bad case applied, for the abutment check's cases. CASE names
-# the script that edits the block, OUT the scratch file that the copy is written to.
+# A copy of a database with one bad case applied, for the cases of the own checks. DB names the
+# database, CASE the script that edits its block, OUT the scratch file that the copy is written to.
 if {[catch {
-  foreach variable {CLUSTER_DB CASE OUT} {
+  foreach variable {DB CASE OUT} {
     if {![info exists ::env($variable)]} {
       error "$variable is not set"
     }
   }
-  read_db $::env(CLUSTER_DB)
+  read_db $::env(DB)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   source $::env(CASE)
