@@ -1,220 +1,338 @@
 Brampton-PE integration notes
 =============================
 
-The cluster is delivered as one hard tile of the wafer's 2D mesh, 493.344 x 312.12 um after the
-first synthesis resized the PE (the plan's first figure was 432.432 x 294.84 um). Neighbor clusters abut it on all four sides with no channel between them,
-and the clocks, resets, test controls and supply come from above. Ports and behaviour are specified
-in the *Brampton-PE interface specification*, and the design behind them in the *Brampton-PE design
-plan*.
+The cluster is delivered as one hard tile of the wafer's 2D mesh, 493.344 x 312.12 um. About
+150,000 copies are placed in rows and columns with no channel between them, so every copy abuts
+its neighbours on all four sides and at the corners. The clocks, resets, test controls and supply
+come from above. Ports and behaviour are specified in the *Brampton-PE interface specification*,
+and the design behind them in the *Brampton-PE design plan*.
 
-Pins and abutment
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - place
-     - pins
-     - layer
-   * - N edge, centred
-     - ``mesh_n_rx_*``, ``mesh_n_tx_*`` (80 pins)
-     - M5
-   * - S edge, centred
-     - ``mesh_s_rx_*``, ``mesh_s_tx_*`` (80 pins)
-     - M5
-   * - E edge
-     - ``mesh_e_rx_*``, ``mesh_e_tx_*`` (80 pins, centred), ``ring_out_*`` (18), ``scan_out[105:0]``
-     - M6
-   * - W edge
-     - ``mesh_w_rx_*``, ``mesh_w_tx_*`` (80 pins, centred), ``ring_in_*`` (18), ``scan_in[105:0]``
-     - M6
-   * - area pins at the centre of the spine
-     - ``clk``, ``ring_clk``, ``scan_clk``, ``rst_n``, ``ring_rst_n``, ``scan_mode``, ``scan_en``,
-       ``mbist_mode``
-     - M7
-
-Every edge pin sits exactly opposite its partner on the far edge, so two abutted clusters connect
-pin to pin.
-
-- Bit k of each ``mesh_n_tx_*`` pin is at the x of bit k of the matching ``mesh_s_rx_*`` pin, and
-  ``mesh_n_rx_*`` faces ``mesh_s_tx_*`` in the same way. The credit and alive pins pair with their
-  own link direction (``mesh_n_rx_credit`` faces ``mesh_s_tx_credit``, ``mesh_n_tx_alive`` faces
-  ``mesh_s_rx_alive``). E and W pair alike, at the same y.
-- ``ring_out_*`` on E is at the y of ``ring_in_*`` on W, bit for bit.
-- ``scan_out[k]`` on E is at the y of ``scan_in[k]`` on W, so abutment joins chain k of every
-  cluster in a row into one chain.
-- An edge position with no partner stays empty.
-
-At the edge of the wafer, an unconnected link must have ``mesh_d_rx_valid``, ``mesh_d_rx_alive`` and
-``mesh_d_tx_credit`` tied low. The cluster then never sends on it.
-
-Clocks, resets and test controls
---------------------------------
-
-The eight global pins are M7 area pins at the spine's centre, under an opening kept free in the M8
-and M9 mesh between pad footprints. The wafer delivers them from above. The cluster's own clock
-muxes and trees start there, and the router's link registers sit next to them.
-
-- ``clk`` (1.25 ns), ``ring_clk`` (10 ns, asynchronous to ``clk``) and ``scan_clk`` (10 ns) must
-  reach every cluster. The mesh links are timed as one-cycle paths from one cluster's router to the
-  next, with 435 ps of each cycle spent inside each cluster. The skew between the ``clk`` pins of
-  two neighbors therefore comes out of the 380 ps (1,250 - 2 x 435) that neither cluster's budget
-  uses, and out of the link's hold margin, which the routed cluster will give.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each may be asserted alone at any
-  time and must be held for at least 16 cycles of its own clock. ``ring_clk`` must run whenever
-  ``rst_n`` is used, because the ``clk`` domain enters reset only after the ring side has
-  acknowledged.
-- ``scan_mode``, ``scan_en`` and ``mbist_mode`` are static in each mode. ``mbist_mode`` may change
-  only while the fabric and the ring are idle.
-
-Mesh neighbors
---------------
-
-A neighbor, whether another cluster or a block at the wafer's edge, must follow the link rules of
-the interface specification (section "Mesh links"). In short:
-
-- Drive its alive bit from a register, high only while its link logic is out of reset.
-- As a sender, clear its credit counter in every cycle in which it sees this cluster's alive bit
-  low, and send only while it holds a credit.
-- As a receiver, return credits only while it sees this cluster alive. On first seeing it alive,
-  return one credit for each free buffer entry, one per cycle, and return the credit of an occupied
-  entry when its flit leaves. This cluster's sender counts at most 5 credits, so the neighbor's
-  held credits, credits on their way and occupied entries must add up to exactly 5.
-- On its own reset, lower its alive bit first and stop sending, keep receiving for 8 cycles, and
-  only then reset its link logic.
-
-Register ring
--------------
-
-Abutment chains the rings of a row of clusters from west to east. Inside each cluster a packet
-passes the ring head (stop 0) and PE 0 to PE 5 (stops 1 to 6), one ``ring_clk`` cycle each, so a
-cluster adds 7 cycles. Whatever drives the west end of a ring must take every flit at its east end,
-because the ring has no back-pressure, and must drive ``ring_in_valid`` low while it has nothing to
-send.
-
-A request is addressed by its hop count. The first cluster that the packet enters takes hop count 0
-as its own, and every other cluster decreases it by 1, so a request for the n-th cluster from the
-west end (counting from 0) enters the ring with hop count n. The hop count has 8 bits, so one
-ring serves at most 256 clusters, and a longer row of the wafer must be split into several rings.
-Responses pass the rest of the row unchanged.
-
-Supply
-------
-
-Power is carried on the M8 and M9 mesh. The wafer's supply is modelled as 16 um pads on a 40 um
-pitch per rail, about 10 x 7 per rail over the cluster, each fed over its footprint on widened M9
-straps, with via stacks down to the PEs' M5 straps. The static drop budget is 2% per rail, shared as
-1.4% for the top and 0.6% inside each PE, with 1.5 mW per SRAM macro (72 mW for the 48). A supply
-that differs from this model changes the top's share and must be checked against it.
-
-MBIST macro map
----------------
-
-The 48 macros are tested together. Bank b of PE k is the instance
-``u_pe_k/u_bank_b/u_sram/u_macro`` (``pe`` instance, ``pe_sram_bank``, ``sram_256x64``,
-``fakeram_256x64``). It holds the PE's words whose address bits 2 to 0 equal b, at macro row A[10:3],
-and its result is bit b of ``MBIST_RESULT[k]`` at ring stop 0. The same flag reads as bit b of
-``BIST_FAIL`` at stop k + 1. PE 0 to 2 are the north row (R0) and PE 3 to 5 the south row (MX), west
-to east. Inside a PE, bank 2p is the west (MY) macro and bank 2p + 1 the east (R0) macro of pair p,
-and pairs 0 and 1 lie nearer the PE's north edge than pairs 2 and 3 (in the PE's own frame).
-
-==  ====  ==============================  =============================
-PE  bank  instance                        result
-==  ====  ==============================  =============================
-0   0     u_pe_0/u_bank_0/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 0
-0   1     u_pe_0/u_bank_1/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 1
-0   2     u_pe_0/u_bank_2/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 2
-0   3     u_pe_0/u_bank_3/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 3
-0   4     u_pe_0/u_bank_4/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 4
-0   5     u_pe_0/u_bank_5/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 5
-0   6     u_pe_0/u_bank_6/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 6
-0   7     u_pe_0/u_bank_7/u_sram/u_macro  MBIST_RESULT[0] (0x028) bit 7
-1   0     u_pe_1/u_bank_0/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 0
-1   1     u_pe_1/u_bank_1/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 1
-1   2     u_pe_1/u_bank_2/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 2
-1   3     u_pe_1/u_bank_3/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 3
-1   4     u_pe_1/u_bank_4/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 4
-1   5     u_pe_1/u_bank_5/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 5
-1   6     u_pe_1/u_bank_6/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 6
-1   7     u_pe_1/u_bank_7/u_sram/u_macro  MBIST_RESULT[1] (0x029) bit 7
-2   0     u_pe_2/u_bank_0/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 0
-2   1     u_pe_2/u_bank_1/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 1
-2   2     u_pe_2/u_bank_2/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 2
-2   3     u_pe_2/u_bank_3/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 3
-2   4     u_pe_2/u_bank_4/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 4
-2   5     u_pe_2/u_bank_5/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 5
-2   6     u_pe_2/u_bank_6/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 6
-2   7     u_pe_2/u_bank_7/u_sram/u_macro  MBIST_RESULT[2] (0x02A) bit 7
-3   0     u_pe_3/u_bank_0/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 0
-3   1     u_pe_3/u_bank_1/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 1
-3   2     u_pe_3/u_bank_2/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 2
-3   3     u_pe_3/u_bank_3/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 3
-3   4     u_pe_3/u_bank_4/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 4
-3   5     u_pe_3/u_bank_5/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 5
-3   6     u_pe_3/u_bank_6/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 6
-3   7     u_pe_3/u_bank_7/u_sram/u_macro  MBIST_RESULT[3] (0x02B) bit 7
-4   0     u_pe_4/u_bank_0/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 0
-4   1     u_pe_4/u_bank_1/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 1
-4   2     u_pe_4/u_bank_2/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 2
-4   3     u_pe_4/u_bank_3/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 3
-4   4     u_pe_4/u_bank_4/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 4
-4   5     u_pe_4/u_bank_5/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 5
-4   6     u_pe_4/u_bank_6/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 6
-4   7     u_pe_4/u_bank_7/u_sram/u_macro  MBIST_RESULT[4] (0x02C) bit 7
-5   0     u_pe_5/u_bank_0/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 0
-5   1     u_pe_5/u_bank_1/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 1
-5   2     u_pe_5/u_bank_2/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 2
-5   3     u_pe_5/u_bank_3/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 3
-5   4     u_pe_5/u_bank_4/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 4
-5   5     u_pe_5/u_bank_5/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 5
-5   6     u_pe_5/u_bank_6/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 6
-5   7     u_pe_5/u_bank_7/u_sram/u_macro  MBIST_RESULT[5] (0x02D) bit 7
-==  ====  ==============================  =============================
-
-Scan chain map
---------------
-
-Each PE has 16 chains and the top 10, none longer than 400 flops. PE k's chain j is on
-``scan_in[16k + j]`` and ``scan_out[16k + j]``, and the top's chains are on bits 96 to 105. The chain
-map is a generated file, written by the flow's scan insertion script (our own odb script, which
-swaps the flops to scan cells and stitches the chains by placement). It gives each chain's port bit,
-clock domain, length and flop order, and it is delivered with the views below. All six PEs share one
-chain order because the PE is hardened once. The ASAP7 scan flop has only QN, so a chain of n flops
-returns its input inverted n times, and the map's lengths give that count.
+The design is not signed off. The views below come from the best routed databases, and the known
+limits at the end of this note must be read with them.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout into ``build/``, and none of them is committed. The
-MBIST macro map above and the generated scan chain map go with them.
+``make handoff`` writes every view under ``build/handoff`` from the final databases, and none of
+them is committed. ``PE_VIEWS`` and ``CLUSTER_VIEWS`` name the folders that hold the final views
+when they were built elsewhere.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - cluster
-     - PE
+     - cluster (``build/handoff/cluster``)
+     - PE (``build/handoff/pe``)
    * - GDS
-     - the whole tile, PEs included
-     - the partition
+     - ``cluster.gds``, the whole tile with the six PEs
+     - ``pe.gds``
    * - LEF
-     - abstract with pins, M1 to M7 blockage and M8, M9 power
-     - abstract with pins, M1 to M5 blockage and M5 power
+     - ``cluster.lef``: signal pins, VDD and VSS pins on M1, M2, M8 and M9, every layer from M1 to
+       M9 blocked over the outline
+     - ``pe.lef``: pins, M1 to M5 blocked, VDD and VSS pins on M1, M2 and M5
    * - Liberty
-     - timing model at the slow, typical and fast corners
-     - timing model at the slow, typical and fast corners, with the port budgets
+     - ``cluster_slow.lib``, ``cluster_typical.lib``, ``cluster_fast.lib``
+     - ``pe_slow.lib``, ``pe_typical.lib``, ``pe_fast.lib``
    * - netlist
-     - final Verilog with scan
-     - final Verilog with scan
+     - ``cluster.v``, final with scan, PEs as instances of ``pe``
+     - ``pe.v``
    * - SPEF
-     - one per corner
-     - one per corner
+     - ``cluster.spef``
+     - ``pe.spef``
    * - SDC
-     - ``func``, ``mbist`` and ``shift``
-     - ``func``, ``mbist`` and ``shift``
+     - ``cluster_func.sdc``, ``cluster_mbist.sdc``, ``cluster_shift.sdc``
+     - ``pe_func.sdc``, ``pe_mbist.sdc``, ``pe_shift.sdc``
+   * - scan maps
+     - ``scan_chains.csv``, ``scan_order.csv``
+     - the same for the PE alone
+   * - MBIST map
+     - ``mbist_map.csv``
+     - ``mbist_map.csv``, the PE's own frame
 
-The PE abstract carries one set of port budgets for all six placements, timed against the mean
-arrival of the clock at its flops. The Liberty models are written one corner per session from an SDC
-with no driving cell on the clock ports, because the timing model writer otherwise counts that cell
-into every arc. The SRAM macro has a typical timing view only, so any timing that passes through a
-macro is an estimate at the slow and fast corners.
+ASAP7 has one set of extraction rules, so one SPEF serves all three corners. Each SDC is the mode's
+constraints as the timer reads them on the final database and its SPEF (``scripts/handoff_sdc.tcl``),
+written out whole. Times are in ps and capacitances in fF, the units of the ASAP7 Liberty. The port
+budgets stand in it as plain delays with a ``-reference_pin``, the register whose clock arrival is
+nearest the mean of all registers of that clock. The source constraints are copied beside them under
+``build/handoff/constraints``.
+
+Pins
+----
+
+The table is generated from the hand-off LEF by ``make integration-tables``
+(``scripts/integration_tables.py``).
+
+.. include:: integration_pins.rst
+
+Every edge pin faces its partner on the opposite edge at the same offset, on the same layer and with
+the same width, so two abutted copies connect pin to pin.
+
+- Bit k of ``mesh_n_tx_*`` is at the x of bit k of ``mesh_s_rx_*``, and ``mesh_n_rx_*`` faces
+  ``mesh_s_tx_*``. The credit and alive pins pair with their own link direction
+  (``mesh_n_rx_credit`` faces ``mesh_s_tx_credit``). E and W pair alike, at the same y.
+- ``ring_out_*`` on E is at the y of ``ring_in_*`` on W, and ``scan_out[k]`` at the y of
+  ``scan_in[k]``. Abutment joins the rings, and chain k of every cluster, along a row.
+- An edge position with no partner stays empty.
+
+At the edge of the wafer, an unconnected link must have ``mesh_d_rx_valid``, ``mesh_d_rx_alive``
+and ``mesh_d_tx_credit`` tied low. The cluster then never sends on it.
+
+Abutment rules
+--------------
+
+``make abutment`` (``scripts/abutment.tcl``) places copies of the final top on all four sides and at
+the corners and checks these rules. The spacings are read from the ASAP7 tech LEF (``SPACING``, the
+``PARALLELRUNLENGTH`` tables, and the cut layers' default spacing). End-of-line, corner and implant
+rules are left to the DRC deck.
+
+- Every edge pin has its partner as above, in the other direction.
+- An M8 or M9 strap that touches an edge has a copy of its net at the same offset and width on the
+  opposite edge. A strap that ends between the core boundary and the die edge does not meet the copy
+  in the neighbour.
+- No shape of a routing or cut layer (wires, vias, pins, cell pins and obstructions, routing
+  blockages, fill) touches a shape of another net in a neighbour, and none stands nearer one than
+  the layer's spacing. A pin and its partner, and two shapes of one supply net, join.
+- Every instance and blockage lies inside the die.
+
+On the database of the last full run, every one of the 568 edge pins faces its partner and the
+spacing holds across all edges and corners, but the M9 straps do not meet (``make abutment``,
+2026-12-21, runs/2026-12-21-handoff-and-abutment.rst)::
+
+    FAIL 50 M9 straps end 0.261 um short of the N edge (first at x 3.200, last at 487.200 um), so they do not meet their copies
+    FAIL 50 M9 straps end 0.261 um short of the S edge (first at x 3.200, last at 487.200 um), so they do not meet their copies
+
+The M8 straps run to the E and W edges and meet their copies. The standard cell rows run to the E
+and W edges as well, so the end cells of abutted rows touch, and their implant layers meet.
+
+Power grid
+----------
+
+Power is carried on a VDD and VSS mesh over the whole die. The supply is modelled as 16 um pads on a
+40 um pitch per rail, about 10 x 7 per rail over the cluster, each fed over its footprint on the M9
+straps, with via stacks down to the PEs' M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - VDD to VSS
+     - pitch of a pair
+     - extent
+   * - M9
+     - vertical
+     - 1.6 um
+     - 2.4 um apart, VSS at x 3.2 um, VDD at x 7.2 um
+     - 20.0 um
+     - y 0.261 to 311.859 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 2.4 um apart
+     - 21.947 um from y 2.83 um, and 0.2 um straps at the N and S edges
+     - edge to edge
+   * - M5 (top)
+     - vertical
+     - 0.12 um
+     - 0.072 um apart
+     - 4.32 um
+     - between the PEs
+   * - M1, M2
+     - horizontal rails
+     - 0.018 um
+     - alternate rows
+     - 0.54 um
+     - edge to edge
+
+The M8 and M9 mesh keeps a 12.96 um square opening at the spine's centre over the area pins. The
+die width is not a multiple of the M9 pitch, so along a row the M9 pairs are 20 um apart inside a
+cluster, but the last pair starts at x 483.2 um and the neighbour's first 13.344 um further on.
+Because the M9 straps stop 0.261 um short of the N and S edges, every cluster must be fed from above
+over its own straps, and no cluster can draw from its neighbours' mesh. The static drop budget is 2%
+per rail, 1.4% for the top and 0.6% inside each PE, with 1.5 mW per SRAM macro (72 mW for the 48). A
+supply that differs from this model changes the top's share and must be checked against it.
+
+Clocks
+------
+
+``clk`` (1.25 ns), ``ring_clk`` (10 ns, asynchronous to ``clk``) and ``scan_clk`` (10 ns) enter as
+M7 area pins at the spine's centre. The cluster's clock muxes pass ``scan_clk`` to both trees when
+``scan_mode`` is 1.
+
+The mesh links are timed as one-cycle paths from one cluster's router to the next, with 435 ps of
+each cycle inside each cluster. The skew between the ``clk`` pins of two neighbours therefore comes
+out of the 380 ps (1,250 - 2 x 435) that neither cluster's budget uses, and out of the link's hold
+margin, which is 0 ps outside in each cluster's budget.
+
+The insertion delay of the abstract's timing views (``make integration-tables``):
+
+.. include:: integration_clocks.rst
+
+The views were written in functional mode, so ``scan_clk`` has none. At every corner their
+``min_clock_tree_path`` for ``clk`` lies above the ``max_clock_tree_path``, which a tree cannot give,
+so the figures of the flat run are the ones to plan with. At SS in ``func``, ``clk`` reaches the
+top's registers 693.7 to 879.0 ps after the pin and the PEs' registers 703.2 to 915.1 ps after it,
+and ``ring_clk`` the top's ring registers 716.5 to 1,050.0 ps and the PEs' 553.2 to 624.1 ps
+(``scripts/flat_timing.sh`` on the sign-off folders of 2026-12-21, runs/2026-12-21-rebuild-and-signoff.rst).
+
+Resets and modes
+----------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. At power-up:
+
+1. Hold ``scan_mode``, ``scan_en`` and ``mbist_mode`` at 0, and start ``clk`` and ``ring_clk``.
+2. Assert ``rst_n`` and ``ring_rst_n`` together, for at least 16 ``ring_clk`` cycles (160 ns).
+3. Release them in any order. The router and the PEs are out of reset 5 ``clk`` edges after the
+   first edge that samples ``rst_n`` high, the router raises its alive bits one edge later, and
+   ring accesses to ``clk`` logic are accepted once ``clk_ready`` has risen inside, two to three
+   ``ring_clk`` cycles after that. An earlier access is answered ``NOT_READY``.
+
+Either reset may be asserted alone at any time. ``ring_clk`` must run whenever ``rst_n`` is used,
+because the ``clk`` domain enters reset only after the ring side has acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - clocks
+     - entered
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``ring_clk``
+     - after reset
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk``, ``ring_clk``
+     - from ``func`` with the fabric and the ring idle
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk``
+     - ``scan_mode`` holds both internal resets off
+
+The test controls are static within a mode, and ``mbist_mode`` changes only while the fabric and
+the ring are idle.
+
+Register ring
+-------------
+
+Abutment chains the rings of a row of clusters from west to east. Inside each cluster a packet
+passes the ring head (stop 0) and PE 0 to PE 5 (stops 1 to 6), and a cluster adds 14 ``ring_clk``
+cycles (one each for the head and the output register, two for each PE stop). The ring has no
+back-pressure, so whatever drives the west end of a ring must take every flit at its east end, and
+must drive ``ring_in_valid`` low while it has nothing to send.
+
+A packet is four 16-bit flits in consecutive cycles: a header (opcode, status, hop count, with
+``ring_in_first`` set), the stop and register address, and the data high and low halves. A request
+for the n-th cluster from the west end (counting from 0) enters with hop count n. The hop count has
+8 bits, so one ring serves at most 256 clusters, and a longer row must be split into several rings.
+Responses pass the rest of the row unchanged. A stop that missed a header, after its own reset,
+discards flits until the next one.
+
+MBIST run
+---------
+
+1. Set ``mbist_mode`` to 1 with the fabric and the ring idle.
+2. Write 1 to ``MBIST_CTRL`` (stop 0, 0x020).
+3. Read ``MBIST_STATUS`` (stop 0, 0x021) until bit 1 (done) is set. Bit 2 is set when any bank
+   failed.
+4. Read ``MBIST_RESULT[0]`` to ``MBIST_RESULT[5]`` (stop 0, 0x028 to 0x02D), one fail bit per bank,
+   and ``MBIST_CYCLES`` (0x022).
+5. Set ``mbist_mode`` back to 0. The banks hold all zeros.
+
+The sequencer runs March C- on all 48 banks at once. A run took 2,566 ``clk`` cycles in the
+testbench and in the simulation of the final netlists (``make mbist-netlist-sim``), against the
+specification's 25,000. The fail bits are generated into ``mbist_map.csv`` by ``make mbist-map``
+(``scripts/mbist_map.tcl``), which traces each PE's ``mbist_fail[b]`` back to the one macro whose
+read data its flag compares and forward to the sequencer's result bit. Bank b of PE k is also bit b
+of ``BIST_FAIL`` (0x081) at stop k + 1.
+
+.. include:: integration_mbist.rst
+
+Scan
+----
+
+Each PE has 16 chains and the top 10, none longer than 391 flops. PE k's chain j is on
+``scan_in[16k + j]`` and ``scan_out[16k + j]``, and the top's chains are on bits 96 to 105.
+``make scan-maps`` (``scripts/scan_maps.tcl``) traces every chain through the final databases and
+writes ``scan_chains.csv`` (ports, length, functional domain, inversions, polarity) and
+``scan_order.csv`` (every flop by chain and position, position 1 taking ``scan_in``). The 106 chains
+hold 40,715 flops: 6,175 in each PE and 3,665 in the top. The ASAP7 scan flop has only QN, so a
+chain returns its input inverted once per flop, and the map gives the polarity at ``scan_out``.
+
+Shift runs at 10 ns on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. In a row of n abutted
+clusters chain k is n chains long, up to n x 391 flops.
+
+Port budgets
+------------
+
+The budgets are delays outside the cluster, against the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+   * - mesh inputs and outputs
+     - ``clk``
+     - 815 ps
+     - 0 ps
+   * - ring in and out
+     - ``ring_clk``
+     - 5,000 ps
+     - 0 ps
+   * - scan in and out, ``func`` and ``mbist``
+     - ``clk``
+     - 1 ps
+     - 0 ps
+   * - every port, ``shift``
+     - ``scan_clk``
+     - 5,000 ps
+     - 0 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - bounded to 1,250 ps, no hold
+     -
+
+Inside, each PE keeps one set of budgets for all six placements: 750 ps outside at its fabric,
+MBIST and scan ports on ``clk`` and 5,000 ps at its ring ports on ``ring_clk``.
+
+Known limits
+------------
+
+Figures from the full sign-off runs of 2026-12-21 (``signoff run signoff/pe.toml --record`` and
+``signoff run signoff/cluster.toml --record``, runs/2026-12-21-rebuild-and-signoff.rst) and the
+project's own checks, as recorded in runs/signoff.csv and signoff/pending.
+
+- Setup misses by 805.5 ps at SS in the top (router credit counters, 1,031 endpoints) and by 207.7 ps
+  in the PE. The mesh outputs miss by 173.4 ps against the 815 ps budget.
+- Hold misses by 113.3 ps at FF in the top, and in the PE by 59.9 ps at FF in ``func`` and 107.3 ps
+  at SS in ``shift``. Flat timing misses hold by 215.1 ps at FF into the top's ring output registers
+  (``scripts/flat_timing.sh``).
+- ``ring_clk`` is not balanced: the top's ring registers see it up to 1,050.0 ps after the pin, the
+  PEs' up to 624.1 ps. Clock slew reaches 165.7 ps at TT in the top against 60 ps, and the top's port
+  registers stand up to 104.2 ps from the mean arrival against 62.5 ps.
+- The top's router left 3,818 violations in the spine, and LVS finds 189 shorts there, a VDD to VSS
+  short among them. The PE's router left 256 violations, with 32 LVS shorts. The DRC deck finds 1,110
+  markers in the top (695 of them M6.W.2 under the M8 straps) and 10 in the PE, over a random
+  sample of windows.
+- Static IR drop on VDD is 11.97% in the top against 1.4%, in the spine's two edge rows, and 12.36%
+  with a PE's own drop added (``scripts/ir_sum.py``), against 2%.
+- The M9 straps stop 0.261 um short of the N and S edges (``make abutment``), so abutted clusters
+  share no mesh.
+- The abstract's ``clk`` insertion is inconsistent (min above max), and the abstract has no
+  ``scan_clk`` arc.
+- No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
+- The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS
+  and FF.
