@@ -4,8 +4,10 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
 
 # The top's setup repair after the tree had not ended after 25 minutes, on the mesh output paths
-# whose wires placement estimates with the average layer. Setup is repaired at global route.
+# whose wires placement estimates with the average layer, and on global-route parasitics it ran an
+# hour without ending its first pass. Setup is judged after routing.
 set skip_tree_setup_repair 1
+set skip_route_setup_repair 1
 
 # The PEs' clock pins are fed from the root after the tree (balance.tcl).
 set block_clock_taps {pe clk}
