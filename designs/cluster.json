@@ -84,7 +84,7 @@
       "+test=numerics",
       "+test=sparsity",
       "+test=sparsity +seed=2",
-      "+test=ring"
+      "+test=ring+snapshot"
     ]
   },
   "spec": "doc/interface.rst",

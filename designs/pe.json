@@ -79,7 +79,7 @@
       "+test=numerics",
       "+test=sparsity",
       "+test=sparsity +seed=2",
-      "+test=ring"
+      "+test=ring+snapshot"
     ],
     "instance": "dut.u_pe_0"
   },

@@ -28,9 +28,17 @@ module cluster_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // ring_shift moves the phase once, in the next half period that starts
+  real ring_shift = 0.0;
   initial begin
+    real half;
     #3.37;
-    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      half = ring_period / 2.0 + ring_shift;
+      ring_shift = 0.0;
+      #(half);
+      ring_clk = ~ring_clk;
+    end
   end
 
   initial
@@ -407,6 +415,10 @@ module cluster_tb;
     logic [2:0] resp_spare;
     logic [31:0] rdata;
     longint done_edge;
+    bit timed;                     // keep the ring edge that sends the header
+    longint header_flit;
+    longint header_edge;
+    longint response_edge;         // ring edge at which the response header was seen
   endclass
 
   logic [17:0] ring_tx_q[$];
@@ -418,6 +430,11 @@ module cluster_tb;
   int ring_rx_len = 0;
   longint ring_last_flit_edge = 0;
   int ring_local_out = 0;          // packets leaving with the local bit set
+  longint ring_flits_sent = 0;
+  longint ring_rx_header_edge = 0;
+  ring_req ring_timed[$];
+  bit ring_cycle_log = 0;
+  longint ring_cycle_of[longint];  // clk cycle number (CYCLE) at each posedge of ring_clk
 
   function automatic void ring_packet(logic [15:0] flits[4]);
     ring_req r;
@@ -453,6 +470,7 @@ module cluster_tb;
     r.resp_spare = flits[0][11:9];
     r.rdata = {flits[2], flits[3]};
     r.done_edge = edges;
+    r.response_edge = ring_rx_header_edge;
     r.done = 1;
     checks++;
     if (r.hop == 0 && op != r.op + 2)
@@ -463,7 +481,14 @@ module cluster_tb;
 
   always @(posedge ring_clk) begin
     logic [17:0] flit;
+    if (ring_cycle_log)
+      ring_cycle_of[ring_edges] = edges - e0 - 5;
     if (ring_tx_q.size() > 0) begin
+      if (ring_timed.size() > 0 && ring_timed[0].header_flit == ring_flits_sent) begin
+        ring_timed[0].header_edge = ring_edges;
+        void'(ring_timed.pop_front());
+      end
+      ring_flits_sent++;
       flit = ring_tx_q.pop_front();
       if (ring_tx_q.size() == 0)
         ring_last_flit_edge = ring_edges;
@@ -483,6 +508,7 @@ module cluster_tb;
         if (ring_rx_len != 0 && !ring_lossy)
           fail($sformatf("ring packet cut after %0d flits", ring_rx_len));
         ring_rx_len = 0;
+        ring_rx_header_edge = ring_edges;
       end else if (ring_rx_len == 0) begin
         // a stop passes nothing after its own reset until a header arrives
         fail("ring flit without a header");
@@ -509,6 +535,10 @@ module cluster_tb;
 
     task automatic ring_send(ring_req r);
       r.done = 0;
+      if (r.timed) begin
+        r.header_flit = ring_flits_sent + ring_tx_q.size();
+        ring_timed.push_back(r);
+      end
       ring_pending.push_back(r);
       ring_tx_q.push_back({2'b11, 2'(r.op), 2'b00, r.spare, 1'b0, 8'(r.hop)});
       ring_tx_q.push_back({2'b10, 4'(r.stop), 12'(r.address)});
@@ -525,6 +555,7 @@ module cluster_tb;
       r.data = data;
       r.hop = 0;
       r.spare = '0;
+      r.timed = 0;
       return r;
     endfunction
 
@@ -2932,6 +2963,238 @@ module cluster_tb;
         check_pe_counters(k);
     endtask
 
+
+    // STATUS SNAPSHOTS IN MOTION
+    // PE status words are read over the ring while their counters move, with ring_clk drifting
+    // against clk at 9.96 and 10.04 ns and held at 10 ns at four phases. The specification bounds
+    // only the age of a read value (a copy refreshed at least every 16 ring_clk cycles), so each
+    // word must be a value that its counter held, whole, in some clk cycle from 16 ring_clk cycles
+    // before the stop takes the address flit until it sends the first data flit. A fresher copy is
+    // legal. The reference counts come from the send edges: with nothing else on the fabric a
+    // weight reaches the multiply stage 8 cycles after its pin cycle, and a drop is allowed
+    // DROP_SLACK cycles from its pin cycle, for which the specification gives no figure.
+    task automatic test_snapshot();
+      localparam int STREAM = 400;
+      localparam int DROP_SLACK = 16;
+      localparam int MARGIN = 2;                    // clk cycles around the window's ring edges
+      real periods[6] = '{9.96, 10.0, 10.0, 10.0, 10.0, 10.04};
+      real phases[6] = '{-1.0, 0.0, 0.31, 0.62, 0.94, -1.0};
+      longint weight_cycles[$];                     // every PE's, in send order
+      int weight_pe[$];
+      longint mine[$];
+      longint drop_pins[$];
+      int flit_pe[$];
+      ring_req reads[$];
+      ring_req r;
+      bit trace;
+      int pe;
+      int judged;
+      longint header;
+      longint low;
+      longint high;
+      longint now;
+      longint value;
+      longint least_age;
+      longint sure;
+      longint possible;
+      longint age_low[int];
+      longint age_high[int];
+      bit held;
+      bit aged;
+      real clk_rise;
+      real offset;
+      real old_period;
+
+      trace = $test$plusargs("trace_snapshot");
+      clk_reset();
+      setup_base();
+      for (int k = 0; k < 6; k++) begin
+        post_write(0, 18 + k, 32'(1) << (4 + k));
+        post_write(k + 1, 18 + k, 32'h8 | 1);
+        set_store_base(k, 'h008);
+      end
+      post_write(0, 30, 32'h3F0);
+      flush_writes();
+      // activations at 00A and 00B (banks 2, 3), pairs from 010 in banks 0, 1, 4 and 5
+      for (int k = 0; k < 6; k++)
+        load_region(k, 'h008, 'h108, 1);
+      wait_idle(60000);
+      judged = 0;
+
+      for (int setting = 0; setting < 6; setting++) begin
+        // RING CLOCK
+        // The fall after this rise is already scheduled, so the new period and the phase step
+        // take effect at the rise after next.
+        @(posedge ring_clk);
+        old_period = ring_period;
+        ring_period = periods[setting];
+        if (phases[setting] >= 0.0) begin
+          clk_rise = 0.1 + clk_period / 2.0;
+          offset = $realtime + old_period / 2.0 + ring_period / 2.0 - clk_rise;
+          offset = offset - clk_period * $floor(offset / clk_period);
+          ring_shift = phases[setting] - offset;
+          if (ring_shift < 0.0)
+            ring_shift += clk_period;
+        end
+        ring_cycles(4);
+        if (phases[setting] >= 0.0) begin
+          offset = $realtime - clk_rise;
+          offset = offset - clk_period * $floor(offset / clk_period);
+          check(offset > phases[setting] - 0.002 && offset < phases[setting] + 0.002,
+                $sformatf("ring_clk rises %0.3f ns after clk, expected %0.2f ns", offset, phases[setting]));
+        end
+        $display("snapshot setting %0d: ring_clk %0.2f ns%s", setting, ring_period,
+                 phases[setting] >= 0.0 ? $sformatf(", rising %0.2f ns after clk", phases[setting]) : ", drifting");
+
+        // TRAFFIC ON N, READS OVER THE RING
+        ring_cycle_of.delete();
+        ring_cycle_log = 1;
+        for (int k = 0; k < 6; k++)
+          set_desc(k, 1, KIND_FMAC, 0, 'h00A, 'h010, 128);
+        flush_writes();
+        sent_edges.delete();
+        flit_pe.delete();
+        reads.delete();
+        record_side = 0;
+        send_idle_pct[0] = 75;
+        for (int i = 0; i < STREAM; i++) begin
+          if ($urandom_range(99) < 60) begin
+            pe = $urandom_range(5);
+            send_flit(0, 18 + pe, {16'h0000, random_bf16()});
+          end else begin
+            pe = -1;
+            send_flit(0, 30, $urandom);
+          end
+          flit_pe.push_back(pe);
+        end
+        while (send_q[0].size() > 0) begin
+          while (ring_tx_q.size() > 0 || ring_pending.size() >= 4)
+            @(negedge ring_clk);
+          r = make_req(OP_READ, 1 + $urandom_range(5), 'h080 + $urandom_range(5), '0);
+          r.timed = 1;
+          ring_send(r);
+          reads.push_back(r);
+        end
+        foreach (reads[i])
+          ring_wait(reads[i]);
+        wait_idle();
+        send_idle_pct[0] = 0;
+        record_side = -1;
+        ring_cycle_log = 0;
+        check(sent_edges.size() == STREAM, $sformatf("%0d of %0d stream flits sent", sent_edges.size(), STREAM));
+        if (sent_edges.size() != STREAM)
+          continue;
+        foreach (flit_pe[i])
+          if (flit_pe[i] >= 0) begin
+            weight_cycles.push_back(sent_edges[i] - e0 + 2);
+            weight_pe.push_back(flit_pe[i]);
+          end else begin
+            drop_pins.push_back(sent_edges[i] - e0 - 5);
+          end
+
+        // JUDGE EACH READ
+        age_low.delete();
+        age_high.delete();
+        foreach (reads[i]) begin
+          r = reads[i];
+          pe = r.stop - 1;
+          value = longint'(r.rdata);
+          check(r.status == OK, $sformatf("read of PE %0d address %03h answered status %0d", pe, r.address, r.status));
+          // ring head 1 cycle, each stop 2 and the output register 1
+          check(r.response_edge - r.header_edge == 15,
+                $sformatf("response seen %0d ring cycles after its header was sent, expected 15",
+                          r.response_edge - r.header_edge));
+          if (r.status != OK)
+            continue;
+          header = r.header_edge + 2 + 2 * pe;      // the stop's pin register takes the header
+          if (!ring_cycle_of.exists(header + 1 - 16) || !ring_cycle_of.exists(header + 3)) begin
+            fail($sformatf("read of PE %0d address %03h outside the logged ring cycles", pe, r.address));
+            continue;
+          end
+          low = ring_cycle_of[header + 1 - 16] - MARGIN;
+          high = ring_cycle_of[header + 3] + MARGIN;
+          now = ring_cycle_of[header + 1];
+          mine.delete();
+          foreach (weight_cycles[j])
+            if (weight_pe[j] == pe)
+              mine.push_back(weight_cycles[j]);
+          held = 0;
+          aged = 0;
+          least_age = 0;
+          case (r.address)
+            'h080: begin
+              sure = 0;
+              possible = 0;
+              foreach (drop_pins[j]) begin
+                if (drop_pins[j] + DROP_SLACK < low)
+                  sure++;
+                if (drop_pins[j] <= high)
+                  possible++;
+              end
+              held = value >= sure && value <= possible;
+            end
+            'h081: held = value == 0;
+            'h082: begin
+              // the count steps by one, so every count between the window's ends was held
+              sure = 0;
+              possible = 0;
+              foreach (mine[j]) begin
+                if (mine[j] < low)
+                  sure++;
+                if (mine[j] <= high)
+                  possible++;
+              end
+              held = value >= sure && value <= possible;
+              aged = held;
+              least_age = now - (value < mine.size() && mine[value] < high ? mine[value] : high);
+            end
+            'h083: begin
+              if (mine.size() == 0 || mine[0] >= low)
+                held = value == 0;
+              if (mine.size() > 0 && mine[0] <= high)
+                held |= value == mine[0];
+            end
+            'h084: begin
+              // the latest weight before the window, or one inside it
+              held = value == 0 && (mine.size() == 0 || mine[0] >= low);
+              foreach (mine[j])
+                if (value == mine[j] && value <= high
+                    && (value >= low || j + 1 == mine.size() || mine[j + 1] >= low)) begin
+                  held = 1;
+                  aged = 1;
+                  least_age = now - (j + 1 < mine.size() && mine[j + 1] < high ? mine[j + 1] : high);
+                end
+            end
+            default: begin
+              held = value >= low && value <= high;
+              aged = 1;
+              least_age = now - value;
+            end
+          endcase
+          judged++;
+          check(held, $sformatf("PE %0d address %03h read %0d, held by no counter value in clk cycles %0d to %0d (read in cycle %0d)",
+                                pe, r.address, value, low, high, now));
+          if (aged) begin
+            if (!age_low.exists(r.address) || least_age < age_low[r.address])
+              age_low[r.address] = least_age;
+            if (!age_high.exists(r.address) || least_age > age_high[r.address])
+              age_high[r.address] = least_age;
+          end
+          if (trace)
+            $display("snapshot PE %0d %03h = %0d, window %0d to %0d, read in %0d, least age %0d cycles",
+                     pe, r.address, value, low, high, now, aged ? least_age : 0);
+        end
+        foreach (age_low[address])
+          $display("snapshot setting %0d: address %03h at least %0d to %0d clk cycles old", setting, address,
+                   age_low[address], age_high[address]);
+      end
+      $display("snapshot: %0d reads judged", judged);
+
+      ring_period = 9.96;
+      settle();
+      for (int k = 0; k < 6; k++)
+        check_pe_counters(k);
+    endtask
   endclass
 
   // MAIN
@@ -2955,20 +3218,27 @@ module cluster_tb;
     ring_monitor_on = 1;
     tb.release_clk_reset();
 
-    case (test_name)
-      "workload": tb.test_workload();
-      "latency": tb.test_latency();
-      "mbist": tb.test_mbist();
-      "resets": tb.test_resets();
-      "hazards": tb.test_hazards();
-      "credits": tb.test_credits();
-      "multicast": tb.test_multicast();
-      "exchange": tb.test_exchange();
-      "numerics": tb.test_numerics();
-      "sparsity": tb.test_sparsity();
-      "ring": tb.test_ring();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // several tests in one run, as in +test=ring+snapshot
+    for (int start = 0, stop = 0; start < test_name.len(); start = stop + 1) begin
+      string name;
+      for (stop = start; stop < test_name.len() && test_name[stop] != "+"; stop++);
+      name = test_name.substr(start, stop - 1);
+      case (name)
+        "workload": tb.test_workload();
+        "latency": tb.test_latency();
+        "mbist": tb.test_mbist();
+        "resets": tb.test_resets();
+        "hazards": tb.test_hazards();
+        "credits": tb.test_credits();
+        "multicast": tb.test_multicast();
+        "exchange": tb.test_exchange();
+        "numerics": tb.test_numerics();
+        "sparsity": tb.test_sparsity();
+        "ring": tb.test_ring();
+        "snapshot": tb.test_snapshot();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    end
     check(tb.expected_total() == 0, "flits still expected at the end");
     if (ring_local_out > 0)
       $display("note: %0d ring packets left the cluster with the local bit set", ring_local_out);
