@@ -76,6 +76,12 @@ modes = ["func", "mbist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# BENCH FAULTS
+# A stale status copy must fail the snapshot test (interface specification, "Register ring").
+[[fault]]
+patch = "tests/cases/bench_snapshot_stale.patch"
+fails = "bench:run/test=ring+snapshot"
+
 # CLOCK DOMAIN CROSSINGS
 # Between clk and ring_clk at the top (interface specification, "Ring head" and "Reset"): the
 # reset controller's run and acknowledge handshake, and the ring head's write and snapshot
