@@ -76,6 +76,10 @@ On the RTL, ``signoff run signoff/cluster.toml --only lock,design,bench`` and th
    pe       PASS design  14 of 14 items     PASS bench  16 of 16 items passed, 42 s
    run test=ring+snapshot: 268 reads judged, BENCH PASS
 
+The run also passed at seeds 2 to 7 with random start values (``+verilator+seed+N
++verilator+rand+reset+2``, a bench built outside the sign-off from the same sources), with 257 to
+266 reads judged each. The gate-level runs were not made.
+
 Lock failed at both levels on both limits files. The locked copies carry the outline goals, which
 main took in with commit 110e45c after this branch was cut.
 
