@@ -27,9 +27,12 @@ proc detach_macro_clocks {master_name pin_name} {
   return $detached
 }
 
-# Each pin goes to the nearest tree buffer that drives register clock pins and no other buffer.
+# Each pin gets a leaf buffer of its own beside it, a copy of the nearest leaf buffer and driven
+# from that buffer's input net. Hung on the leaf net itself, a bank 59 um from its leaf buffer saw
+# its edge 150 ps late with a slew of 374 ps after routing.
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
+  set count 0
   foreach entry $detached {
     lassign $entry iterm root_name
     set root [$block findNet $root_name]
@@ -49,8 +52,24 @@ proc attach_macro_clocks {detached} {
         set best $leaf
       }
     }
-    $iterm connect $best
-    puts [format "macro clock [[$iterm getInst] getName] on [$best getName], %.1f um away" [expr {$best_distance / 1000.0}]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[lindex [lmap pin [$leaf_buffer getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+    set name macro_clock_[incr count]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $wire setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $parent
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $wire
+      }
+    }
+    $iterm connect $wire
+    puts [format "macro clock [[$iterm getInst] getName] on $name from [$parent getName], the nearest leaf %.1f um away" \
+      [expr {$best_distance / 1000.0}]]
   }
 }
 

@@ -25,6 +25,10 @@ set eco_repair 1
 # Setup too: the PE left global routing at -86.5 ps after the repair there (-40.5 ps before the
 # repaired cells were legalised).
 set eco_setup_margin 0
+# Hold buffers keep 40 ps of setup: their new nets have no parasitics until the router draws them,
+# and in the first ECO with setup kept at 0 ps, 1,862 hold buffers took setup from -68.0 ps to
+# -458.3 ps once extracted.
+set eco_hold_options {-setup_margin 40}
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
