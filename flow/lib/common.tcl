@@ -124,7 +124,9 @@ proc pin_tracks {layer_name low high} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  set clearance [expr {([$layer getWidth] / 2 + 2 * [$layer getSpacing]) / 1000.0}]
+  # Two spacings left a PE pin 48 nm from a 120 nm M5 strap, and the router's wire from it broke
+  # the spacing at the strap's end (five markers on the PE's south edge).
+  set clearance [expr {([$layer getWidth] / 2 + 4 * [$layer getSpacing]) / 1000.0}]
   set straps {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
