@@ -27,6 +27,9 @@ set route_adjustment 0.30
 set route_end_iter 9
 set eco_repair 1
 set eco_end_iter 4
+# Hold buffers keep 40 ps of setup, as in the PE, whose first ECO lost 390 ps to hold buffers on
+# nets that had no parasitics until routed.
+set eco_hold_options {-setup_margin 40}
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
