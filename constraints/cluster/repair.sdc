@@ -17,8 +17,12 @@ source constraints/cluster/environment.sdc
 source constraints/cluster/interfaces.sdc
 
 # TEST CONTROLS
-# mbist_mode and scan_en are static within a mode, timed on clk with nothing outside.
+# mbist_mode and scan_en are static within a mode, timed on clk with nothing outside. They have no
+# hold relation: each sign-off mode holds both constant by case analysis, and they change only
+# between modes. Timed for hold against an ideal edge, they read -355 ps into registers that see
+# the edge 536 ps after the pin.
 set_input_delay 0 -clock clk [get_ports {mbist_mode scan_en}]
+set_false_path -hold -from [get_ports {mbist_mode scan_en}]
 
 # SCAN ENABLE
 # scan_en changes only between shift and capture, while scan_clk runs at 10 ns. It is bounded
