@@ -8,7 +8,7 @@ export THREADS
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
 .PHONY: hop-timing hop-timing-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases abutment abutment-cases
-.PHONY: mbist-map map-cases integration-tables
+.PHONY: mbist-map map-cases integration-tables formal formal-cases
 
 all: handoff
 
@@ -30,6 +30,15 @@ four-state: pe-synth cluster-synth
 
 four-state-cases: pe-synth cluster-synth
 	bash scripts/four_state_reset.sh --bad
+
+# RING SLICE SNAPSHOT PROOF
+# sby on the ring slice's RTL with clk and ring_clk free: the status words stay still from the
+# clk side's snapshot to the ring side's copy.
+formal:
+	bash scripts/formal_ring_slice.sh
+
+formal-cases:
+	bash scripts/formal_ring_slice.sh --cases
 
 # BENCH ONLY
 bench:
