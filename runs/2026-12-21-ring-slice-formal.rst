@@ -94,6 +94,10 @@ missing tool, a patch that does not apply, an undecided proof or an assertion ot
 that the patch names all fail: with a 5 s limit the mutant 108 case reports ``status TIMEOUT``
 and the target fails.
 
+The wrapper reaches inside the slice, but it is not part of the bench. ``signoff run
+signoff/pe.toml --only design`` and the same for the top pass with it in place (14 of 14 items
+each).
+
 What is not covered
 -------------------
 
