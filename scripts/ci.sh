@@ -64,6 +64,8 @@ step four-state-cases make four-state-cases
 step layout-targets-cases make layout-targets-cases PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb
 step abutment-cases make abutment-cases CLUSTER_DB=build/cluster/place.odb
 step ir-sum-cases make ir-sum-cases
+step formal make formal
+step formal-cases make formal-cases
 
 wait $function_job
 cat build/ci/function.out
