@@ -7,6 +7,7 @@ export THREADS
 .PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff own-views
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases
+.PHONY: scan-capture-sim scan-capture-sim-cases mbist-fault-sim mbist-fault-sim-cases
 
 all: handoff
 
@@ -156,10 +157,15 @@ handoff: pe-final pe-abstract cluster-final cluster-abstract
 	@ls -l $(HANDOFF)/pe $(HANDOFF)/cluster
 
 # NETLIST SIMULATIONS
-# Icarus on the final netlists of both levels: scan shift through all 106 chains, and March C-
-# over the 48 banks read back over the ring. The cases must fail.
+# Icarus on the final netlists of both levels: scan shift through all 106 chains, scan capture
+# against the placed netlists, and March C- over the 48 banks read back over the ring, also with
+# one stuck macro. The cases must fail.
 PE_NETLIST ?= build/signoff/pe/layout/final.v
 CLUSTER_NETLIST ?= build/signoff/cluster/layout/final.v
+PE_PLACED ?= build/pe/place.odb
+CLUSTER_PLACED ?= build/cluster/place.odb
+NETLISTS = PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST)
+PLACED = PE_PLACED=$(PE_PLACED) CLUSTER_PLACED=$(CLUSTER_PLACED)
 
 scan-shift-sim:
 	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/scan_shift_sim.sh
@@ -172,3 +178,15 @@ mbist-netlist-sim:
 
 mbist-netlist-sim-cases:
 	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/mbist_netlist_sim.sh --cases
+
+scan-capture-sim:
+	$(NETLISTS) $(PLACED) bash scripts/scan_capture_sim.sh
+
+scan-capture-sim-cases:
+	$(NETLISTS) $(PLACED) bash scripts/scan_capture_sim.sh --cases
+
+mbist-fault-sim:
+	$(NETLISTS) bash scripts/mbist_netlist_sim.sh --fault
+
+mbist-fault-sim-cases:
+	$(NETLISTS) bash scripts/mbist_netlist_sim.sh --fault-cases

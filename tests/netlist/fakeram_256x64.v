@@ -21,6 +21,7 @@ module fakeram_256x64 (
   integer stuck_bit;
   integer stuck_value;
   reg stuck;
+  reg read_hold;
 
   initial begin
     $sformat(path, "%m");
@@ -35,13 +36,27 @@ module fakeram_256x64 (
       stuck_value = 1;
     if (stuck)
       $display("fault: %0s read bit %0d stuck at %0d", path, stuck_bit, stuck_value);
+
+    // With +read_hold the read data keeps its value after a cycle without ce_in, as a macro with
+    // held outputs would. Scan capture uses it, because otherwise every read-data flop that
+    // loads in the capture cycle after an idle shift edge takes X.
+    read_hold = $test$plusargs("read_hold");
+
+    // With +power_up_hash=N every row and the read data start from the instance path, as the
+    // flops do.
+    if (power_up::by_name()) begin
+      for (row = 0; row < 256; row = row + 1)
+        mem[row] = {power_up::hash(path, 2 * row + 1), power_up::hash(path, 2 * row + 2)};
+      rd_out = {power_up::hash(path, 513), power_up::hash(path, 514)};
+      read_last = 1'b0;
+    end
   end
 
   // An unknown enable or address spoils the read data and every row that a write could reach.
   always @(posedge clk) begin
     read_last <= ce_in;
     if (ce_in === 1'b0) begin
-      if (read_last !== 1'b0)
+      if (read_last !== 1'b0 && !read_hold)
         rd_out <= 64'bx;
     end else begin
       if (ce_in === 1'b1 && ^addr_in !== 1'bx) begin

@@ -149,7 +149,8 @@ def trace(modules, module, net, path):
     raise ValueError(f"{path}: no scan input found")
 
 
-def read_map(path):
+def read_chain_order(path):
+    """Map length and flop names of each chain, scan_in side first."""
     chains = {}
     current = None
     with open(path) as handle:
@@ -159,10 +160,14 @@ def read_map(path):
             if line.startswith("chain "):
                 fields = line.split()
                 current = int(fields[1])
-                chains[current] = [int(fields[2]), 0]
+                chains[current] = (int(fields[2]), [])
             elif current is not None:
-                chains[current][1] += 1
+                chains[current][1].append(line.strip())
     return chains
+
+
+def read_map(path):
+    return {chain: [length, len(flops)] for chain, (length, flops) in read_chain_order(path).items()}
 
 
 def main():

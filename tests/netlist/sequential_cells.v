@@ -9,14 +9,40 @@
 // POWER-UP STATE
 // Flops start unknown unless +power_up_seed=N is given, which gives each a random value as
 // silicon would. A toggle handshake between clocks has no reset and never leaves X otherwise.
+// +power_up_hash=N instead derives each value from the instance path, so two netlists with the
+// same flop names start alike whatever their cell order.
 package power_up;
   integer seed;
+  integer hash_seed;
   integer state = -1;                     // plusarg not read yet
+  integer hashed = -1;
 
   function automatic reg value();
     if (state < 0)
       state = $value$plusargs("power_up_seed=%d", seed) ? 1 : 0;
     value = state ? $random(seed) : 1'bx;
+  endfunction
+
+  function automatic reg by_name();
+    if (hashed < 0)
+      hashed = $value$plusargs("power_up_hash=%d", hash_seed) ? 1 : 0;
+    by_name = hashed;
+  endfunction
+
+  // FNV-1a over the path, then the MurmurHash3 finaliser, because the low FNV bits mix poorly.
+  function automatic [31:0] hash(input [8*256-1:0] path, input integer salt);
+    reg [31:0] h;
+    integer i;
+    begin
+      h = 32'h811c9dc5 ^ hash_seed ^ (salt * 32'h9e3779b9);
+      for (i = 0; i < 256 && path[8*i +: 8] != 8'd0; i = i + 1)
+        h = (h ^ path[8*i +: 8]) * 32'h01000193;
+      h = h ^ (h >> 16);
+      h = h * 32'h85ebca6b;
+      h = h ^ (h >> 13);
+      h = h * 32'hc2b2ae35;
+      hash = h ^ (h >> 16);
+    end
   endfunction
 endpackage
 
@@ -25,8 +51,13 @@ endpackage
 module name (QN, D, SE, SI, CLK); \
   output reg QN; \
   input D, SE, SI, CLK; \
+  reg [8*256-1:0] path; \
   initial \
-    QN = power_up::value(); \
+    if (power_up::by_name()) begin \
+      $sformat(path, "%m"); \
+      QN = power_up::hash(path, 0); \
+    end else \
+      QN = power_up::value(); \
   always @(posedge CLK) \
     if (~(SE ? SI : D) !== QN) \
       QN <= #(`CLOCK_TO_OUTPUT) ~(SE ? SI : D); \
@@ -42,8 +73,13 @@ endmodule
 module name (QN, D, CLK); \
   output reg QN; \
   input D, CLK; \
+  reg [8*256-1:0] path; \
   initial \
-    QN = power_up::value(); \
+    if (power_up::by_name()) begin \
+      $sformat(path, "%m"); \
+      QN = power_up::hash(path, 0); \
+    end else \
+      QN = power_up::value(); \
   always @(posedge CLK) \
     if (~D !== QN) \
       QN <= #(`CLOCK_TO_OUTPUT) ~D; \
