@@ -24,18 +24,10 @@ fail() {
 }
 
 # TOOLS AND FILES
-for tool in iverilog vvp timeout sed awk tee; do
-    command -v "$tool" > /dev/null || fail "$tool not found"
-done
-[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
-
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v)
+source scripts/netlist_sim_setup.sh
+require_tools tee
 bench=(tests/netlist/sequential_cells.v tests/netlist/fakeram_256x64.v tests/netlist/mbist_tb.v)
-for file in "${models[@]}" "${bench[@]}" "$pe_netlist" "$cluster_netlist"; do
-    [[ -f $file ]] || fail "$file not found"
-done
-[[ ${#models[@]} -eq 4 ]] || fail "expected 4 ASAP7 RVT combinational model files, found ${#models[@]}"
+require_files "${bench[@]}" "$pe_netlist" "$cluster_netlist"
 
 out=build/netlist_sim/mbist
 [[ $mode != run ]] && out=build/netlist_sim/mbist_$mode
@@ -43,16 +35,9 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # NETLIST COPIES
-# The kit has Verilog models for its RVT cells only, and the LVT cells have the same function.
-# Tap, fill and decap cells have no ports and are left out.
-for level in pe cluster; do
-    netlist=$pe_netlist
-    [[ $level == cluster ]] && netlist=$cluster_netlist
-    echo "+ $netlist > $out/$level.v (LVT cells named as RVT, physical cells left out)"
-    sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$netlist" \
-        | awk '!/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\) *; *$/' > "$out/$level.v" \
-        || fail "copy of $netlist failed"
-done
+echo "+ $pe_netlist $cluster_netlist > $out (LVT cells named as RVT, physical cells left out)"
+copy_netlist "$pe_netlist" "$out/pe.v"
+copy_netlist "$cluster_netlist" "$out/cluster.v"
 
 # COMPILE
 echo "+ iverilog -g2012 -s mbist_tb <4 kit models> ${bench[*]} $out/cluster.v $out/pe.v"

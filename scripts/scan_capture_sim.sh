@@ -28,20 +28,11 @@ fail() {
 }
 
 # TOOLS AND FILES
-for tool in iverilog vvp openroad timeout sed awk "$python"; do
-    command -v "$tool" > /dev/null || fail "$tool not found"
-done
-[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
-
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v)
+source scripts/netlist_sim_setup.sh
+require_tools openroad "$python"
 bench=(tests/netlist/sequential_cells.v tests/netlist/fakeram_256x64.v tests/netlist/scan_capture_tb.v)
-for file in "${models[@]}" "${bench[@]}" tests/netlist/scan_compare.py tests/netlist/scan_mutant.py \
-    scripts/placed_netlist.tcl "$pe_netlist" "$cluster_netlist" "$pe_placed" "$cluster_placed" "$pe_map" \
-    "$cluster_map"; do
-    [[ -f $file ]] || fail "$file not found"
-done
-[[ ${#models[@]} -eq 4 ]] || fail "expected 4 ASAP7 RVT combinational model files, found ${#models[@]}"
+require_files "${bench[@]}" tests/netlist/scan_compare.py tests/netlist/scan_mutant.py scripts/placed_netlist.tcl \
+    "$pe_netlist" "$cluster_netlist" "$pe_placed" "$cluster_placed" "$pe_map" "$cluster_map"
 
 out=build/netlist_sim/capture
 [[ $cases -eq 1 ]] && out=build/netlist_sim/capture_cases
@@ -53,14 +44,6 @@ shifts=$(awk '$1 == "chain" && $3 > longest { longest = $3 } END { print longest
 [[ $shifts -gt 0 ]] || fail "no chain lengths in $pe_map and $cluster_map"
 
 # NETLIST COPIES
-# The kit has Verilog models for its RVT cells only, and the LVT cells have the same function.
-# Tap, fill and decap cells have no ports and are left out.
-copy_netlist() {
-    sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$1" \
-        | awk '!/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\) *; *$/' > "$2" \
-        || fail "copy of $1 failed"
-}
-
 # The reference is the placed database with its stitched chains, before the clock tree and repair.
 for level in pe cluster; do
     database=$pe_placed

@@ -23,27 +23,10 @@ fail() {
 }
 
 # TOOLS AND FILES
-for tool in iverilog vvp timeout sed awk "$python"; do
-    command -v "$tool" > /dev/null || fail "$tool not found"
-done
-[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
-
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v)
+source scripts/netlist_sim_setup.sh
+require_tools "$python"
 bench=(tests/netlist/sequential_cells.v tests/netlist/fakeram_256x64.v tests/netlist/scan_shift_tb.v)
-for file in "${models[@]}" "${bench[@]}" tests/netlist/scan_trace.py "$pe_netlist" "$cluster_netlist" \
-    "$pe_map" "$cluster_map"; do
-    [[ -f $file ]] || fail "$file not found"
-done
-[[ ${#models[@]} -eq 4 ]] || fail "expected 4 ASAP7 RVT combinational model files, found ${#models[@]}"
-
-# NETLIST COPIES
-# The kit has Verilog models for its RVT cells only, and the LVT cells have the same function.
-# Tap, fill and decap cells have no ports and are left out.
-copy_netlist() {
-    sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$1" \
-        | awk '!/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\) *; *$/' > "$2"
-}
+require_files "${bench[@]}" tests/netlist/scan_trace.py "$pe_netlist" "$cluster_netlist" "$pe_map" "$cluster_map"
 
 # ONE RUN
 # run_shift DIRECTORY PE_NETLIST CLUSTER_NETLIST PE_MAP CLUSTER_MAP
@@ -56,8 +39,8 @@ run_shift() {
     {
         echo "netlists $2 $3"
         echo "maps $4 $5"
-        copy_netlist "$2" "$out/pe.v" || { echo "SCAN-SHIFT ERROR: copy of $2 failed"; return 2; }
-        copy_netlist "$3" "$out/cluster.v" || { echo "SCAN-SHIFT ERROR: copy of $3 failed"; return 2; }
+        copy_netlist "$2" "$out/pe.v"
+        copy_netlist "$3" "$out/cluster.v"
 
         # CHAIN TRACE
         # The trace gives each chain's inversion parity from the netlist and its length from the map.
