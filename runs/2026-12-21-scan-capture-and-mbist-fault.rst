@@ -53,12 +53,15 @@ in both netlists.
 Capture results
 ---------------
 
+``make scan-capture-sim`` ran twice, the second time on the committed scripts after the shared
+setup had been taken out (21:28 to 21:57), with the same result:
+
 .. code-block:: text
 
-   make scan-capture-sim (8 patterns, seed 1), 20:20 to 20:56
+   make scan-capture-sim (8 patterns, seed 1)
    3519 shifts and 8 captures, 35.4 us of scan_clk
-   placed: vvp status 0, elapsed 2040 s
-   final: vvp status 0, elapsed 2133 s
+   placed: vvp status 0, elapsed 1624 s
+   final: vvp status 0, elapsed 1737 s
    compared 8 patterns on 106 chains, 332992 bits: 0 chain bits and 0 output bits differ on 0 flops
    PASS: every captured bit matches the reference
    SCAN-CAPTURE PASS
@@ -83,7 +86,7 @@ Capture results
    * - mismatches
      - 0
    * - run time
-     - 35 min 36 s on 2 threads (each simulation about 35 min)
+     - 28 min 58 s on 2 threads (35 min 36 s in the first run)
 
 Random patterns cost about 0.6 s of Icarus per shift on this machine, which is what bounds the
 pattern count.
