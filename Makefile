@@ -8,6 +8,7 @@ export THREADS
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
 .PHONY: hop-timing hop-timing-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases abutment abutment-cases
+.PHONY: scan-capture-sim scan-capture-sim-cases mbist-fault-sim mbist-fault-sim-cases
 .PHONY: mbist-map map-cases integration-tables formal formal-cases
 
 all: handoff
@@ -266,10 +267,15 @@ map-cases:
 	@bash scripts/map_cases.sh $(PE_DB) $(CLUSTER_DB) $(PD_OUT)/map_cases
 
 # NETLIST SIMULATIONS
-# Icarus on the final netlists of both levels: scan shift through all 106 chains, and March C-
-# over the 48 banks read back over the ring. The cases must fail.
+# Icarus on the final netlists of both levels: scan shift through all 106 chains, scan capture
+# against the placed netlists, and March C- over the 48 banks read back over the ring, also with
+# one stuck macro. The cases must fail.
 PE_NETLIST ?= build/signoff/pe/layout/final.v
 CLUSTER_NETLIST ?= build/signoff/cluster/layout/final.v
+PE_PLACED ?= build/pe/place.odb
+CLUSTER_PLACED ?= build/cluster/place.odb
+NETLISTS = PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST)
+PLACED = PE_PLACED=$(PE_PLACED) CLUSTER_PLACED=$(CLUSTER_PLACED)
 
 scan-shift-sim:
 	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/scan_shift_sim.sh
@@ -282,3 +288,15 @@ mbist-netlist-sim:
 
 mbist-netlist-sim-cases:
 	PE_NETLIST=$(PE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) bash scripts/mbist_netlist_sim.sh --cases
+
+scan-capture-sim:
+	$(NETLISTS) $(PLACED) bash scripts/scan_capture_sim.sh
+
+scan-capture-sim-cases:
+	$(NETLISTS) $(PLACED) bash scripts/scan_capture_sim.sh --cases
+
+mbist-fault-sim:
+	$(NETLISTS) bash scripts/mbist_netlist_sim.sh --fault
+
+mbist-fault-sim-cases:
+	$(NETLISTS) bash scripts/mbist_netlist_sim.sh --fault-cases
