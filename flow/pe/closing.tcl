@@ -29,6 +29,10 @@ set eco_setup_margin 0
 # and in the first ECO with setup kept at 0 ps, 1,862 hold buffers took setup from -68.0 ps to
 # -458.3 ps once extracted.
 set eco_hold_options {-setup_margin 40}
+# With every other cell locked, the legaliser put hold buffers across a bank from the pins they
+# serve (hold11016 at x 125.6 um, its driver at 103.4 um), and such nets took up to 315 ps: setup
+# went from -41.5 to -172.5 ps. Neighbours may now move by up to 6 um across and one row.
+set eco_neighbour_moves {6 0.27}
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
