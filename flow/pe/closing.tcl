@@ -18,21 +18,15 @@ set route_adjustment 0.30
 # The router stops after 15 rounds; what is left stands in route_drc.rpt and in the sign-off's
 # routing and drc checks.
 set route_end_iter 14
-# The ECO repairs slews, capacitance and hold on the routed parasitics and keeps setup: a trial on
-# the first pass's SPEF with hold repair allowed to break setup put 391 hold buffers on the paths
-# and lost 102 ps of setup.
-set eco_repair 1
-# Setup too: the PE left global routing at -86.5 ps after the repair there (-40.5 ps before the
-# repaired cells were legalised).
-set eco_setup_margin 0
-# Hold buffers keep 40 ps of setup: their new nets have no parasitics until the router draws them,
-# and in the first ECO with setup kept at 0 ps, 1,862 hold buffers took setup from -68.0 ps to
-# -458.3 ps once extracted.
-set eco_hold_options {-setup_margin 40}
-# With every other cell locked, the legaliser put hold buffers across a bank from the pins they
-# serve (hold11016 at x 125.6 um, its driver at 103.4 um), and such nets took up to 315 ps: setup
-# went from -41.5 to -172.5 ps. Neighbours may now move by up to 6 um across and one row.
-set eco_neighbour_moves {6 0.27}
+# The ECO is left out: the PE stands as routed (setup -41.5 ps, hold -73.4 ps at FF, one router
+# marker). Three ECOs on the routed database each did worse. With hold repair free to break setup
+# (the first pass's SPEF), 391 hold buffers lost 102 ps of setup. With setup kept at 0 ps, 1,862
+# hold buffers took setup to -458.3 ps once extracted, since their new nets had no parasitics in
+# the repair and the legaliser put some across a bank from their pins. With 40 ps of setup kept and
+# 742 hold buffers, setup ended at -172.5 ps with every other cell locked and -133.2 ps with the
+# neighbours free to move, and the router stopped at 170 and 197 markers between the east banks,
+# where the buffers for the banks' 50 ps input hold crowd the pins.
+set eco_repair 0
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -49,12 +49,9 @@ if {!$eco_repair} {
   remove_fillers
   set block [ord::get_db_block]
   set before {}
-  # A level may let the cells beside a new one move over (eco_neighbour_moves, in um): locked
-  # neighbours can push a new cell far from the pins it serves.
-  set lock [expr {![info exists eco_neighbour_moves]}]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {$lock && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -71,12 +68,7 @@ if {!$eco_repair} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   }
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
-  if {$lock || [catch {detailed_placement -max_displacement $eco_neighbour_moves} message]} {
-    if {!$lock} {
-      puts "eco: no legal place within $eco_neighbour_moves um ($message); placing as far as needed"
-    }
-    detailed_placement {*}$displacement
-  }
+  detailed_placement {*}$displacement
   set touched {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
