@@ -209,10 +209,14 @@ its result.
        lanes' multipliers, and the lanes' gated clock branch arrives 90 ps before the register tree.
        The partial-product stage then misses setup by 190 ps at global route.
      - high
-     - Open. The lanes' clock branch must be balanced with the register tree, and the read-data
-       registers moved into the middle or the multiply split over one more stage (latency goal 9
-       of 10 cycles leaves one).
-     - PE setup after routing, listed in ``signoff/pending``
+     - Partly fixed. The group means of the clock arrivals agree within 25 ps at the tree, at
+       global route and on the routed SPEF; the 120 ps on the worst path is the spread inside the
+       groups with the derate, so no gated branch was delayed. Setup is now repaired on global-
+       route parasitics (a probe on the first pass's database went from -184.2 to +9.4 ps in 157 s)
+       and in the ECO on the routed SPEF. The rebuilt PE left global route at -34.0 ps and routing
+       at -41.5 ps, against -184.2 and -207.7 ps. The read-data registers stay beside the banks and
+       the multiply keeps its stages.
+     - ``runs/2026-12-21-closure-floorplans.rst``; PE setup in ``signoff/pending``
    * - DR-25
      - The top's tree balanced its registers against the PEs' clock pins with the insertion that the
        PE's Liberty gives, and left the PEs' registers 115 to 135 ps ahead of the top's.
@@ -229,38 +233,39 @@ its result.
        minutes each, most of it on one thread, at 441, 418 and 340 markers, 391 of the 441 at and below the lower
        right corner of bank 5, where the south half's wiring turns into the middle.
      - high
-     - Open. The router now stops after 15 rounds, at 256 markers (2 h 22 min on 8 threads).
-       Two placement trials did not help: routability-driven placement saw no congestion there
-       and left it as it was, and a partial blockage over the spot emptied it but moved 31
-       global-route overflows to the mouths of the pin channel between banks 4 and 5. The spot is
-       where the middle's wires turn around bank 5 into that channel, so the next attempt is in
-       the floorplan (a wider mouth or row channel, or the pairs' orientation).
-     - ``runs/2026-12-21-first-pass.rst``; ``pe:routing`` in ``signoff/pending``
+     - Fixed in the floorplan. Every bank's pins face the middle of the PE (the west pairs MY, the
+       east pairs R0). At a global-route adjustment of 0.30 the first floorplan left 4,724
+       overflows, 3,697 of them over the inner banks; the new one ends with none after 13 rounds.
+       The detailed router then ended at 1 marker after 15 rounds in 13.6 minutes on 8 threads
+       (first pass: 256 markers in 1 h 26 min). Pin tracks keep four spacings from the M5 straps,
+       which cleared the five markers at the south edge.
+     - ``runs/2026-12-21-closure-floorplans.rst``; PE routing in the sign-off
    * - DR-27
      - The top misses setup by 881 ps at global route. A fan-out-10 arbitration net runs along the
        spine on the thin layers (550 ps of wire), the repair before global routing put hold
        buffers on setup-critical paths, and the tree put 16 delay buffers ahead of the top's
        registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
      - high
-     - Open. Routed, the top misses by 805.5 ps at sign-off (the route stage's 443.6 ps had no
-       wire load, DR-29); its worst path carries 27 hold
-       buffers (about 750 ps), ten of them straight after the launch register, where the hold
-       path that they serve now has 100 ps to spare at FF: hold repair before routing met a skew
-       that routing took away. Setup repair on the global-route database ran an hour without
-       ending its first pass. The top needs a tree that reaches the PEs' clock pins early rather
-       than delaying its own registers, hold repair only on routed parasitics, and the surplus
-       hold buffers removed.
-     - ``runs/2026-12-21-first-pass.rst``; ``cluster:slack`` in ``signoff/pending``
+     - Partly fixed. The PEs' clock pins are taken off before the tree and fed from the root by
+       taps of their own, and the top's tree is delayed only until the latest PE meets it: the
+       top's registers see the edge at about 540 ps after the tree, against 699 ps, and the PEs'
+       registers lie within -18.9 to +25.7 ps of them before routing. Hold is repaired only in the
+       ECO on routed parasitics, with 40 ps of setup kept. Routed on the 43.2 um spine, the top
+       misses setup by 141.0 ps (router credit count into the PE port registers), against 881.4 ps
+       at global route in the first pass. Setup repair on the top's global-route parasitics still
+       runs too long to use.
+     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:slack`` in ``signoff/pending``
    * - DR-28
      - The top's detailed routing stops at 3,827 markers after eight rounds. 3,821 of them lie in
        the spine (y = 140 to 172 um), 3,596 of those between x = 200 and 350 um, around the router,
        most on M2 to M4.
      - high
-     - Open. The spine is 25.92 um high and carries the router's 10 ports and the links along it;
-       the router's cells need more room or fewer wires across its middle (more spine rows, or
-       the output ports placed beside their PEs).
-     - ``runs/2026-12-21-first-pass.rst``; ``cluster:routing`` and ``cluster:drc`` in
-       ``signoff/pending``
+     - Fixed in the floorplan. The spine is 43.2 um high (the cluster 493.344 x 329.4 um, 3:2,
+       within the outline goal). Spreading the router's port stages along it failed: its one-cycle
+       request and grant loop then spans the spine (-291.9 ps at placement). Placed by the placer
+       alone, the router stays in the spine, global routing at 0.30 ends without overflow, and the
+       detailed router ends with no marker after seven rounds in 14.6 minutes on 7 threads.
+     - ``runs/2026-12-21-closure-floorplans.rst``; top routing in the sign-off
    * - DR-29
      - The flow's routed figures disagree with the sign-off's: the PE's route stage reported setup
        +106.6 ps where the sign-off reads -207.7 ps. In the session that runs
@@ -280,28 +285,117 @@ its result.
        of the PEs' 1.08 um halo, have no M2 to M5 via stack between x = 200 and 300 um and are fed
        along M2 from the die's ends.
      - high
-     - Open. pdngen ends the spine's M5 straps at the first rail of their net inside the spine.
-       A floorplan trial with the rows' halo 0.27 um taller put the stacks on every rail; the next
-       floorplan of the top takes it, judged by ``signoff run --only ir``.
-     - ``runs/2026-12-21-rebuild-and-signoff.rst``; ``cluster:ir`` in ``signoff/pending``
+     - Fixed in the floorplan, pending the sign-off's drop. The rows stand one row clear of the
+       PEs' halo, and every spine rail between x = 200 and 300 um now has its M2 to M5 stack (23
+       each from y = 144.72 to 184.68 um).
+     - ``runs/2026-12-21-closure-floorplans.rst``; ``signoff run --only ir`` on the routed top
    * - DR-31
      - 2,203 crossings between clk and ring_clk had no entry (189 in the PE, 2,014 at the top).
        All belong to the handshakes of the specification: toggles into two-flop synchronisers,
        the ring reset, held words taken on a synchronised toggle, and the scan ports.
      - medium
-     - Partly fixed. Each group is a [[crossing]] entry with its scheme and reason; crossings
-       passes at both levels. The stability of the held words is not checked: a checker bound
-       into ``pe_ring_slice`` caught hand-made faults at lines 327, 363, 239 and 205, but the
-       sign-off's design check refuses a bench that reaches inside the design, so it was taken
-       out. The mutants at lines 327 and 363 survive.
-     - ``runs/2026-12-21-rebuild-and-signoff.rst``
+     - Fixed by a proof outside the bench. ``make formal`` proves by k-induction, with clk and
+       ring_clk free, that the held words stay still from the clk side's snapshot until the ring
+       side's copy, and ``make formal-cases`` sees it fail on the mutants at lines 327 and 363. A
+       port test (``+test=ring+snapshot``) checks every status read against the values its window
+       allows at six ring_clk settings; the two mutants pass it, since they only make copies
+       younger. They still survive the sign-off's mutant draw, which runs the bench only. The proof
+       assumes that clk runs during a ring reset, which the specification does not yet state.
+     - ``runs/2026-12-21-ring-slice-formal.rst``, ``runs/2026-12-21-ring-snapshot-test.rst``
    * - DR-32
      - The top's GDS breaks M6.W.2 (M6 at most 640 nm wide) 695 times in the 320 windows that the
        sign-off's deck ran, all over the die, on the lines of the M8 straps and at the M5 straps'
        4.32 um pitch, where the grid's M5 to M8 via stacks stand: their M6 pads likely take the
        1.6 um width of the M8 straps.
      - high
-     - Open. The stacks' M6 pads must stay within 640 nm (smaller via arrays at the M8
-       crossings, or M8 straps that the stacks meet in narrower pieces); judged by
-       ``signoff run --only drc``.
-     - ``runs/2026-12-21-rebuild-and-signoff.rst``; ``cluster:drc`` in ``signoff/pending``
+     - Fixed in the grid, pending the sign-off's deck. The stacks' M6 pads were 0.046 to 0.054 um
+       wide and 1.536 um tall, a horizontal layer 1.5 um wide; with the M5 to M8 stacks capped at
+       four cut rows they are 0.266 to 0.288 um tall.
+     - ``runs/2026-12-21-closure-floorplans.rst``; ``signoff run --only drc`` on the top
+   * - DR-33
+     - The top's M9 straps ended at the core boundary, 0.261 um short of the N and S edges, so
+       abutted clusters shared no M9 mesh (``make abutment``).
+     - medium
+     - Fixed in the grid: the M9 straps run to the die's edges.
+     - ``runs/2026-12-21-handoff-and-abutment.rst``; ``make abutment``
+   * - DR-34
+     - The bank clock pins hung on the nearest register leaf net, up to 59 um from its buffer.
+       After routing, bank 3 saw its edge 150 ps late at a slew of 374 ps, which set the banks'
+       hold at -94.6 ps.
+     - high
+     - Fixed in the flow: each bank gets a leaf buffer of its own beside its clock pin, fed from
+       the nearest leaf's input net. The rebuilt PE left routing with hold at -73.4 ps.
+     - ``runs/2026-12-21-closure-floorplans.rst``
+   * - DR-35
+     - The ECO's repairs see no parasitics on the nets they create. With setup kept at 0 ps, 1,862
+       hold buffers took the PE's setup from -68.0 to -458.3 ps once extracted, a BUFx2 driving 54
+       fF to a hold buffer placed far from it.
+     - high
+     - Open. The ECO's hold repair now keeps 40 ps of setup. On the PE that still ended at -172.5
+       ps with 170 router markers with every other cell locked, and at -133.2 ps with 197 with the
+       neighbours free to move: the buffers for the banks' 50 ps input hold crowd the pins between
+       the east banks, and the legaliser puts some across a bank from their driver. The PE stands
+       as routed (setup -41.5 ps, hold -73.4 ps, one marker). Hold at the banks wants less
+       buffering there, from the banks' clock arrival or the hold repaired before routing with the
+       banks' margin.
+     - ``runs/2026-12-21-closure-floorplans.rst``; PE hold in ``signoff/pending``
+   * - DR-36
+     - The repair constraints left the clk to ring_clk crossings without a hold check, as func
+       does, but in shift one scan_clk drives both trees: the PE missed hold by 107.3 ps and the
+       top by 98.5 ps there, and repair never saw it. At the top, scan_en and mbist_mode were timed
+       for hold from an ideal edge, -355 ps against registers clocked 536 ps after the pin, which
+       every sign-off mode holds constant.
+     - high
+     - Fixed in the constraints: repair checks the crossings' hold with the edges aligned, and the
+       top's test controls have no hold relation in repair.
+     - ``runs/2026-12-21-closure-floorplans.rst``; shift hold in the sign-off
+   * - DR-37
+     - With ideal clocks every scan input of the PE meets hold with more than 10 ps at FF, yet the
+       tree stage inserts 3,017 hold buffers and global route 500 or so: chain neighbours sit on
+       different clock leaves, whose skew the chain order, set by placement alone, ignores.
+     - medium
+     - Open. The chains should be ordered by clock leaf after the tree.
+     - ``runs/2026-12-21-closure-floorplans.rst``
+   * - DR-38
+     - The ring slice neither refreshes nor copies its status snapshot during a ring reset. A read
+       that reaches a PE within about three ring_clk cycles of release returns a copy older than
+       the 16 ring_clk cycles allowed (21.8 measured by a probe).
+     - medium
+     - Open. Either the slice refreshes through a ring reset, or the specification exempts the
+       first reads after it.
+     - ``runs/2026-12-21-ring-snapshot-test.rst``
+   * - DR-39
+     - The mesh budget of 815 ps outside each side assumes a neighbour that uses 815 ps, while a
+       cluster uses 397 ps, so the top's output budget miss (-173.4 ps) does not predict the hop
+       between abutted clusters (+193.5 ps westward). The hop is limited by hold between two
+       separate clock trees and by the skew between neighbours, which the specification does not
+       state.
+     - medium
+     - Open. The specification should state a skew limit between neighbours' clock pins (north to
+       south tolerates 33.6 ps with the north clock late).
+     - ``runs/2026-12-21-hop-timing.rst``; ``make hop-timing``
+   * - DR-40
+     - The mode table has no capture row and no sign-off mode times capture. In capture scan_clk
+       drives both trees, so the crossings between clk and ring_clk become same-edge paths whose
+       hold nothing checks.
+     - medium
+     - Open. A capture row and a capture mode with its SDC, or the crossing flops masked in
+       capture. The zero-delay capture comparison passes (8 patterns, 0 of 332,992 bits differ).
+     - ``runs/2026-12-21-scan-capture-and-mbist-fault.rst``
+   * - DR-41
+     - Synthesis takes the PE's unpacked register arrays (the write buffer's age matrix and seven
+       more) as memories and merges their ports, which renames their flops; the comparison with the
+       RTL then left 463 registers and 512 bank inputs unproved.
+     - medium
+     - Fixed: the age matrix is a packed vector (behaviour unchanged, after the freeze with this
+       reason), and synthesis maps arrays to flops before the memory passes. On the placed PE 6,192
+       of 6,199 registers and all 600 bank inputs are proved; the 7 left are the matrix's diagonal
+       bits, decided by random runs only.
+     - ``runs/2026-12-21-pe-rtl-comparison.rst``
+   * - DR-42
+     - The plan sized the PE at 26,000 cells, the top at 15,000 and the cluster at 171,000.
+       Synthesis gives 40,139, 21,829 and 262,663 (313,342 final), the ingress, the write buffer
+       and the lanes leading; two lanes would save 4,168 cells and halve the weights per cycle.
+     - low
+     - Fixed in the plan from the measured split by unit; four lanes kept.
+     - ``runs/2026-12-21-sizes.rst``

@@ -123,6 +123,6 @@ reason = "the MBIST status words are loaded in clk on the snapshot request and h
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "ring_out_data[9]_reg", "u_pe_*.scan_out"]
+from = ["scan_in", "ring_out_data*_reg", "u_pe_*.scan_out"]
 to = ["u_pe_*.scan_in", "scan_out"]
-reason = "scan inputs and outputs are read only in shift mode, where scan_clk clocks every chain through the clock muxes; in func and mbist the scan enable holds every chain's SI unread"
+reason = "scan inputs and outputs are read only in shift mode, where scan_clk clocks every chain through the clock muxes; in func and mbist the scan enable holds every chain's SI unread; the ring_clk chain ends on a ring output register that placement chooses"

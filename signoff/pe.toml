@@ -162,6 +162,6 @@ reason = "the status words are loaded in clk on the snapshot request and held un
 
 [[crossing]]
 scheme = "other"
-from = ["ring_out_data[0]_reg"]
+from = ["ring_out_data*_reg"]
 to = ["scan_out"]
-reason = "the last flop of the ring_clk scan chain drives its scan output, which goes straight to one of the cluster's scan outputs; those are read only in shift mode, where scan_clk clocks every chain, and not in func or mbist"
+reason = "the last flop of the ring_clk scan chain, a ring output register chosen by placement, drives its scan output, which goes straight to one of the cluster's scan outputs; those are read only in shift mode, where scan_clk clocks every chain, and not in func or mbist"
