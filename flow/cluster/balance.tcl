@@ -43,8 +43,13 @@ proc balance_block_clocks {latency_path} {
       set early [expr {$top - [sta::time_sta_ui [dict get $arrivals clk slow]] - $inside}]
       if {$early < 20.0} break
       set net [$iterm getNet]
-      set delay [odb::dbInst_create $block $buffer clock_balance_${index}_$count]
-      set wire [odb::dbNet_create $block clock_balance_${index}_${count}_net]
+      # The ECO balances again on the PE's final views, beside the buffers of global route.
+      set name clock_balance_${index}_$count
+      for {set tag 0} {[$block findInst $name] ne "NULL"} {incr tag} {
+        set name clock_balance_${index}_${count}_$tag
+      }
+      set delay [odb::dbInst_create $block $buffer $name]
+      set wire [odb::dbNet_create $block ${name}_net]
       $wire setSigType CLOCK
       lassign [$iterm getAvgXY] found x y
       $delay setLocation [expr {int($x)}] [expr {int($y)}]
