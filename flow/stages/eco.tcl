@@ -22,6 +22,8 @@ if {![info exists eco_repair]} {
 if {!$eco_repair} {
   file copy -force $build/route.odb $build/eco.odb.part
   file rename -force $build/eco.odb.part $build/eco.odb
+  # The copy keeps the routed database's date, older than this stage's stamp.
+  file mtime $build/eco.odb [clock seconds]
 }
 read_spef $build/route.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
