@@ -311,6 +311,138 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 46,934
      - not reported
      - :doc:`2026-12-21-rebuild-and-signoff`
+   * - PE global route of the first pass's tree at an adjustment of 0.30
+     - PE
+     - global route (probe)
+     - not reported
+     - not reported
+     - not reported
+     - 4,724
+     - not run
+     - 44,953
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE setup repair on the first pass's global-route database
+     - PE
+     - global route (probe)
+     - +9.4
+     - not reported
+     - -59.0
+     - 0
+     - not run
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE, every bank's pins facing the middle, adjustment 0.30
+     - PE
+     - global route
+     - -197.3
+     - -23,989.5
+     - -49.6
+     - 0
+     - not run
+     - 44,989
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE rebuilt: new floorplan, setup repair at global route
+     - PE
+     - detailed placement
+     - -2.1
+     - -3.7
+     - +11.9
+     - not run
+     - not run
+     - 39,516
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE rebuilt
+     - PE
+     - clock tree
+     - +10.4
+     - 0
+     - +7.3
+     - not run
+     - not run
+     - 44,161
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE rebuilt
+     - PE
+     - global route
+     - -34.0
+     - -424.7
+     - -87.1
+     - 0
+     - not run
+     - 45,380
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE rebuilt
+     - PE
+     - detailed route (13.6 min)
+     - -41.5
+     - -340.8
+     - -73.4 (FF)
+     - 0
+     - 1 router marker
+     - 45,380 before fill
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE ECO, setup kept at 0 ps
+     - PE
+     - ECO, not taken
+     - -458.3
+     - -9,086.2
+     - +1.4
+     - 0 (incremental)
+     - 6 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE ECO, setup kept at 40 ps, cells locked
+     - PE
+     - ECO, not taken
+     - -172.5
+     - -284.0
+     - -0.4
+     - 0 (incremental)
+     - 170 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE ECO, setup kept at 40 ps, neighbours free
+     - PE
+     - ECO, not taken
+     - -133.2
+     - -282.3
+     - -0.8
+     - 0 (incremental)
+     - 197 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top, 43.2 um spine, port stages seeded along it
+     - top
+     - detailed placement
+     - -344.3
+     - -172,753.0
+     - not reported
+     - not run
+     - not run
+     - 27,084
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top, 43.2 um spine, placer alone
+     - top
+     - detailed placement
+     - -29.5
+     - -30.0
+     - +19.3
+     - not run
+     - not run
+     - 24,971
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
