@@ -44,12 +44,12 @@ proc balance_block_clocks {latency_path} {
       if {$early < 20.0} break
       set net [$iterm getNet]
       # The ECO balances again on the PE's final views, beside the buffers of global route.
-      set name clock_balance_${index}_$count
-      for {set tag 0} {[$block findInst $name] ne "NULL"} {incr tag} {
-        set name clock_balance_${index}_${count}_$tag
+      set delay_name clock_balance_${index}_$count
+      for {set tag 0} {[$block findInst $delay_name] ne "NULL"} {incr tag} {
+        set delay_name clock_balance_${index}_${count}_$tag
       }
-      set delay [odb::dbInst_create $block $buffer $name]
-      set wire [odb::dbNet_create $block ${name}_net]
+      set delay [odb::dbInst_create $block $buffer $delay_name]
+      set wire [odb::dbNet_create $block ${delay_name}_net]
       $wire setSigType CLOCK
       lassign [$iterm getAvgXY] found x y
       $delay setLocation [expr {int($x)}] [expr {int($y)}]
