@@ -25,11 +25,11 @@ set route_adjustment 0.30
 # The router stops after ten rounds, so that the routed top exists in a working day; what is left
 # stands in route_drc.rpt and in the sign-off's routing and drc checks.
 set route_end_iter 9
-set eco_repair 1
-set eco_end_iter 4
-# Hold buffers keep 40 ps of setup, as in the PE, whose first ECO lost 390 ps to hold buffers on
-# nets that had no parasitics until routed.
-set eco_hold_options {-setup_margin 40}
+# The ECO is left out: on the routed top (no marker, setup -125.9 ps, hold -165.2 ps) the clock
+# balance on the PE's final views, 454 hold buffers (40 ps of setup kept, 1,522 endpoints) and
+# the slew repair rerouted 7,567 nets, the router stopped on a pin without access point
+# (DRT-1231), and routed again along the guides it stood at 798 markers after four rounds.
+set eco_repair 0
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M6 and M7 cuts of the stack need a wider pitch than pdngen's default to meet via spacing.
 # A stack as tall as the 1.6 um M8 strap leaves M6 pads wider than the deck's 640 nm (M6.W.2):
-# its cut rows are capped at six (0.44 um pads). With four, the routed top's VDD dropped 1.60%.
+# its cut rows are capped at six (0.44 um pads).
 set stack_rows 6
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
