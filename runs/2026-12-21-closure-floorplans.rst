@@ -191,3 +191,88 @@ flop placement had renamed):
 The hold miss is a scan shift path into ``u_arbiter.acc_q[85]_reg``: its clock leaf
 (``clkbuf_leaf_79_clk_regs``, in the row gap between the east banks, 11 sinks within 9 um) takes
 119 ps at FF once routed, against 21 ps for the leaf beside it.
+
+Top rebuilt
+-----------
+
+The top was built on the rebuilt PE's views with the 43.2 um spine, the clock taps, no hold repair
+before routing and global routing at 0.30. It was built twice from the floorplan, with the grid's
+M5 to M8 stacks capped at four and then at six cut rows:
+
+.. code-block:: text
+
+   stage    cells    WNS (ps)     TNS (ps)   hold (ps)   router
+   place    24,783     -36.1        -52.1      +20.1
+   cts      25,862     -77.6     -7,466.5
+   grt      25,899    -171.7    -41,754.6     -194.8     overflow 0
+   route              -125.9    -26,820.5     -165.2     0 markers after 8 rounds, 19.9 min
+   (four rows)        -141.0    -37,034.7     -184.4     0 markers after 7 rounds, 14.6 min
+
+The top's cell counts leave out the six PEs. The worst setup path runs from
+``u_router.g_input[4].u_input.count[2]_reg`` through the credit and grant logic into a PE port
+register (``pe_in_data[18]_reg``), and the worst hold is the N link's input registers against
+their port budget. ``signoff run --only ir`` on the routed tops:
+
+.. code-block:: text
+
+   four cut rows   VDD 1.5969% (11.2 mV at clkbuf_regs_0_clk, 266.5 184.7 um), VSS within 1.4%
+   six cut rows    VDD 4.2201% (29.5 mV at u_pe_2, 413.9 220.2 um), VSS 5.6707% (39.7 mV at u_pe_5)
+
+The grid near u_pe_2's worst point is the same in both floorplans (six VDD and twelve VSS stacks
+within 12 um), so the cut rows do not explain the difference; the two runs read different PE
+views (the first while the PE's ECO trials stood, the second on the routed PE), and the worst
+points moved from the spine to the PEs' pins. The cause was not found in this pass. Both are far
+below the first pass's 11.97%.
+
+The top's ECO (clock balance on the PE's final views, slew repair, 454 hold buffers for 1,522
+endpoints with 40 ps of setup kept) rerouted 7,567 nets, stopped on a pin without access point
+(DRT-1231 at ``u_router.g_input[5].u_input.buffer_data[124]_reg/D``) and, routed again along its
+guides, stood at 798 markers after four rounds. It is left out, as the PE's is, and the top stands
+as routed.
+
+``signoff run signoff/cluster.toml --record`` on the rebuilt top ended SIGNOFF OPEN, 24 passed:
+
+.. code-block:: text
+
+   PASS  routing      (was 3,818 markers)
+   PASS  lvs          (was 189 shorts)
+   PASS  crossings, rtl, goals (die 162,508 um2)
+   OPEN  drc          16 M7.W.3 at the M7 area pins (x 242 to 244 um, y 164.6 um); no M6.W.2
+                      (was 1,110 markers, 695 of them M6.W.2)
+   OPEN  slack        setup -100.8 ps at SS, 669 endpoints (was -805.5 ps, 1,031)
+                      mesh outputs -98.4 ps (was -173.4 ps)
+                      hold -149.0 ps at SS, -109.9 ps at FF (was -113.3 ps at FF)
+   OPEN  clocks       port registers 75.4 ps from the mean (was 104.2 ps), slew 128.2 ps
+   OPEN  electrical   19 pins over 320 ps, worst 423.3 ps (was 210, 1,144 ps)
+   OPEN  ir           VDD 4.22%, VSS 5.67% (was 11.97% and 5.66%)
+   OPEN  levels       the PE's run is OPEN
+
+The project's own checks on the final databases and the sign-off's folders:
+
+.. code-block:: text
+
+   make layout-targets     PASS  PE 52.93% at placement, 56.03% final; channels 11.664 um; SLVT 0%
+   make abutment           PASS  568 of 568 pins paired, 164 strap ends meet their copies
+   make scan-shift-sim     PASS  106 chains, 882 shifts
+   make mbist-netlist-sim  PASS  48 banks, 2,566 cycles
+   make ir-sum             FAIL  VDD 4.595%, VSS 6.028%
+   make flat-timing        FAIL  setup -188.7 ps at mesh_w_tx_data[4]; hold -222.3 ps at SS,
+                                 -155.3 ps at FF (ring_out_data[11]_reg), -236.0 ps in shift
+   make hop-timing         FAIL  setup closes (worst +385.3 ps); hold at FF +21.9 ps in step,
+                                 -28.1 ps southward with the south cluster's clock 50 ps late
+
+Flat, clk reaches the top's registers at 570.6 to 690.8 ps and the PEs' at 488.2 to 710.7 ps at
+SS; ring_clk reaches the top's ring registers at 587.0 to 722.1 ps and the PEs' at 437.6 to
+482.3 ps.
+
+Stamps
+------
+
+Several commits after the stages had run changed files in their stamps without changing what the
+stages do: a PE ECO option and its removal (flow/pe/closing.tcl), the top's ECO option
+(flow/cluster/closing.tcl), the top's repair constraints for hold from the test controls (the top
+repairs no hold before the ECO), the name of the ECO's balance buffers (flow/cluster/balance.tcl)
+and a comment in flow/cluster/pdn.tcl. The stamps of the PE's tree, global route and route and of
+the top's floorplan to route were written again and their databases kept, so the final databases
+above are those of the stages as they ran. The next ``make`` runs the ECO stages again only where
+their own content changed.

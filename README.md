@@ -9,18 +9,17 @@ that carries the router, the MBIST sequencer and the ring head.
 
 ![PE partition after placement](runs/pe_place.png)
 
-The PE after placement: the eight banks in four mirrored pairs at the west and east edges, two
-rows with a routing channel between them, the arbiter in red, the datapath lanes in green, the
-ingress in blue, the egress in purple and the ring slice in yellow; cells whose names synthesis
-did not keep are grey. The placed top, with the router in red along the spine, is in
-`runs/cluster_place.png`.
+The PE after placement: the eight banks in four pairs at the west and east edges, every bank's
+pins facing the middle, two rows with a routing channel between them, the arbiter in red, the
+datapath lanes in green, the ingress in blue, the egress in purple and the ring slice in yellow;
+cells whose names synthesis did not keep are grey. The placed top, with the router in red in the
+middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 
-The design is **not signed off**. Both levels are routed and written to GDS, and `signoff run` has
-run in full on both (runs/2026-12-21-rebuild-and-signoff.rst): the PE's run ends **SIGNOFF OPEN**,
-with rtl, routing, drc, lvs, slack, clocks and electrical open, and the top's run ends
-**SIGNOFF OPEN** as well, with routing, ir, drc, lvs, slack, clocks, electrical and levels open.
-Each open check stands with its figure in `signoff/pending`. `make pictures` draws both levels
-from the placed and the final databases.
+The design is **not signed off**. Both levels were rebuilt from RTL in the closure pass
+(runs/2026-12-21-closure-floorplans.rst) and `signoff run` has run in full on both. The PE's run
+ends **SIGNOFF OPEN** with routing (one marker), slack, clocks and electrical open; rtl, drc, lvs
+and ir now pass. The top's run ends **SIGNOFF OPEN** as well, with ir, drc (16 markers at the area pins), slack, clocks, electrical and levels open; routing, lvs, crossings and rtl pass. Each open check stands with its figure in
+`signoff/pending`. `make pictures` draws both levels from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -36,48 +35,48 @@ grey.
 ## Targets and results
 
 Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
-`signoff run signoff/cluster.toml --record`, with the sign-off configuration of commit 5a4fb50,
-on the databases that `make` rebuilt from commit e5969fc and the PE's timing views written again
-by commit 5a4fb50 (runs/2026-12-21-rebuild-and-signoff.rst);
-`runs/signoff.csv` holds their main figures. Setup is at SS and hold at every corner, with 5% OCV
-on cells and nets and 10% on the typical-only bank macro.
+`signoff run signoff/cluster.toml --record` on the databases that `make` built from commit
+03f8921 (PE) and c06d4d2 (top); stages that later commits left unchanged in behaviour were restamped, not run again (runs/2026-12-21-closure-floorplans.rst) (runs/2026-12-21-closure-floorplans.rst); `runs/signoff.csv` holds their main
+figures. Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
+typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, PE | 1.25 ns (800 MHz) | not met: setup -207.7 ps at SS (422 endpoints, bank read data into the lanes' partial products); hold -59.9 ps at FF in func, -107.3 ps at SS in shift | PE sign-off |
-| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -805.5 ps at SS (1,031 endpoints, router credits), mesh outputs -173.4 ps; hold -113.3 ps at FF | top sign-off |
-| routing | no violation | PE 256 router markers after 15 rounds; top 3,818 after 8 rounds, nearly all in the spine around the router | both sign-off runs |
-| DRC (ASAP7 deck) | no marker | PE 10 markers in one spot (x 49 to 54 um, y 33 to 38 um) in 45 of 224 windows; top 1,110 markers in 320 of 1,600 windows: 695 M6 pads of the grid's via stacks over the die, the rest in the spine and at each PE copy's own spot | both sign-off runs |
-| LVS (metal traced to pins) | no short or open | PE 32 shorts, top 189 shorts (a VDD to VSS short among them) | both sign-off runs |
-| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE 0.44%; top VDD 11.97% (the spine's two edge rows, review table DR-30), VSS 5.66% | both sign-off runs |
-| IR drop, both levels added | at most 2% per rail | not met: VDD 12.36% (6.14% at a PE's pins), VSS 6.10%, nearly all of it the top's own drop | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -805.5 ps at SS (as the top alone); hold -215.1 ps at FF into the top's ring output registers (-113.3 ps with the PE's timing view), -203.2 ps at SS in shift inside a PE | `make flat-timing` |
-| clock arrival, PEs' registers against the top's, SS, func | balanced | clk: PEs' 703.2 to 915.1 ps (mean 759.8), top's 693.7 to 879.0 ps (mean 806.2); `ring_clk`: PEs' 553.2 to 624.1 ps, top's 716.5 to 1,050.0 ps, not balanced | `make flat-timing` |
-| clock slew | at most 60 ps | PE 124.2 ps at TT on 13 of 6,175 clock pins; top 165.7 ps on 20 of 3,665 | both sign-off runs |
-| top port registers against the mean arrival | within 62.5 ps | up to 104.2 ps (11 of 329 registers) | top sign-off |
-| data slew | at most 320 ps | PE 472 pins over at SS (worst 583 ps); top 210 (worst 1,144 ps) | both sign-off runs |
+| clock `clk`, PE | 1.25 ns (800 MHz) | not met: setup -41.5 ps at SS (18 endpoints, a lane's partial product into the FP32 adder's alignment); hold -76.9 ps at FF (162 endpoints, a scan shift path on a clock leaf that routing slowed to 119 ps), -53.6 ps at SS in shift | PE sign-off |
+| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -100.8 ps at SS (669 endpoints, router input through the switch into the PE port registers), mesh outputs -98.4 ps; hold -149.0 ps at SS (a PE's ring output into the top's ring register), -109.9 ps at FF (the N link's inputs, 751 endpoints) | top sign-off |
+| routing | no violation | PE 1 marker after 15 rounds (13.6 min); top no marker after 8 rounds (19.9 min) | both sign-off runs |
+| DRC (ASAP7 deck) | no marker | PE none; top 16 M7.W.3 markers, all at the 0.256 um M7 area pins at the spine's centre, in 330 of 1,650 windows; the grid's 695 M6.W.2 markers are gone | both sign-off runs |
+| LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
+| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE 0.37%; top VDD 4.22% at u_pe_2's pins, VSS 5.67% at u_pe_5's (review table DR-30) | both sign-off runs |
+| IR drop, both levels added | at most 2% per rail | not met: VDD 4.595%, VSS 6.028%, nearly all of it the top's own drop | `make ir-sum` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -188.7 ps at SS at `mesh_w_tx_data[4]`; hold -222.3 ps at SS into the N link's input registers, -155.3 ps at FF into the top's ring output registers, -236.0 ps at SS in shift | `make flat-timing` |
+| clock slew | at most 60 ps | PE 106.1 ps at TT on 50 of 6,175 clock pins; top 128.2 ps on 22 of 3,665 | both sign-off runs |
+| top port registers against the mean arrival | within 62.5 ps | up to 75.4 ps (61 of 331 registers) | top sign-off |
+| data slew | at most 320 ps | PE 27 pins over at SS (worst 396.5 ps); top 19 (worst 423.3 ps) | both sign-off runs |
+| RTL comparison | every register proved | passes at both levels; on the placed PE 6,192 of 6,199 registers were proved and the write buffer's seven diagonal age bits decided by random runs, with 600 of 600 bank inputs | both sign-off runs, runs/2026-12-21-pe-rtl-comparison.rst |
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
+| scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, first-pass netlists) | `make scan-capture-sim` |
 | MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring | `make mbist-netlist-sim` |
+| MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (first-pass netlists) | `make mbist-fault-sim` |
+| status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
+| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | setup closes (worst +385.3 ps westward); hold +21.9 ps southward in step at FF, -28.1 ps with the south cluster's clock 50 ps late | `make hop-timing` |
+| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 164 strap ends meet their copies, 171,171 shape pairs at the kit's spacing | `make abutment` |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload`, both sign-off runs |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE utilisation | 53% | 53.1% placed, 56.44% final (tree, hold and repair buffers) | PE sign-off, `make layout-targets` |
-| channels between partitions | at most 12 um | 11.664 um between PEs; 9.720 and 3.456 um to abutting clusters | `make layout-targets` |
-| SLVT share | at most 28% of cells | 0% (PE 0 of 46,460 cells, top 0 of 34,582): synthesis and repair use LVT and RVT only | `make layout-targets` |
+| PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.0% at global route | PE stage reports, `make layout-targets` |
+| outline | PE at most 21,500 um2, cluster at most 166,000 um2, about 3:2 | PE 155.52 x 138.24 um (21,499 um2); cluster 493.344 x 329.4 um (162,508 um2, 1.498:1) | both sign-off runs (goals) |
+| channels between partitions | at most 12 um | 11.664 um between PEs | `make layout-targets` |
+| SLVT share | at most 28% of cells | 0%: synthesis and repair use LVT and RVT only | `make layout-targets` |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
-| top scan chains | 10, at most 400 flops | 10, longest 389 (3,499 clk and 166 ring_clk flops) | flow/cluster/scan_chains.map |
+| top scan chains | 10, at most 400 flops | 10, longest 389 | flow/cluster/scan_chains.map |
 | line and branch coverage | at least 90% | 100% at both levels, five points left out with reasons | both sign-off runs, and CI |
-| PE power, cluster workload | | 39.0 mW, 30.3 mW of it the banks | PE sign-off |
+| PE power, cluster workload | | 39.0 mW | PE sign-off |
+| cells per level | plan 26,000 PE, 15,000 top | synthesis PE 39,950, top 21,668 | runs/2026-12-21-sizes.rst |
 
 Stage figures before sign-off (placement, tree, global route) are in `runs/runs.rst`. The
 throughput, latency and MBIST figures rest on the typical-only SRAM model and are estimates in
 that sense.
-
-Closed: crossings at both levels (every clk to ring_clk crossing listed with its scheme), the
-bench (12 runs), coverage, mutants at both levels, equivalence of the final netlists with
-synthesis, the top's comparison with the RTL, the gate-level bench at both levels, placement,
-grid, macros, power, corners, parasitics, constraints and exceptions, the PE's IR drop, the
-floorplan check, the four-state reset simulation and `make model`.
 
 ## RTL freeze
 
@@ -85,6 +84,9 @@ The RTL is frozen as of the commit that adds this section. The last changes befo
 were the router's route-mask lookup at the buffer head, which brought the top's scan chains under
 400 flops (review table DR-21), and the bench cases that cover it. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in the review table.
+The one change since is the write buffer's age matrix, recoded as a packed vector with the same
+behaviour, because the comparison with the RTL could not pair the flops that synthesis renamed
+(review table DR-41).
 
 ## Layout of the repository
 
@@ -98,26 +100,32 @@ reason from a report, a review or a failing test, given in its commit and in the
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, pipeline notes, integration notes, review table, models |
 | `runs/` | the run table, run records and layout pictures |
-| `scripts/` | CI driver, the floorplan check, the own sign-off checks (flat timing, layout targets, IR sum, scan shift and MBIST netlist simulations, four-state reset) and the supply feed points |
-| `tests/` | bad inputs for the own checks, the four-state and netlist benches |
+| `scripts/` | CI driver, the floorplan check, the own sign-off checks (flat timing, hop timing, abutment, layout targets, IR sum, scan shift and capture and MBIST netlist simulations, the ring slice's proof, four-state reset), the tester maps, the integration tables and the supply feed points |
+| `tests/` | bad inputs for the own checks, the four-state and netlist benches, the ring slice's formal harness |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model`
-also needs the Debian package `rumur`, which it installs when missing.
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices (`make formal`) and the ASAP7 platform
+of OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`, which
+it installs when missing.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: bench, mutants and coverage at both levels, the PE and the top through placement, early sign-off at both levels, the floorplan check, the four-state reset simulation and the cheap bad cases of the own checks; ends with `N passed, N failed` |
+| `make test` | the CI run: bench, mutants and coverage at both levels, the PE and the top through placement, early sign-off at both levels, the floorplan check, the four-state reset simulation, the formal proof of the ring slice and the cheap bad cases of the own checks; ends with `N passed, N failed` |
 | `make pe-place`, `make cluster-place` | synthesis, scan, floorplan and placement of one level, under `build/` |
 | `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster` | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` on the PE and then the top, then the own checks |
-| `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chain maps) |
-| `make flat-timing`, `scan-shift-sim`, `mbist-netlist-sim`, `layout-targets`, `ir-sum` | the own checks, each with a `-cases` target that must see its bad inputs fail |
-| `make check-floorplan` | the floorplan and scan targets on both placed levels |
+| `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode, scan and MBIST maps) |
+| `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing` | the own checks, each with a `-cases` target that must see its bad inputs fail |
+| `make formal`, `formal-cases` | the proof that the ring slice's status words stay still through their handshake, and the two mutants it must catch |
+| `make scan-maps`, `mbist-map`, `map-cases` | the tester's scan chain and MBIST maps from the final databases, and their bad cases |
+| `make integration-tables` | the pin, clock and macro tables of the integration notes |
+| `make check-floorplan`, `check-floorplan-cases` | the floorplan and scan targets on both placed levels |
+| `make scan-maps-placement` | the committed placement maps under `flow/` |
+| `make power-sources` | the top's supply feed points (`signoff/cluster.power.toml`) from its floorplan |
 | `make model` | the two Murphi models and their failing variants |
 | `make bench` | the testbench alone, through `signoff` |
 
@@ -125,49 +133,34 @@ also needs the Debian package `rumur`, which it installs when missing.
 
 Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
 
-- Setup at both levels (review tables DR-24 and DR-27). The PE misses by 207.7 ps on the path from
-  the bank read-data register through the operand select into the lanes' partial products, part
-  of it the lanes' gated clock branch arriving before the register tree. The top misses by
-  805.5 ps: its worst paths carry hold buffers that the repair before routing put there for a
-  skew that routing took away, a fan-out-10 arbitration net runs along the spine on the thin
-  layers, and the tree put 16 delay buffers ahead of the top's registers. The top repairs no setup
-  after placement.
-- Hold, slews and clock slews after routing: the ECO is left out at both levels. A trial of the
-  PE's ECO on the sign-off's parasitics met func hold but lost 102 ps of setup and left 569
-  router markers after two rounds (runs/2026-12-21-rebuild-and-signoff.rst). The shift-mode hold
-  misses in the PE are the ring slice's crossings, which the repair constraints leave without a
-  hold check.
-- Routing, DRC and LVS. The PE's router leaves 256 markers, most where the wires from the middle
-  of the PE turn round bank 5 into its pin channel (DR-26); two placement trials moved the
-  congestion but did not remove it, and the next attempt is in the floorplan. The top's router
-  leaves 3,818 markers in the spine around the router (DR-28), and their shorts, a VDD to
-  VSS short among them, stand in its LVS. The top's M6.W.2 markers (695) are the grid's own
-  (review table DR-32).
-- IR drop at the top: 11.97% on VDD, all of it in the spine's two edge rows, whose rails pdngen
-  left without via stacks (review table DR-30). A floorplan trial with the spine's rows one row
-  clear of the PEs' halo put the stacks on every rail; it waits for the next floorplan of the top.
-- The PE's comparison with the RTL: 463 of 6,146 registers and 512 of 600 bank inputs are not
-  proved, downstream of the write buffer's age matrix, which synthesis takes as a memory, and of
-  registers that stand under the same name in both designs and find no partner. Equivalence with
-  the synthesis netlist and the gate-level bench pass.
-- The flow's routed databases of this pass were reported from the session that extracts, in
-  which the timer sees no wire load (+106.6 ps for the PE against the sign-off's -207.7 ps,
-  review table DR-29). The timing views, the route stage and the ECO stage now read their SPEF
-  back; the ECO stage, run again on the routed PE, reports -207.7 ps setup and -59.8 ps hold. The
-  route stage's new report is first seen at the next routing.
-- The top's `ring_clk` is not balanced against the PEs': flat, the PEs' ring registers see it at
-  553.2 to 624.1 ps at SS and the top's at 716.5 to 1,050.0 ps. The top's ring output registers
-  hang on a repair chain on the tree (192.5 ps at FF), which sets the flat hold miss of -215.1 ps
-  and the top's clock slew miss; flat hold is 102 ps worse there than the top's own run reads
-  with the PE's timing view.
-- The crossings check judges structure only: that the words of each handshake stand still between
-  the toggle and its echo follows from their load enables and is not checked by the bench. The
-  mutants at `pe_ring_slice.sv` lines 327 and 363, which load the status snapshot outside the
-  handshake, survive for that reason. A checker bound into the ring slice caught them in the RTL
-  bench, but the sign-off's design check refuses a bench that reaches inside the design, and it
-  was taken out (runs/2026-12-21-rebuild-and-signoff.rst, review table DR-31).
-- The sign-off's DRC runs on 45 of the PE's 224 windows and 320 of the top's 1,600, drawn at
-  random.
+- PE timing (review tables DR-24, DR-35). Setup misses by 41.5 ps at SS on 18 endpoints in the
+  lanes' FP32 adder. Hold misses by 76.9 ps at FF on 162 endpoints: a scan shift path whose clock
+  leaf, in the row gap between the east banks, takes 119 ps once routed against 21 ps for the
+  leaf beside it. The PE's ECO is left out: three ECOs on the routed PE did worse than the routed
+  database, since the buffers for the banks' 50 ps input hold crowd the pins between the east
+  banks and some are legalised across a bank from their driver (runs/2026-12-21-closure-floorplans.rst).
+  The PE's clock slews (106.1 ps on 50 pins) and 27 data slews are unrepaired for the same reason.
+- Top timing (DR-27). Routed on the new spine, the top misses setup by 100.8 ps at SS, on the router's paths from its input stages through the switch into the PE port registers, and its mesh outputs by 98.4 ps; hold by 149.0 ps (a PE's ring output into the top's ring register) and 109.9 ps at FF on the N link's inputs, with no hold repair after routing: the top's ECO, which balanced the PEs' clocks on their final views, added 454 hold buffers and rerouted 7,567 nets, stood at 798 router markers after four rounds and is left out. Port registers lie up to 75.4 ps from the mean arrival; ring_clk reaches the top's ring registers at 587 to 722 ps against the PEs' 438 to 482 ps. Setup repair on the top's global-route parasitics still runs too long to use.
+- The top's IR drop (DR-30): the spine's rails all have their stacks now, and the drop (VDD 4.22%, VSS 5.67%) sits at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. A first routing of the same floorplan with four cut rows read 1.60% on VDD while the PE's ECO trials stood; the difference is not explained.
+- The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
+  take most of the hold buffers (3,017 at the PE's tree stage, while every scan input meets hold
+  with ideal clocks, DR-37).
+- The router's one-cycle request and grant loop keeps its stages within about 100 um: spreading
+  the port stages along the spine missed by 291.9 ps at placement (DR-28). The router stays in
+  the middle of the spine.
+- The ring slice does not refresh its status copies during a ring reset, so the first read after
+  one can return a copy older than the 16 ring_clk cycles allowed (21.8 measured, DR-38). The
+  snapshot's stability is proved by `make formal`, which assumes clk runs during a ring reset, as
+  the specification does not yet state. Mutants 92 and 108 (lines 327 and 363) still survive the
+  sign-off's mutant draw, which runs the bench only; at the ports they only make copies younger.
+- No sign-off mode times scan capture, where scan_clk drives both trees and the crossings become
+  same-edge paths (DR-40); the capture comparison runs at zero delay.
+- The mesh budget of the specification does not predict the hop between clusters, and no skew
+  limit between neighbours' clocks is stated (DR-39).
+- The scan capture and MBIST fault figures above are from the first pass's netlists; they were not
+  run again on the final netlists of this pass.
+- The top's M7 area pins (0.256 um) break M7.W.3, an even multiple of the 32 nm minimum width.
+- The sign-off's DRC runs on a random share of the windows.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
