@@ -248,13 +248,14 @@ its result.
      - high
      - Partly fixed. The PEs' clock pins are taken off before the tree and fed from the root by
        taps of their own, and the top's tree is delayed only until the latest PE meets it: the
-       top's registers see the edge at about 540 ps after the tree, against 699 ps, and the PEs'
-       registers lie within -18.9 to +25.7 ps of them before routing. Hold is repaired only in the
-       ECO on routed parasitics, with 40 ps of setup kept. Routed on the 43.2 um spine, the top
-       misses setup by 141.0 ps (router credit count into the PE port registers), against 881.4 ps
-       at global route in the first pass. Setup repair on the top's global-route parasitics still
-       runs too long to use.
-     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:slack`` in ``signoff/pending``
+       top's registers see the edge at about 540 ps after the tree against 699 ps, and flat at
+       570.6 to 690.8 ps at SS. Hold is left to the ECO on routed parasitics, and the ECO is left
+       out (DR-35). The routed top misses setup by 100.8 ps at sign-off (669 endpoints, router
+       inputs through the switch into the PE port registers), against 805.5 ps, and hold by 149.0
+       ps; port registers lie up to 75.4 ps from the mean. Setup repair on the top's global-route
+       parasitics still runs too long to use, and ring_clk is not balanced.
+     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:slack`` and ``cluster:clocks`` in
+       ``signoff/pending``
    * - DR-28
      - The top's detailed routing stops at 3,827 markers after eight rounds. 3,821 of them lie in
        the spine (y = 140 to 172 um), 3,596 of those between x = 200 and 350 um, around the router,
@@ -264,8 +265,9 @@ its result.
        within the outline goal). Spreading the router's port stages along it failed: its one-cycle
        request and grant loop then spans the spine (-291.9 ps at placement). Placed by the placer
        alone, the router stays in the spine, global routing at 0.30 ends without overflow, and the
-       detailed router ends with no marker after seven rounds in 14.6 minutes on 7 threads.
-     - ``runs/2026-12-21-closure-floorplans.rst``; top routing in the sign-off
+       detailed router ends with no marker after eight rounds in 19.9 minutes; the sign-off's
+       routing and lvs pass.
+     - ``runs/2026-12-21-closure-floorplans.rst``; top sign-off (routing, lvs)
    * - DR-29
      - The flow's routed figures disagree with the sign-off's: the PE's route stage reported setup
        +106.6 ps where the sign-off reads -207.7 ps. In the session that runs
@@ -285,10 +287,13 @@ its result.
        of the PEs' 1.08 um halo, have no M2 to M5 via stack between x = 200 and 300 um and are fed
        along M2 from the die's ends.
      - high
-     - Fixed in the floorplan, pending the sign-off's drop. The rows stand one row clear of the
-       PEs' halo, and every spine rail between x = 200 and 300 um now has its M2 to M5 stack (23
-       each from y = 144.72 to 184.68 um).
-     - ``runs/2026-12-21-closure-floorplans.rst``; ``signoff run --only ir`` on the routed top
+     - Partly fixed. The rows stand one row clear of the PEs' halo, and every spine rail between x
+       = 200 and 300 um now has its M2 to M5 stack. The routed top drops 4.22% on VDD and 5.67% on
+       VSS at the PEs' pins, where the mesh meets the PEs' M5 straps, against 11.97% in the spine's
+       edge rows; a first routing of the same floorplan with four cut rows read 1.60%, and the
+       difference is not explained.
+     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:ir`` and ``ir_sum`` in
+       ``signoff/pending``
    * - DR-31
      - 2,203 crossings between clk and ring_clk had no entry (189 in the PE, 2,014 at the top).
        All belong to the handshakes of the specification: toggles into two-flop synchronisers,
@@ -308,10 +313,11 @@ its result.
        4.32 um pitch, where the grid's M5 to M8 via stacks stand: their M6 pads likely take the
        1.6 um width of the M8 straps.
      - high
-     - Fixed in the grid, pending the sign-off's deck. The stacks' M6 pads were 0.046 to 0.054 um
-       wide and 1.536 um tall, a horizontal layer 1.5 um wide; with the M5 to M8 stacks capped at
-       four cut rows they are 0.266 to 0.288 um tall.
-     - ``runs/2026-12-21-closure-floorplans.rst``; ``signoff run --only drc`` on the top
+     - Fixed in the grid. The stacks' M6 pads were 0.046 to 0.054 um wide and 1.536 um tall, a
+       horizontal layer 1.5 um wide; with the M5 to M8 stacks capped at six cut rows they are under
+       0.44 um, and the sign-off's deck finds no M6.W.2 marker. It finds 16 M7.W.3 at the 0.256 um
+       M7 area pins, eight times the minimum width, which are to be resized.
+     - top sign-off (drc); ``cluster:drc`` in ``signoff/pending``
    * - DR-33
      - The top's M9 straps ended at the core boundary, 0.261 um short of the N and S edges, so
        abutted clusters shared no M9 mesh (``make abutment``).
@@ -334,11 +340,11 @@ its result.
      - Open. The ECO's hold repair now keeps 40 ps of setup. On the PE that still ended at -172.5
        ps with 170 router markers with every other cell locked, and at -133.2 ps with 197 with the
        neighbours free to move: the buffers for the banks' 50 ps input hold crowd the pins between
-       the east banks, and the legaliser puts some across a bank from their driver. The PE stands
-       as routed (setup -41.5 ps, hold -73.4 ps, one marker). Hold at the banks wants less
-       buffering there, from the banks' clock arrival or the hold repaired before routing with the
-       banks' margin.
-     - ``runs/2026-12-21-closure-floorplans.rst``; PE hold in ``signoff/pending``
+       the east banks, and the legaliser puts some across a bank from their driver. The top's ECO
+       rerouted 7,567 nets and stood at 798 markers after four rounds. Both levels stand as routed.
+       Hold at the banks wants less buffering there, from the banks' clock arrival or the hold
+       repaired before routing with the banks' margin.
+     - ``runs/2026-12-21-closure-floorplans.rst``; PE and top hold in ``signoff/pending``
    * - DR-36
      - The repair constraints left the clk to ring_clk crossings without a hold check, as func
        does, but in shift one scan_clk drives both trees: the PE missed hold by 107.3 ps and the

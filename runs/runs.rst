@@ -443,6 +443,94 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 24,971
      - not reported
      - :doc:`2026-12-21-closure-floorplans`
+   * - top rebuilt: 43.2 um spine, clock taps, no hold repair before the ECO
+     - top
+     - detailed placement
+     - -36.1
+     - -52.1
+     - +20.1
+     - not run
+     - not run
+     - 24,783
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top rebuilt
+     - top
+     - clock tree
+     - -77.6
+     - -7,466.5
+     - not repaired
+     - not run
+     - not run
+     - 25,862
+     - 3,769.8
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top rebuilt
+     - top
+     - global route
+     - -171.7
+     - -41,754.6
+     - -194.8
+     - 0
+     - not run
+     - 25,899
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top rebuilt, stacks of four cut rows
+     - top
+     - detailed route (14.6 min), not kept
+     - -141.0
+     - -37,034.7
+     - -184.4
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top rebuilt, stacks of six cut rows
+     - top
+     - detailed route (19.9 min)
+     - -125.9
+     - -26,820.5
+     - -165.2
+     - 0
+     - 0 router markers
+     - 25,899 before fill
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top ECO
+     - top
+     - ECO, not taken
+     - not reported
+     - not reported
+     - not reported
+     - 0 (incremental)
+     - 798 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
+   * - PE sign-off of the rebuilt PE
+     - PE
+     - detailed route (fill, extraction)
+     - -41.5 (sign-off, SS)
+     - not reported
+     - -76.9 (FF)
+     - 0
+     - 1 router marker, DRC and LVS clean
+     - 45,380
+     - 6,286.7
+     - :doc:`2026-12-21-closure-floorplans`
+   * - top sign-off of the rebuilt top
+     - top
+     - detailed route (fill, extraction)
+     - -100.8 (sign-off, SS)
+     - not reported
+     - -149.0 (SS), -109.9 (FF)
+     - 0
+     - 0 router markers, 16 DRC markers
+     - 25,899
+     - not reported
+     - :doc:`2026-12-21-closure-floorplans`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
