@@ -18,7 +18,9 @@ middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 The design is **not signed off**. Both levels were rebuilt from RTL in the closure pass
 (runs/2026-12-21-closure-floorplans.rst) and `signoff run` has run in full on both. The PE's run
 ends **SIGNOFF OPEN** with routing (one marker), slack, clocks and electrical open; rtl, drc, lvs
-and ir now pass. The top's run ends **SIGNOFF OPEN** as well, with ir, drc (16 markers at the area pins), slack, clocks, electrical and levels open; routing, lvs, crossings and rtl pass. Each open check stands with its figure in
+and ir now pass. The top's run ends **SIGNOFF OPEN** as well, with ir, drc (16 markers at the area
+pins), slack, clocks, electrical and levels open; routing, lvs, crossings and rtl pass. Each open
+check stands with its figure in
 `signoff/pending`. `make pictures` draws both levels from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
@@ -36,7 +38,9 @@ grey.
 
 Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
 `signoff run signoff/cluster.toml --record` on the databases that `make` built from commit
-03f8921 (PE) and c06d4d2 (top); stages that later commits left unchanged in behaviour were restamped, not run again (runs/2026-12-21-closure-floorplans.rst) (runs/2026-12-21-closure-floorplans.rst); `runs/signoff.csv` holds their main
+03f8921 (PE) and c06d4d2 (top); stages that later commits left unchanged in behaviour were
+restamped, not run again (runs/2026-12-21-closure-floorplans.rst) (runs/2026-12-21-closure-
+floorplans.rst); `runs/signoff.csv` holds their main
 figures. Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
 
@@ -138,10 +142,21 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   leaf, in the row gap between the east banks, takes 119 ps once routed against 21 ps for the
   leaf beside it. The PE's ECO is left out: three ECOs on the routed PE did worse than the routed
   database, since the buffers for the banks' 50 ps input hold crowd the pins between the east
-  banks and some are legalised across a bank from their driver (runs/2026-12-21-closure-floorplans.rst).
+  banks and some are legalised across a bank from their driver (runs/2026-12-21-closure-
+floorplans.rst).
   The PE's clock slews (106.1 ps on 50 pins) and 27 data slews are unrepaired for the same reason.
-- Top timing (DR-27). Routed on the new spine, the top misses setup by 100.8 ps at SS, on the router's paths from its input stages through the switch into the PE port registers, and its mesh outputs by 98.4 ps; hold by 149.0 ps (a PE's ring output into the top's ring register) and 109.9 ps at FF on the N link's inputs, with no hold repair after routing: the top's ECO, which balanced the PEs' clocks on their final views, added 454 hold buffers and rerouted 7,567 nets, stood at 798 router markers after four rounds and is left out. Port registers lie up to 75.4 ps from the mean arrival; ring_clk reaches the top's ring registers at 587 to 722 ps against the PEs' 438 to 482 ps. Setup repair on the top's global-route parasitics still runs too long to use.
-- The top's IR drop (DR-30): the spine's rails all have their stacks now, and the drop (VDD 4.22%, VSS 5.67%) sits at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. A first routing of the same floorplan with four cut rows read 1.60% on VDD while the PE's ECO trials stood; the difference is not explained.
+- Top timing (DR-27). Routed on the new spine, the top misses setup by 100.8 ps at SS, on the
+  router's paths from its input stages through the switch into the PE port registers, and its mesh
+  outputs by 98.4 ps; hold by 149.0 ps (a PE's ring output into the top's ring register) and 109.9
+  ps at FF on the N link's inputs, with no hold repair after routing: the top's ECO, which balanced
+  the PEs' clocks on their final views, added 454 hold buffers and rerouted 7,567 nets, stood at
+  798 router markers after four rounds and is left out. Port registers lie up to 75.4 ps from the
+  mean arrival; ring_clk reaches the top's ring registers at 587 to 722 ps against the PEs' 438 to
+  482 ps. Setup repair on the top's global-route parasitics still runs too long to use.
+- The top's IR drop (DR-30): the spine's rails all have their stacks now, and the drop (VDD 4.22%,
+  VSS 5.67%) sits at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. A first routing of
+  the same floorplan with four cut rows read 1.60% on VDD while the PE's ECO trials stood; the
+  difference is not explained.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (3,017 at the PE's tree stage, while every scan input meets hold
   with ideal clocks, DR-37).
