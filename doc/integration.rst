@@ -1,8 +1,8 @@
 Brampton-PE integration notes
 =============================
 
-The cluster is delivered as one hard tile of the wafer's 2D mesh, 493.344 x 312.12 um. About
-150,000 copies are placed in rows and columns with no channel between them, so every copy abuts
+The cluster is delivered as one hard tile of the wafer's 2D mesh, 493.344 x 329.4 um (162,508 um²).
+About 150,000 copies are placed in rows and columns with no channel between them, so every copy abuts
 its neighbours on all four sides and at the corners. The clocks, resets, test controls and supply
 come from above. Ports and behaviour are specified in the *Brampton-PE interface specification*,
 and the design behind them in the *Brampton-PE design plan*.
@@ -60,7 +60,10 @@ Pins
 ----
 
 The table is generated from the hand-off LEF by ``make integration-tables``
-(``scripts/integration_tables.py``).
+(``scripts/integration_tables.py``). The three generated tables of this note (pins, clock
+insertion and macros) are still those of the first pass's hand-off views, whose die was 312.12 um
+tall, and have not been generated again on the rebuilt top. Their die size and their positions on
+the E and W edges are not the rebuilt top's.
 
 .. include:: integration_pins.rst
 
@@ -94,15 +97,12 @@ rules are left to the DRC deck.
   the layer's spacing. A pin and its partner, and two shapes of one supply net, join.
 - Every instance and blockage lies inside the die.
 
-On the database of the last full run, every one of the 568 edge pins faces its partner and the
-spacing holds across all edges and corners, but the M9 straps do not meet (``make abutment``,
-2026-12-21, runs/2026-12-21-handoff-and-abutment.rst)::
-
-    FAIL 50 M9 straps end 0.261 um short of the N edge (first at x 3.200, last at 487.200 um), so they do not meet their copies
-    FAIL 50 M9 straps end 0.261 um short of the S edge (first at x 3.200, last at 487.200 um), so they do not meet their copies
-
-The M8 straps run to the E and W edges and meet their copies. The standard cell rows run to the E
-and W edges as well, so the end cells of abutted rows touch, and their implant layers meet.
+On the final top of the closure pass all these rules hold. All 568 edge pins are paired, 164 strap
+ends meet their copies, and 171,171 shape pairs keep the kit's spacing across all edges and corners
+(``make abutment``, 2026-12-21, run record *Closure pass: floorplans, repair and clocks of both
+levels*). The M9 straps run to the N and S edges and the M8 straps to the E and W edges. The
+standard cell rows run to the E and W edges as well, so the end cells of abutted rows touch, and
+their implant layers meet.
 
 Power grid
 ----------
@@ -125,12 +125,13 @@ straps, with via stacks down to the PEs' M5 straps.
      - 1.6 um
      - 2.4 um apart, VSS at x 3.2 um, VDD at x 7.2 um
      - 20.0 um
-     - y 0.261 to 311.859 um
+     - y 0 to 329.4 um, edge to edge
    * - M8
      - horizontal
      - 1.6 um
      - 2.4 um apart
-     - 21.947 um from y 2.83 um, and 0.2 um straps at the N and S edges
+     - 23.181 um, a fourteenth of the span between the edge strips' centres, and 0.2 um straps at
+       the N and S edges
      - edge to edge
    * - M5 (top)
      - vertical
@@ -148,33 +149,42 @@ straps, with via stacks down to the PEs' M5 straps.
 The M8 and M9 mesh keeps a 12.96 um square opening at the spine's centre over the area pins. The
 die width is not a multiple of the M9 pitch, so along a row the M9 pairs are 20 um apart inside a
 cluster, but the last pair starts at x 483.2 um and the neighbour's first 13.344 um further on.
-Because the M9 straps stop 0.261 um short of the N and S edges, every cluster must be fed from above
-over its own straps, and no cluster can draw from its neighbours' mesh. The static drop budget is 2%
-per rail, 1.4% for the top and 0.6% inside each PE, with 1.5 mW per SRAM macro (72 mW for the 48). A
-supply that differs from this model changes the top's share and must be checked against it.
+The M9 straps meet their copies at the N and S edges, so a column of clusters shares its M9 mesh.
+The M5 to M8 stacks are capped at six cut rows, which keeps their M6 pads under 0.44 um. The static
+drop budget is 2% per rail, 1.4% for the top and 0.6% inside each PE, with 1.5 mW per SRAM macro
+(72 mW for the 48). A supply that differs from this model changes the top's share and must be
+checked against it.
+
+With this model the rebuilt top drops 4.22% on VDD (29.5 mV at ``u_pe_2``'s pins) and 5.67% on
+VSS (39.7 mV at ``u_pe_5``'s) at SS, and the PE 0.37% inside. Added, the two levels come to VDD
+4.595% and VSS 6.028%, against 2% (``signoff run --record`` on both levels and ``make ir-sum``,
+run record *Closure pass: floorplans, repair and clocks of both levels*).
 
 Clocks
 ------
 
 ``clk`` (1.25 ns), ``ring_clk`` (10 ns, asynchronous to ``clk``) and ``scan_clk`` (10 ns) enter as
 M7 area pins at the spine's centre. The cluster's clock muxes pass ``scan_clk`` to both trees when
-``scan_mode`` is 1.
+``scan_mode`` is 1. The six PEs' ``clk`` pins are fed from the root after the top's tree, each by a
+tap buffer of its own with repeaters, and the top's tree is delayed only until the latest PE meets
+it.
 
 The mesh links are timed as one-cycle paths from one cluster's router to the next, with 435 ps of
 each cycle inside each cluster. The skew between the ``clk`` pins of two neighbours therefore comes
 out of the 380 ps (1,250 - 2 x 435) that neither cluster's budget uses, and out of the link's hold
 margin, which is 0 ps outside in each cluster's budget.
 
-The insertion delay of the abstract's timing views (``make integration-tables``):
+The insertion delay of the first pass's timing views (``make integration-tables``, section "Pins"):
 
 .. include:: integration_clocks.rst
 
 The views were written in functional mode, so ``scan_clk`` has none. At every corner their
 ``min_clock_tree_path`` for ``clk`` lies above the ``max_clock_tree_path``, which a tree cannot give,
-so the figures of the flat run are the ones to plan with. At SS in ``func``, ``clk`` reaches the
-top's registers 693.7 to 879.0 ps after the pin and the PEs' registers 703.2 to 915.1 ps after it,
-and ``ring_clk`` the top's ring registers 716.5 to 1,050.0 ps and the PEs' 553.2 to 624.1 ps
-(``scripts/flat_timing.sh`` on the sign-off folders of 2026-12-21, runs/2026-12-21-rebuild-and-signoff.rst).
+so the figures of the flat run are the ones to plan with. On the rebuilt levels at SS in ``func``,
+``clk`` reaches the top's registers 570.6 to 690.8 ps after the pin and the PEs' registers 488.2 to
+710.7 ps after it. ``ring_clk`` reaches the top's ring registers 587.0 to 722.1 ps after the pin and
+the PEs' 437.6 to 482.3 ps, so it is not balanced (``scripts/flat_timing.sh`` on the sign-off
+folders of both levels, run record *Closure pass: floorplans, repair and clocks of both levels*).
 
 Resets and modes
 ----------------
@@ -311,28 +321,49 @@ MBIST and scan ports on ``clk`` and 5,000 ps at its ring ports on ``ring_clk``.
 Known limits
 ------------
 
-Figures from the full sign-off runs of 2026-12-21 (``signoff run signoff/pe.toml --record`` and
-``signoff run signoff/cluster.toml --record``, runs/2026-12-21-rebuild-and-signoff.rst) and the
-project's own checks, as recorded in runs/signoff.csv and signoff/pending.
+Both sign-off runs end SIGNOFF OPEN. The figures are those of ``signoff run signoff/pe.toml
+--record`` and ``signoff run signoff/cluster.toml --record`` on the rebuilt levels and of the
+project's own checks on the same databases (run record *Closure pass: floorplans, repair and clocks
+of both levels*). The ECOs tried on the routed databases did worse than the routed databases
+themselves and are left out at both levels (same record), so hold, slew and clock slew are not
+repaired after routing.
 
-- Setup misses by 805.5 ps at SS in the top (router credit counters, 1,031 endpoints) and by 207.7 ps
-  in the PE. The mesh outputs miss by 173.4 ps against the 815 ps budget.
-- Hold misses by 113.3 ps at FF in the top, and in the PE by 59.9 ps at FF in ``func`` and 107.3 ps
-  at SS in ``shift``. Flat timing misses hold by 215.1 ps at FF into the top's ring output registers
-  (``scripts/flat_timing.sh``).
-- ``ring_clk`` is not balanced: the top's ring registers see it up to 1,050.0 ps after the pin, the
-  PEs' up to 624.1 ps. Clock slew reaches 165.7 ps at TT in the top against 60 ps, and the top's port
-  registers stand up to 104.2 ps from the mean arrival against 62.5 ps.
-- The top's router left 3,818 violations in the spine, and LVS finds 189 shorts there, a VDD to VSS
-  short among them. The PE's router left 256 violations, with 32 LVS shorts. The DRC deck finds 1,110
-  markers in the top (695 of them M6.W.2 under the M8 straps) and 10 in the PE, over a random
-  sample of windows.
-- Static IR drop on VDD is 11.97% in the top against 1.4%, in the spine's two edge rows, and 12.36%
-  with a PE's own drop added (``scripts/ir_sum.py``), against 2%.
-- The M9 straps stop 0.261 um short of the N and S edges (``make abutment``), so abutted clusters
-  share no mesh.
-- The abstract's ``clk`` insertion is inconsistent (min above max), and the abstract has no
-  ``scan_clk`` arc.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - PE
+     - top
+   * - setup at SS
+     - -41.5 ps
+     - -100.8 ps (669 endpoints), mesh outputs -98.4 ps against the 815 ps budget
+   * - hold
+     - -76.9 ps at FF
+     - -149.0 ps at SS, -109.9 ps at FF
+   * - routing, LVS
+     - 1 router marker, LVS passes
+     - both pass
+   * - DRC
+     - passes
+     - 16 M7.W.3 markers at the 0.256 um M7 area pins
+   * - static IR drop
+     - 0.37%, passes
+     - VDD 4.22%, VSS 5.67% at the PEs' pins
+   * - clocks
+     - clock slew 106.1 ps against 60 ps
+     - port registers up to 75.4 ps from the mean arrival against 62.5 ps, clock slew 128.2 ps
+       against 60 ps
+
+- Flat timing across both levels (``make flat-timing``) misses setup by 188.7 ps at SS and hold by
+  222.3 ps at SS, 155.3 ps at FF and 236.0 ps in ``shift``.
+- The IR drop of both levels added (``make ir-sum``) is VDD 4.595% and VSS 6.028%, against 2%.
+- Between abutted clusters (``make hop-timing``) setup closes, with the worst hop at +385.3 ps. Hold
+  at FF has 21.9 ps of margin southward with both clusters' clocks in step, and misses by 28.1 ps
+  when the south cluster's clock is 50 ps late. The specification gives no skew limit between
+  neighbours.
+- ``ring_clk`` is not balanced between the top and the PEs (section "Clocks").
+- The ``clk`` insertion of the first pass's abstract is inconsistent (min above max), and the
+  abstract has no ``scan_clk`` arc.
 - No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS
   and FF.

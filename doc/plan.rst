@@ -250,11 +250,16 @@ Clocks
 
 The three clocks enter as M7 area pins at the centre of the spine. The top has one ``clock_mux`` for
 ``clk`` and one for ``ring_clk``, placed beside the pins. Each selects ``scan_clk`` while
-``scan_mode`` is 1 and is the root of its tree. From the spine's centre the ``clk`` tree reaches the
-router directly and the six PE ``clk`` pins, which sit at the middle of each PE's spine-facing edge,
-so one tree serves both rows. The top's tree balances the router's flops against the PEs' flops
-using the PE's own insertion delay from its abstract. The PE has no clock mux. In its ``shift`` mode
-``scan_clk`` is defined on its ``clk`` and ``ring_clk`` ports.
+``scan_mode`` is 1 and is the root of its tree. The six PE ``clk`` pins sit at the middle of each
+PE's spine-facing edge. They are taken off the net before the top's tree is built and are fed from
+the root after it, each by a tap buffer of its own with repeaters on the long wires. The top's
+tree is then delayed only until the latest PE meets it. Flat at SS in ``func``, ``clk`` reaches
+the top's registers 570.6 to 690.8 ps after the pin and the PEs' registers 488.2 to 710.7 ps after
+it. ``ring_clk`` is not balanced between the levels (the top's ring registers at 587.0 to 722.1 ps,
+the PEs' at 437.6 to 482.3 ps). These figures are from ``scripts/flat_timing.sh`` on the sign-off
+folders of both rebuilt levels (run record *Closure pass: floorplans, repair and clocks of both
+levels*). The PE has no clock mux. In its ``shift`` mode ``scan_clk`` is defined on its ``clk``
+and ``ring_clk`` ports.
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with the test enable on
 ``scan_en``. Every gated flop has a synchronous reset that acts only on a clock edge, so the domain's
@@ -388,44 +393,65 @@ the utilization stage*):
      - 6,374.9
      - 56.44%
 
+The PE of the closure pass, built on the bank arrangement below, places 39,516 cells at 52.93% and
+ends at 56.03% (``make layout-targets`` on 2026-12-21, run record *Closure pass: floorplans, repair
+and clocks of both levels*).
+
 The first estimate of 26,000 cells at about 0.14 um² gave 135.216 x 129.6 um. The first synthesis
 gave about 40,000 cells (the ingress, the bank arbiter with its write buffer, and the four FP32
 lanes are larger than the estimate, section "Cells"), and the PE was resized to the outline above.
-The figures below follow from the first outline, and the bank arrangement from global routing
-(see the last paragraph of this section). The cluster built on the
-resized PE measures 493.344 x 312.12 um, an aspect of 1.58.
+The cluster built on the resized PE measures 493.344 x 329.4 um (section "Cluster outline").
 
-The macros form four mirrored pairs. In each pair the MY copy (bank 2p) and the R0 copy (bank 2p+1)
-face each other with their pins across a channel of about 14.4 um, which holds the two banks' request
-registers, collar muxes, read-data flops and comparators. The two origins of a pair are 31.104 um
-(72 x 0.432 um) apart and the pairs are 48.384 um (112 x 0.432 um) apart, so the four pairs form a
-2 x 2 block of about 96.2 x 84 um, starting at x = 19.44 um and centred in x. Pairs 0 and 1 are the
-block's north row, west to east, and pairs 2 and 3 its south row. The block is flush with the north
-edge (macro origins at y = 87.6 and 45.6 um). Both are multiples of the 0.048 um M4 pitch, so the
-macros' M4 pins land on tracks. This leaves a band of about 45 um along the south edge for the
-queue, the arbiter and the SIMD lanes, between the banks and the pins, and about 20 um on either
-side of the block.
+The macros form four pairs in two rows of two, at the west and east edges of the PE. The macros
+block M1 to M4, so no wire can cross a bank, and the middle of the PE is left to the logic as one
+region from the south band up between the pairs. Every bank's pins face that middle, so the
+west pairs are placed MY and the east pairs R0. The outer bank of each pair faces a pin channel of
+14.384 um, which holds its request registers, collar mux, read-data flop and comparator and opens
+to the middle through the row channel and its own ends. The inner bank faces the middle directly.
 
-In the first routed trial this block did not route: the macros block M1 to M4, so no wire could
-cross it from west to east, while the write buffer's entries and their gated clock trees reached
-all four pin channels and both side strips. The pairs now stand at the west and east edges (first
-macro at x = 0.864 um, 58.016 um between the pairs) and the two rows stand 10.8 um apart, with
-the top row still flush with the north edge. The logic then forms one region from the south band
-up through the middle of the PE, and each pin channel opens to it through the row channel and the
-south band.
+.. list-table::
+   :header-rows: 1
 
-All PE pins sit on M5 on the PE's south edge, which faces the spine in every placement. West to
-east they follow the data: ring input, test and MBIST controls, the fabric input and output on
-either side of ``clk`` at the centre, then the MBIST results, scan outputs and ring output.
+   * - item
+     - position (um)
+   * - outer banks, west and east
+     - x = 0.864 and 137.808
+   * - inner banks, west and east
+     - x = 31.968 and 106.704, 58.016 apart
+   * - north and south rows
+     - origins at y = 95.952 and 43.152, 10.8 apart, the north row at the top of the core
+
+Both y origins are multiples of the 0.048 um M4 pitch, so the macros' M4 pins land on tracks, and
+the x positions keep the inner banks on the 0.432 um grid. ``scripts/check_floorplan.tcl`` holds
+every bank to face the middle.
+
+A 2 x 2 block of pairs centred in x, tried first, did not route. It let no wire cross it from west
+to east, while the write buffer's entries and their gated clock trees reached all four
+pin channels and both side strips. With the pairs at the edges but each pair facing its pins
+across its own channel, global routing at a layer adjustment of 0.30 left 4,724 overflows, 3,697 of
+them over the inner banks, whose pins the middle reached only over the bank or through the
+channel's ends. With every bank facing the middle, the same netlist routes globally at 0.30 with no
+overflow (run record *Closure pass: floorplans, repair and clocks of both levels*, section "PE
+routing: the banks' orientation").
+
+Each bank's clock pin has a leaf buffer of its own beside it, fed from the nearest leaf's input
+net. On the nearest register leaf, a bank pin lay up to 59 um from the leaf's buffer, and bank 3 saw
+its edge 150 ps after the leaf.
+
+All PE pins sit on M5 on the PE's south edge, which faces the spine in every placement, on tracks
+four spacings clear of the M5 straps. West to east they follow the data: ring input, test and
+MBIST controls, the fabric input and output on either side of ``clk`` at the centre, then the MBIST
+results, scan outputs and ring output.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
 
-- Width: 3 x 135.216 (PEs) + 2 x 11.664 (channels, 27 x 0.432 um, under the 12 um limit) + 2 x 1.728
-  (edge margins) = 432.432 um.
-- Height: 2 x 129.6 (PEs) + 25.92 (spine, 96 rows) + 2 x 4.86 (N and S strips for the link port
-  buffers, 18 rows each) = 294.84 um.
-- Aspect 432.432 / 294.84 = 1.47, against the required 3:2.
+- Width: 3 x 155.52 (PEs) + 2 x 11.664 (channels, 27 x 0.432 um, under the 12 um limit) + 2 x 1.728
+  (edge margins) = 493.344 um.
+- Height: 2 x 138.24 (PEs) + 43.2 (spine, 160 rows) + 2 x 4.86 (N and S strips for the link port
+  buffers, 18 rows each) = 329.4 um.
+- Area 162,508 um², within the 166,000 um² goal, and aspect 493.344 / 329.4 = 1.498, against the
+  required 3:2.
 
 .. list-table::
    :header-rows: 1
@@ -434,19 +460,28 @@ Cluster outline
      - origin (um)
      - orientation
    * - ``u_pe_0``, ``u_pe_1``, ``u_pe_2``
-     - x = 1.728, 148.608, 295.488, y = 160.38
+     - x = 1.728, 168.912, 336.096, y = 186.3
      - R0
    * - ``u_pe_3``, ``u_pe_4``, ``u_pe_5``
-     - x = 1.728, 148.608, 295.488, y = 4.86
+     - x = 1.728, 168.912, 336.096, y = 4.86
      - MX
    * - spine
-     - y = 134.46 to 160.38
+     - y = 143.1 to 186.3
      -
 
 The north row is placed R0 with its pins on the spine side, and the south row is placed MX, so its
-pins also face the spine and its macros sit along the cluster's south edge. The router sits at the
-spine's centre, between ``u_pe_1`` and ``u_pe_4``, with the sequencer, the ring head, the reset
-control and the clock muxes beside it under the area pins.
+pins also face the spine and its macros sit along the cluster's south edge. The spine's standard
+cell rows stop one row clear of the PEs' 1.08 um halo, so that every rail of the spine, the edge
+rows' included, gets its M2 to M5 via stacks.
+
+The goal's 166,000 um² allows a spine of up to about 50 um, of which 43.2 um is used. The router
+is placed by the placer alone and lands in the middle of the spine (x = 160 to 350 um), with none
+of it in the column channels. Its one-cycle request and grant loop must keep its stages within
+about 100 um of each other. When each port's input and output stages were seeded where its link
+meets the spine, the loop spanned the spine and missed setup by 291.9 ps at placement (run record
+*Closure pass: floorplans, repair and clocks of both levels*, section "Top spine"). The
+sequencer, the ring head, the reset control and the clock muxes sit beside the router under the
+area pins.
 
 Each mesh link is centred on its own edge. The E and W links enter the spine directly and run along
 it on M6 with repeaters in the spine. The N and S links leave port buffers in the edge strips and run
@@ -462,6 +497,11 @@ carry its power mesh. The supply is modelled as 16 um pads on a 40 um pitch per 
 its footprint on widened M9 straps, and via stacks join the mesh to the PEs' M5 straps. The N and S
 link routes on M7 over the middle PEs must leave room for these stacks. The area pins at the spine's
 centre sit under an opening kept free in the M8 and M9 mesh, between pad footprints.
+
+The M5 to M8 stacks are capped at six cut rows. A stack as tall as the 1.6 um M8 strap leaves M6
+pads wider than the deck allows on a horizontal M6 (M6.W.2), and six rows keep the pads under
+0.44 um. The M9 straps run to the die's edges, where they meet their copies in the abutted
+neighbours (``make abutment`` passes on the final top).
 
 Budgets
 -------
@@ -524,8 +564,9 @@ Banks
 
 - Into the macro: the request register, the collar mux and the wire get 1,250 ps less 38 ps of
   uncertainty and 50 ps of macro setup, or 1,162 ps, and 1,056 ps after a 10% derate. The request
-  registers sit in the pin channel beside their macros, so the wire is short and most of this
-  budget is spare.
+  registers can sit beside their macros' pins (in the pin channel for an outer bank, at the edge
+  of the middle region for an inner bank), so the wire can be short and most of this budget is
+  spare.
 - Out of the macro: 218 ps x 1.1 = 240 ps of access, plus the short wire and the setup of the
   read-data flop beside the macro, inside 1,212 ps.
 - The tight paths of the bank region are the arbiter's hazard check and grant into the request
@@ -542,6 +583,11 @@ drops of the two levels add, so the limit is shared as 0.6% inside the PE (its o
 and 1.4% at the top (pads, M9 and M8 mesh and via stacks down to the PE straps). The PE run alone
 feeds its straps along their whole length, so a script of our own adds the top's drop at each PE's
 pins to that PE's own drop and holds the sum to 2%.
+
+On the rebuilt levels the PE's own drop is 0.37%. The top's is 4.22% on VDD and 5.67% on VSS, worst
+at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. The sums are VDD 4.595% and VSS
+6.028%, so the limit is not met (``signoff run --record`` on both levels and ``make ir-sum``, run
+record *Closure pass: floorplans, repair and clocks of both levels*).
 
 Cells
 ~~~~~
