@@ -59,11 +59,8 @@ nearest the mean of all registers of that clock. The source constraints are copi
 Pins
 ----
 
-The table is generated from the hand-off LEF by ``make integration-tables``
-(``scripts/integration_tables.py``). The three generated tables of this note (pins, clock
-insertion and macros) are still those of the first pass's hand-off views, whose die was 312.12 um
-tall, and have not been generated again on the rebuilt top. Their die size and their positions on
-the E and W edges are not the rebuilt top's.
+The table is generated from the hand-off LEF of the rebuilt top by ``make integration-tables``
+(``scripts/integration_tables.py``), as are the clock insertion and macro tables below.
 
 .. include:: integration_pins.rst
 
@@ -174,7 +171,7 @@ each cycle inside each cluster. The skew between the ``clk`` pins of two neighbo
 out of the 380 ps (1,250 - 2 x 435) that neither cluster's budget uses, and out of the link's hold
 margin, which is 0 ps outside in each cluster's budget.
 
-The insertion delay of the first pass's timing views (``make integration-tables``, section "Pins"):
+The insertion delay of the rebuilt top's timing views (``make integration-tables``, section "Pins"):
 
 .. include:: integration_clocks.rst
 
@@ -362,8 +359,7 @@ repaired after routing.
   when the south cluster's clock is 50 ps late. The specification gives no skew limit between
   neighbours.
 - ``ring_clk`` is not balanced between the top and the PEs (section "Clocks").
-- The ``clk`` insertion of the first pass's abstract is inconsistent (min above max), and the
-  abstract has no ``scan_clk`` arc.
+- The top's abstract has no ``scan_clk`` arc.
 - No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS
   and FF.
