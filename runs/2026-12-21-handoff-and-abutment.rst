@@ -95,7 +95,7 @@ extraction and the hand-off on the flow's SPEF.
      - before
      - now
    * - SDC
-     - the source constraints, which source the sign-off's helper
+     - the source constraints, which source the sign-off's SDC procedures
      - one whole file per level and mode, and the sources beside it
    * - scan map
      - placement maps from ``flow/*/scan_chains.map``
