@@ -99,11 +99,15 @@ $(PE)/final.gds: $(PE)/final.sha
 pe-final: $(PE)/final.gds
 
 $(PE)/place_views.sha: $(PE)/place.odb FORCE
-	$(call stamp,$(PE)/place.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
-	  constraints/pe/clocks.sdc,$(VTS))
+	$(call stamp,$(PE)/place.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl flow/pe/supply_pins.py \
+	  constraints/pe/abstract.sdc constraints/pe/clocks.sdc,$(VTS))
 
+# The LEF gives each M5 supply strap in pieces. With one shape per 138 um strap the top's drop
+# analysis drew 1.55 mA a strap through the stack nearest its middle and read 13.7 mV at the PEs,
+# against 3.75 mV in the channel beside them.
 $(PE)/pe.lef: $(PE)/place_views.sha
 	SOURCE=place CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_place.log)
+	$(PYTHON_EXE) flow/pe/supply_pins.py $@
 
 $(PE)/cts_views.sha: $(PE)/cts.odb FORCE
 	$(call stamp,$(PE)/cts.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \

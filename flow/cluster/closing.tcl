@@ -12,11 +12,15 @@ set skip_route_setup_repair 1
 # The PEs' clock pins are fed from the root after the tree (balance.tcl).
 set block_clock_taps {pe clk}
 
-# Hold is repaired on routed parasitics only, in the ECO, with setup kept: in the first pass the
-# repair before routing put 27 hold buffers on the worst setup path for a skew that routing took
-# away (DR-27).
+# Hold is not repaired on placement parasitics: in the first pass that repair put 27 hold buffers
+# on the worst setup path for a skew that routing took away (DR-27). Once globally routed
+# (resistance-aware, so that the clock wires take no detours), hold is repaired on the router's
+# parasitics with 5 ps and setup kept, and slews and loads with 20% kept for detailed routing
+# (19 pins over the limit on the routed top repaired without one).
 set hold_margin none
 set route_hold_margin none
+set grt_hold_margin 5
+set route_design_margin 20
 
 # ROUTING
 # At 0.10 global routing converged on the 25.92 um spine and hid what detailed routing left there
@@ -30,6 +34,8 @@ set route_end_iter 9
 # the slew repair rerouted 7,567 nets, the router stopped on a pin without access point
 # (DRT-1231), and routed again along the guides it stood at 798 markers after four rounds.
 set eco_repair 0
+# The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed.
+set eco_flavour_margin 10
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -42,13 +42,18 @@ set strap_spacing 0.072
 set strap_pitch 4.32
 set mesh_width 1.6
 set mesh_spacing 2.4
-set mesh_pitch 20.0
+set mesh_pitch 10.0
+# Long M8 edges keep 1 um apart (M8.S.8).
+set m8_width 0.8
+set m8_spacing 1.0
 set opening_size 12.96
 
 # PINS
 set edge_pitch_ns 0.192
 set edge_pitch_ew 0.128
-set area_pin_size 0.256
+# An odd multiple of M7's 32 nm minimum width: the deck rejects even multiples up to 640 nm
+# (M7.W.3), which the first 0.256 um pins broke 16 times.
+set area_pin_size 0.288
 set area_pin_pitch 1.28
 
 # PLACEMENT

@@ -8,6 +8,12 @@ set hold_margin 10
 # and detailed routing stalled there. With 8 ps, what routing takes away (the banks' write-data
 # pins lost 30 ps to the routed clock wires) is left to the ECO on extracted parasitics.
 set route_hold_margin 8
+# At global route: setup kept with 25 ps for what detailed routing takes (the routed PE read
+# -41.5 ps after a repair to -34.0 ps with 10 ps), slews and loads with 20% (27 pins over the
+# limit once routed), and hold repaired again on the router's parasitics with 8 ps.
+set route_setup_margin 25
+set route_design_margin 20
+set grt_hold_margin 8
 
 # ROUTING
 # At 0.10 global routing converged on the first floorplan and hid what the detailed router could not
@@ -18,15 +24,24 @@ set route_adjustment 0.30
 # The router stops after 15 rounds; what is left stands in route_drc.rpt and in the sign-off's
 # routing and drc checks.
 set route_end_iter 14
-# The ECO is left out: the PE stands as routed (setup -41.5 ps, hold -73.4 ps at FF, one router
-# marker). Three ECOs on the routed database each did worse. With hold repair free to break setup
-# (the first pass's SPEF), 391 hold buffers lost 102 ps of setup. With setup kept at 0 ps, 1,862
-# hold buffers took setup to -458.3 ps once extracted, since their new nets had no parasitics in
-# the repair and the legaliser put some across a bank from their pins. With 40 ps of setup kept and
-# 742 hold buffers, setup ended at -172.5 ps with every other cell locked and -133.2 ps with the
-# neighbours free to move, and the router stopped at 170 and 197 markers between the east banks,
-# where the buffers for the banks' 50 ps input hold crowd the pins.
-set eco_repair 0
+# ECO
+# The full repair (slews, setup and hold on the routed SPEF) stays off. On the first rebuilt PE
+# (setup -41.5 ps, hold -73.4 ps at FF) three tries each did worse: the hold buffers' new nets had
+# no parasitics in the repair (setup -458.3 ps with 1,862 of them), and with 40 ps of setup kept
+# the router stopped at 170 and 197 markers between the east banks (DR-35).
+# With resistance-aware global routing and hold repaired on its parasitics the routed PE missed
+# setup by 12.6 ps on 13 endpoints (the arbiter's head into the banks' enables) and met hold. The
+# RVT cells on every path under 15 ps go to LVT, which leaves the wires as routed (43 cells,
+# setup +21.0 ps, hold unchanged at +2.2 ps).
+set eco_flavour_margin 15
+# The sign-off then found three small misses, which targeted edits mend. In shift, scan_clk drives
+# both trees and the ring outputs leave from the ring_clk tree, about 60 ps ahead of the clk tree
+# that their budget counts from (18 ports, hold -15.0 ps at FF): each gets a delay cell, about
+# 28 ps at FF. One gated branch (u_buffer's entry 5) reached 63.3 ps of clock slew at TT (68.3 ps
+# at SS), and nine pins 332 ps at SS.
+set eco_repair targeted
+set eco_port_delay {ring_out_* HB2xp67_ASAP7_75t_R}
+set eco_clock_slew 62
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

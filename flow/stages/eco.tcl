@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 if {![info exists eco_repair]} {
   set eco_repair 1
 }
-if {!$eco_repair} {
+if {$eco_repair eq "0" && ![info exists eco_flavour_margin]} {
   file copy -force $build/route.odb $build/eco.odb.part
   file rename -force $build/eco.odb.part $build/eco.odb
   # The copy keeps the routed database's date, older than this stage's stamp.
@@ -29,6 +29,95 @@ read_spef $build/route.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# FLAVOUR SWAPS
+# A level may mend its last setup misses by putting the RVT cells of every path under its margin
+# (eco_flavour_margin, ps) into their LVT twins. The twins share footprint and pins, so placement,
+# wires and parasitics stay as routed. repair_timing's own swap stopped on signal 11 in
+# replaceCell on this database.
+if {[info exists eco_flavour_margin]} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_flavour_margin]
+    set changed 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set dbinst [sta::sta_to_db_inst $inst]
+        if {$dbinst eq "NULL"} continue
+        set name [[$dbinst getMaster] getName]
+        if {![string match *_ASAP7_75t_R $name]} continue
+        set twin [$db findMaster [string range $name 0 end-1]L]
+        if {$twin eq "NULL"} continue
+        $dbinst swapMaster $twin
+        incr changed
+      }
+    }
+    puts "eco: round $round, [llength $ends] endpoints under $eco_flavour_margin ps, $changed cells to LVT"
+    incr swapped $changed
+    if {$changed == 0} break
+  }
+  puts [format "eco: %d cells to LVT, setup %.1f ps, hold %.1f ps" $swapped \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$eco_repair eq "0"} {
+    write_stage $build/eco.odb
+  }
+}
+
+# TARGETED EDITS
+# A level that sets eco_repair to "targeted" gets only these edits: a delay cell ahead of each
+# output port that eco_port_delay names ({pattern cell}), the next size of every clock buffer
+# whose register pins see more than eco_clock_slew ps at the slow corner, and the slew and load
+# repair. Each new or resized cell is free to move, every other stays locked.
+proc eco_targeted_edits {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  if {[info exists ::eco_port_delay]} {
+    lassign $::eco_port_delay pattern cell
+    set count 0
+    foreach port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      lassign [$bterm getFirstPinLocation] found x y
+      insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_delay_$count
+      incr count
+    }
+    puts "eco: $count output ports delayed by $cell"
+  }
+  if {[info exists ::eco_clock_slew]} {
+    set upsized 0
+    foreach net [get_nets -hierarchical clknet*] {
+      set worst 0
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        if {![string match */CLK [get_full_name $pin]]} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $::eco_clock_slew} continue
+      foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set bigger [$db findMaster [string map {BUFx12_ BUFx16f_} [[$inst getMaster] getName]]]
+        if {$bigger eq "NULL" || $bigger eq [$inst getMaster]} continue
+        $inst swapMaster $bigger
+        $inst setPlacementStatus PLACED
+        incr upsized
+        puts [format "eco: %s drives %s at %.1f ps, now %s" [$inst getName] [get_full_name $net] $worst [$bigger getName]]
+      }
+    }
+    puts "eco: $upsized clock buffers upsized"
+  }
+  repair_design
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::before [$inst getName]] &&
+        [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts [format "eco: edits done, setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # ECO
 # Slews, capacitance, hold and, where a level sets a margin, setup are repaired on the extracted
@@ -45,31 +134,35 @@ if {![info exists route_end_iter]} {
 if {![info exists eco_end_iter]} {
   set eco_end_iter $route_end_iter
 }
-if {!$eco_repair} {
-  puts "eco: left out at this level"
+if {$eco_repair eq "0"} {
+  puts "eco: no repair at this level"
 } else {
   remove_fillers
   set block [ord::get_db_block]
-  set before {}
+  set ::before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
   global_route -start_incremental
-  # The balance buffers' new nets have no parasitics until the router has drawn them.
-  if {[llength [info procs balance_block_clocks]]} {
-    balance_block_clocks $eco_pe_latency
+  if {$eco_repair eq "targeted"} {
+    eco_targeted_edits
+  } else {
+    # The balance buffers' new nets have no parasitics until the router has drawn them.
+    if {[llength [info procs balance_block_clocks]]} {
+      balance_block_clocks $eco_pe_latency
+    }
+    if {![info exists eco_hold_options]} {
+      set eco_hold_options {}
+    }
+    repair_design
+    if {[info exists eco_setup_margin]} {
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   }
-  if {![info exists eco_hold_options]} {
-    set eco_hold_options {}
-  }
-  repair_design
-  if {[info exists eco_setup_margin]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   detailed_placement {*}$displacement
   set touched {}
   foreach inst [$block getInsts] {
@@ -77,8 +170,8 @@ if {!$eco_repair} {
       $inst setPlacementStatus PLACED
     }
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $::before $name] &&
+        [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -32,16 +32,35 @@ if {$route_hold_margin ne "none"} {
 detailed_placement {*}$displacement
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose
+# Resistance-aware: without it the router took the PE's clock nets around the congested row gaps
+# between the banks (clknet_5_31_0_clk_regs 203.6 um for a 64.9 um outline, 4.3 kOhm to its
+# leaves), one leaf came 100 ps late and hold read -97.3 ps at FF on global-route parasitics;
+# with it, -13.0 ps, and setup -163.5 ps against -365.3 ps before repair.
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 
 # SLEW, CAPACITANCE AND SETUP
 # Setup is repaired on global-route parasitics: the PE lost 195 ps from the tree's placement
 # estimate (+11.2 ps) to global route (-184.2 ps), and with no repair there the sign-off read
 # -207.7 ps. A level may leave it out (skip_route_setup_repair, with its reason).
-repair_design
+# Slews and loads keep a margin (route_design_margin, percent) for what detailed routing adds:
+# the PE's routed database had 27 pins over the 320 ps limit at SS after a repair without one.
+if {![info exists route_design_margin]} {
+  set route_design_margin 0
+}
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
+if {![info exists route_setup_margin]} {
+  set route_setup_margin $setup_margin
+}
 if {![info exists skip_route_setup_repair]} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+}
+# HOLD ON GLOBAL-ROUTE PARASITICS
+# A level may repair hold once more here (grt_hold_margin), with setup kept: the routed clock
+# wires differ from the placement estimate that the repair before routing reads.
+if {[info exists grt_hold_margin]} {
+  repair_timing -hold -hold_margin $grt_hold_margin
 }
 legalise_incremental $displacement
 estimate_parasitics -global_routing
