@@ -42,6 +42,8 @@ set eco_flavour_margin 15
 set eco_repair targeted
 set eco_port_delay {ring_out_* HB2xp67_ASAP7_75t_R}
 set eco_clock_slew 62
+# The repair read net5994 under the 320 ps limit on the route stage's SPEF, the sign-off 332 ps.
+set eco_slew_margin 10
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -71,7 +71,8 @@ if {[info exists eco_flavour_margin]} {
 # A level that sets eco_repair to "targeted" gets only these edits: a delay cell ahead of each
 # output port that eco_port_delay names ({pattern cell}), the next size of every clock buffer
 # whose register pins see more than eco_clock_slew ps at the slow corner, and the slew and load
-# repair. Each new or resized cell is free to move, every other stays locked.
+# repair with eco_slew_margin percent kept. Each new or resized cell is free to move, every other
+# stays locked.
 proc eco_targeted_edits {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -108,7 +109,10 @@ proc eco_targeted_edits {} {
     }
     puts "eco: $upsized clock buffers upsized"
   }
-  repair_design
+  if {![info exists ::eco_slew_margin]} {
+    set ::eco_slew_margin 0
+  }
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::before [$inst getName]] &&
         [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
