@@ -38,7 +38,8 @@ set eco_flavour_margin 15
 # both trees and the ring outputs leave from the ring_clk tree, about 60 ps ahead of the clk tree
 # that their budget counts from (18 ports, hold -15.0 ps at FF): each gets a delay cell, about
 # 28 ps at FF. One gated branch (u_buffer's entry 5) reached 63.3 ps of clock slew at TT (68.3 ps
-# at SS), and nine pins 332 ps at SS.
+# at SS), and nine pins 332 ps at SS. A BUFx16f in place of that branch's BUFx12 left 61.2 ps, so
+# the far half of its sinks gets a driver of its own.
 set eco_repair targeted
 set eco_port_delay {ring_out_* HB2xp67_ASAP7_75t_R}
 set eco_clock_slew 62

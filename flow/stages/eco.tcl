@@ -69,8 +69,8 @@ if {[info exists eco_flavour_margin]} {
 
 # TARGETED EDITS
 # A level that sets eco_repair to "targeted" gets only these edits: a delay cell ahead of each
-# output port that eco_port_delay names ({pattern cell}), the next size of every clock buffer
-# whose register pins see more than eco_clock_slew ps at the slow corner, and the slew and load
+# output port that eco_port_delay names ({pattern cell}), a second driver for the far half of every
+# clock net whose register pins see more than eco_clock_slew ps at the slow corner, and the slew and load
 # repair with eco_slew_margin percent kept. Each new or resized cell is free to move, every other
 # stays locked.
 proc eco_targeted_edits {} {
@@ -89,25 +89,51 @@ proc eco_targeted_edits {} {
     puts "eco: $count output ports delayed by $cell"
   }
   if {[info exists ::eco_clock_slew]} {
-    set upsized 0
+    set split 0
     foreach net [get_nets -hierarchical clknet*] {
       set worst 0
+      set sinks {}
       foreach pin [get_pins -of_objects $net -filter "direction==input"] {
         if {![string match */CLK [get_full_name $pin]]} continue
         set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend sinks [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
       }
       if {$worst <= $::eco_clock_slew} continue
-      foreach pin [get_pins -of_objects $net -filter "direction==output"] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set bigger [$db findMaster [string map {BUFx12_ BUFx16f_} [[$inst getMaster] getName]]]
-        if {$bigger eq "NULL" || $bigger eq [$inst getMaster]} continue
-        $inst swapMaster $bigger
-        $inst setPlacementStatus PLACED
-        incr upsized
-        puts [format "eco: %s drives %s at %.1f ps, now %s" [$inst getName] [get_full_name $net] $worst [$bigger getName]]
+      set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects $net -filter "direction==output"] 0] instance]]
+      set input [[$driver findITerm A] getNet]
+      # The sinks beyond the median along the net's longer side go to a clone of the driver.
+      set boxes {}
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend boxes [list $iterm $x $y]
       }
+      set xs [lsort -integer [lmap box $boxes {lindex $box 1}]]
+      set ys [lsort -integer [lmap box $boxes {lindex $box 2}]]
+      set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $boxes]
+      set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+      set name [$driver getName]_split
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      set wire [odb::dbNet_create $block ${name}_net]
+      $wire setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach box $far {
+        lassign $box iterm x y
+        $iterm disconnect
+        $iterm connect $wire
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $clone setPlacementStatus PLACED
+      [$clone findITerm A] connect $input
+      [$clone findITerm Y] connect $wire
+      incr split
+      puts [format "eco: %s reached %.1f ps, %d of its %d sinks moved to %s" [get_full_name $net] $worst \
+        [llength $far] [llength $sinks] $name]
     }
-    puts "eco: $upsized clock buffers upsized"
+    puts "eco: $split clock nets split"
   }
   if {![info exists ::eco_slew_margin]} {
     set ::eco_slew_margin 0
