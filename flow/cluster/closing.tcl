@@ -34,8 +34,11 @@ set route_end_iter 9
 # the slew repair rerouted 7,567 nets, the router stopped on a pin without access point
 # (DRT-1231), and routed again along the guides it stood at 798 markers after four rounds.
 set eco_repair 0
-# The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed.
+# The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed,
+# except where a pin has less than 15 ps of hold slack: on the routed top 2,883 swaps took setup
+# from -93.9 to -41.8 ps and hold from -26.8 to -45.3 ps.
 set eco_flavour_margin 10
+set eco_flavour_hold 15
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

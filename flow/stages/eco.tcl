@@ -35,6 +35,18 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # (eco_flavour_margin, ps) into their LVT twins. The twins share footprint and pins, so placement,
 # wires and parasitics stay as routed. repair_timing's own swap stopped on signal 11 in
 # replaceCell on this database.
+# A level may keep the swaps off cells whose pins have less hold slack than eco_flavour_hold ps: on
+# the top, paths into the mesh inputs' registers are short at FF and long at SS.
+proc eco_hold_slack {inst} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 if {[info exists eco_flavour_margin]} {
   set db [ord::get_db]
   set swapped 0
@@ -52,6 +64,7 @@ if {[info exists eco_flavour_margin]} {
         if {![string match *_ASAP7_75t_R $name]} continue
         set twin [$db findMaster [string range $name 0 end-1]L]
         if {$twin eq "NULL"} continue
+        if {[info exists eco_flavour_hold] && [eco_hold_slack $inst] < $eco_flavour_hold} continue
         $dbinst swapMaster $twin
         incr changed
       }
