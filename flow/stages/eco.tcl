@@ -53,21 +53,27 @@ if {[info exists eco_flavour_margin]} {
   for {set round 0} {$round < 20} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $eco_flavour_margin]
-    set changed 0
+    # The paths are read whole before any swap or hold query, which would free them.
+    set candidates {}
     foreach end $ends {
       foreach pin [[$end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL"} continue
         set dbinst [sta::sta_to_db_inst $inst]
-        if {$dbinst eq "NULL"} continue
-        set name [[$dbinst getMaster] getName]
-        if {![string match *_ASAP7_75t_R $name]} continue
-        set twin [$db findMaster [string range $name 0 end-1]L]
-        if {$twin eq "NULL"} continue
-        if {[info exists eco_flavour_hold] && [eco_hold_slack $inst] < $eco_flavour_hold} continue
-        $dbinst swapMaster $twin
-        incr changed
+        if {$dbinst ne "NULL" && [string match *_ASAP7_75t_R [[$dbinst getMaster] getName]]} {
+          dict set candidates [$dbinst getName] [list $inst $dbinst]
+        }
       }
+    }
+    set changed 0
+    dict for {name pair} $candidates {
+      lassign $pair inst dbinst
+      set twin [$db findMaster [string range [[$dbinst getMaster] getName] 0 end-1]L]
+      if {$twin eq "NULL"} continue
+      if {[info exists eco_flavour_hold] &&
+          [eco_hold_slack $inst] < $eco_flavour_hold} continue
+      $dbinst swapMaster $twin
+      incr changed
     }
     puts "eco: round $round, [llength $ends] endpoints under $eco_flavour_margin ps, $changed cells to LVT"
     incr swapped $changed
@@ -152,6 +158,36 @@ proc eco_targeted_edits {} {
     set ::eco_slew_margin 0
   }
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+  # The repair leaves a long wire whose driver is fast enough: its far pins get a buffer of their own.
+  set limit [expr {320.0 * (1 - $::eco_slew_margin / 100.0)}]
+  set_max_transition $limit [current_design]
+  set report $::build/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set far {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input"} continue
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  close $handle
+  set count 0
+  dict for {net pins} $far {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pins -location $location \
+      -buffer_name far_slew_$count
+    incr count
+  }
+  puts "eco: $count nets with pins over [format %.0f $limit] ps get a buffer for their far pins"
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::before [$inst getName]] &&
         [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
