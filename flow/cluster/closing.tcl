@@ -29,11 +29,16 @@ set route_adjustment 0.30
 # The router stops after ten rounds, so that the routed top exists in a working day; what is left
 # stands in route_drc.rpt and in the sign-off's routing and drc checks.
 set route_end_iter 9
-# The ECO is left out: on the routed top (no marker, setup -125.9 ps, hold -165.2 ps) the clock
-# balance on the PE's final views, 454 hold buffers (40 ps of setup kept, 1,522 endpoints) and
-# the slew repair rerouted 7,567 nets, the router stopped on a pin without access point
-# (DRT-1231), and routed again along the guides it stood at 798 markers after four rounds.
-set eco_repair 0
+# ECO
+# The full repair stays off: on the last routed top (no marker, setup -125.9 ps, hold -165.2 ps)
+# the clock balance, 454 hold buffers and the slew repair rerouted 7,567 nets, and the router,
+# stopped on a pin without access point (DRT-1231), stood at 798 markers after four rounds.
+# Targeted edits after the swaps: a second driver for a clock net over 62 ps at SS (the last
+# routed top had 128.2 ps at TT on the ring reset's register), and the slew repair with 10% kept
+# and a buffer for the far pins of a long net (19 pins up to 423.3 ps at SS).
+set eco_repair targeted
+set eco_clock_slew 62
+set eco_slew_margin 10
 # The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed,
 # except where a pin has less than 15 ps of hold slack: on the routed top 2,883 swaps took setup
 # from -93.9 to -41.8 ps and hold from -26.8 to -45.3 ps.

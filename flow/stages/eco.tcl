@@ -65,13 +65,17 @@ if {[info exists eco_flavour_margin]} {
         }
       }
     }
-    set changed 0
+    # Hold slack is read for every candidate before the first swap, so that the timer updates once.
+    set chosen {}
     dict for {name pair} $candidates {
       lassign $pair inst dbinst
       set twin [$db findMaster [string range [[$dbinst getMaster] getName] 0 end-1]L]
       if {$twin eq "NULL"} continue
-      if {[info exists eco_flavour_hold] &&
-          [eco_hold_slack $inst] < $eco_flavour_hold} continue
+      if {[info exists eco_flavour_hold] && [eco_hold_slack $inst] < $eco_flavour_hold} continue
+      lappend chosen $dbinst $twin
+    }
+    set changed 0
+    foreach {dbinst twin} $chosen {
       $dbinst swapMaster $twin
       incr changed
     }
