@@ -238,7 +238,8 @@ its result.
        overflows, 3,697 of them over the inner banks; the new one ends with none after 13 rounds.
        The detailed router then ended at 1 marker after 15 rounds in 13.6 minutes on 8 threads
        (first pass: 256 markers in 1 h 26 min). Pin tracks keep four spacings from the M5 straps,
-       which cleared the five markers at the south edge.
+       which cleared the five markers at the south edge. With resistance-aware global routing the
+       PE routes with no marker in 15 rounds (14.8 min), and the sign-off's routing check passes.
      - ``runs/2026-12-21-closure-floorplans.rst``; PE routing in the sign-off
    * - DR-27
      - The top misses setup by 881 ps at global route. A fan-out-10 arbitration net runs along the
@@ -337,14 +338,14 @@ its result.
        hold buffers took the PE's setup from -68.0 to -458.3 ps once extracted, a BUFx2 driving 54
        fF to a hold buffer placed far from it.
      - high
-     - Open. The ECO's hold repair now keeps 40 ps of setup. On the PE that still ended at -172.5
-       ps with 170 router markers with every other cell locked, and at -133.2 ps with 197 with the
-       neighbours free to move: the buffers for the banks' 50 ps input hold crowd the pins between
-       the east banks, and the legaliser puts some across a bank from their driver. The top's ECO
-       rerouted 7,567 nets and stood at 798 markers after four rounds. Both levels stand as routed.
-       Hold at the banks wants less buffering there, from the banks' clock arrival or the hold
-       repaired before routing with the banks' margin.
-     - ``runs/2026-12-21-closure-floorplans.rst``; PE and top hold in ``signoff/pending``
+     - Fixed by not needing the full repair. Hold is now repaired on global-route parasitics
+       (DR-43), so the routed PE meets hold, and the ECO makes only changes whose parasitics it
+       knows: RVT cells on paths under a margin go to their LVT twins (same footprint, wires as
+       routed; 43 cells took the PE from -12.6 to +21.0 ps), and targeted edits add delay cells at
+       named output ports, a second driver for a clock net over its slew, and the slew repair with
+       a 10% margin (the PE: 66 nets rerouted, no marker). The full repair stays off at both
+       levels.
+     - ``runs/2026-12-21-closure-floorplans.rst``, ``runs/2026-12-22-closure-second-pass.rst``
    * - DR-36
      - The repair constraints left the clk to ring_clk crossings without a hold check, as func
        does, but in shift one scan_clk drives both trees: the PE missed hold by 107.3 ps and the
@@ -405,3 +406,26 @@ its result.
      - low
      - Fixed in the plan from the measured split by unit; four lanes kept.
      - ``runs/2026-12-21-sizes.rst``
+   * - DR-43
+     - The global router took the PE's clock nets round the congested row gaps between the banks:
+       ``clknet_5_31_0_clk_regs`` ran 203.6 um for a 64.9 um outline with 4.3 kOhm to its leaves,
+       one leaf saw the edge 100 ps late, and hold read -97.3 ps at FF on global-route parasitics
+       and -76.9 ps at sign-off. Hold was repaired on placement parasitics only.
+     - high
+     - Fixed in the flow. Global routing is resistance-aware (hold -13.0 ps and setup -163.5 ps
+       before repair, against -97.3 and -365.3 ps), and hold is repaired once more on its
+       parasitics with setup kept. The rebuilt PE left global route at +0.2 ps setup and +7.6 ps
+       hold, and routing at -12.6 and +2.2 ps; the top left global route at -89.9 ps against
+       -171.7 ps.
+     - ``runs/2026-12-22-closure-second-pass.rst``
+   * - DR-44
+     - The top's drop analysis draws a hardened block's current from the middle of each of its
+       supply pin shapes. With the PE's 138 um M5 straps as single shapes, each strap took 1.55 mA
+       through the one stack of the top's grid nearest its middle, and the PEs read 39.7 mV
+       (5.67%) while the channel beside them read 10.6 mV. A denser mesh alone came to 1.90%.
+     - high
+     - Fixed in the PE's LEF and the top's mesh: the LEF gives each M5 supply strap in abutting
+       pieces of about 5 um, which spread the PE's current along the straps as it is drawn, and
+       the top's M8 pairs repeat every 5.5 um (M9 every 10 um). The routed top redrawn so read
+       0.42% and 0.44%.
+     - ``runs/2026-12-22-closure-second-pass.rst``; top sign-off (ir)
