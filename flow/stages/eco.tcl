@@ -171,8 +171,9 @@ proc eco_targeted_edits {} {
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins $name]
-      if {[get_property $pin direction] ne "input"} continue
+      # Ports stand in the report beside pins.
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
       dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -192,6 +193,11 @@ proc eco_targeted_edits {} {
     incr count
   }
   puts "eco: $count nets with pins over [format %.0f $limit] ps get a buffer for their far pins"
+  # A level may repair hold here too (eco_targeted_hold, ps), with setup kept and at most
+  # eco_hold_buffers percent more cells.
+  if {[info exists ::eco_targeted_hold]} {
+    repair_timing -hold -hold_margin $::eco_targeted_hold -max_buffer_percent $::eco_hold_buffers
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::before [$inst getName]] &&
         [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
