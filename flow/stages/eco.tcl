@@ -91,8 +91,8 @@ if {[info exists eco_flavour_margin]} {
 }
 
 # TARGETED EDITS
-# A level that sets eco_repair to "targeted" gets only these edits: a delay cell ahead of each
-# output port that eco_port_delay names ({pattern cell}), a second driver for the far half of every
+# A level that sets eco_repair to "targeted" gets only these edits: a delay cell ahead of the buffer
+# of each output port that eco_port_delay names ({pattern cell}), a second driver for the far half of every
 # clock net whose register pins see more than eco_clock_slew ps at the slow corner, and the slew and load
 # repair with eco_slew_margin percent kept. Each new or resized cell is free to move, every other
 # stays locked.
@@ -102,10 +102,14 @@ proc eco_targeted_edits {} {
   if {[info exists ::eco_port_delay]} {
     lassign $::eco_port_delay pattern cell
     set count 0
+    # The delay goes ahead of the port's own buffer, which keeps driving the wire outside.
     foreach port [get_ports $pattern] {
       set bterm [$block findBTerm [get_full_name $port]]
-      lassign [$bterm getFirstPinLocation] found x y
-      insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
+      set driver [[$bterm getNet] getFirstOutput]
+      set input [[$driver getInst] findITerm A]
+      lassign [$input getAvgXY] found x y
+      set load [get_pins -quiet "[[$driver getInst] getName]/[[$input getMTerm] getName]"]
+      insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins $load \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name port_delay_$count
       incr count
     }
@@ -113,7 +117,15 @@ proc eco_targeted_edits {} {
   }
   if {[info exists ::eco_clock_slew]} {
     set split 0
-    foreach net [get_nets -hierarchical clknet*] {
+    # Repeaters on long clock wires drive nets of any name, so the register pins are searched.
+    set late {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin slew_max] > $::eco_clock_slew} {
+        set net [get_nets -of_objects $pin]
+        dict set late [get_full_name $net] $net
+      }
+    }
+    foreach net [dict values $late] {
       set worst 0
       set sinks {}
       foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -121,8 +133,10 @@ proc eco_targeted_edits {} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
         lappend sinks [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
       }
-      if {$worst <= $::eco_clock_slew} continue
-      set driver [sta::sta_to_db_inst [[lindex [get_pins -of_objects $net -filter "direction==output"] 0] instance]]
+      set outputs [get_pins -of_objects $net -filter "direction==output"]
+      if {[llength $sinks] < 2 || [llength $outputs] != 1} continue
+      set driver [sta::sta_to_db_inst [[lindex $outputs 0] instance]]
+      if {[$driver findITerm A] eq "NULL"} continue
       set input [[$driver findITerm A] getNet]
       # The sinks beyond the median along the net's longer side go to a clone of the driver.
       set boxes {}
