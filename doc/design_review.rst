@@ -209,14 +209,12 @@ its result.
        lanes' multipliers, and the lanes' gated clock branch arrives 90 ps before the register tree.
        The partial-product stage then misses setup by 190 ps at global route.
      - high
-     - Partly fixed. The group means of the clock arrivals agree within 25 ps at the tree, at
-       global route and on the routed SPEF; the 120 ps on the worst path is the spread inside the
-       groups with the derate, so no gated branch was delayed. Setup is now repaired on global-
-       route parasitics (a probe on the first pass's database went from -184.2 to +9.4 ps in 157 s)
-       and in the ECO on the routed SPEF. The rebuilt PE left global route at -34.0 ps and routing
-       at -41.5 ps, against -184.2 and -207.7 ps. The read-data registers stay beside the banks and
-       the multiply keeps its stages.
-     - ``runs/2026-12-21-closure-floorplans.rst``; PE setup in ``signoff/pending``
+     - Fixed. Setup is repaired on global-route parasitics with 25 ps kept, and the routing
+       detours of the lanes' clock nets are gone with resistance-aware global routing (DR-43). The
+       PE left routing at -12.6 ps on 13 endpoints (the arbiter's head into the banks' enables),
+       and the ECO's flavour swaps (43 cells to LVT) took it to +23.2 ps at sign-off. The
+       read-data registers stay beside the banks and the multiply keeps its stages.
+     - ``runs/2026-12-22-closure-second-pass.rst``; PE sign-off (slack)
    * - DR-25
      - The top's tree balanced its registers against the PEs' clock pins with the insertion that the
        PE's Liberty gives, and left the PEs' registers 115 to 135 ps ahead of the top's.
@@ -288,13 +286,12 @@ its result.
        of the PEs' 1.08 um halo, have no M2 to M5 via stack between x = 200 and 300 um and are fed
        along M2 from the die's ends.
      - high
-     - Partly fixed. The rows stand one row clear of the PEs' halo, and every spine rail between x
-       = 200 and 300 um now has its M2 to M5 stack. The routed top drops 4.22% on VDD and 5.67% on
-       VSS at the PEs' pins, where the mesh meets the PEs' M5 straps, against 11.97% in the spine's
-       edge rows; a first routing of the same floorplan with four cut rows read 1.60%, and the
-       difference is not explained.
-     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:ir`` and ``ir_sum`` in
-       ``signoff/pending``
+     - Fixed. The rows stand one row clear of the PEs' halo, and every spine rail between x = 200
+       and 300 um has its M2 to M5 stack. The drop left at the PEs (4.22% and 5.67%) was the
+       solver's model of the PEs' long pin shapes, fixed with a denser mesh (DR-44): the rebuilt
+       top drops 0.48% on VDD and 0.46% on VSS. The 1.60% of a first routing was a run without the
+       PE's own report, which counts the PEs at 0 mW.
+     - ``runs/2026-12-22-closure-second-pass.rst``; top sign-off (ir), ``make ir-sum``
    * - DR-31
      - 2,203 crossings between clk and ring_clk had no entry (189 in the PE, 2,014 at the top).
        All belong to the handshakes of the specification: toggles into two-flop synchronisers,
@@ -316,8 +313,8 @@ its result.
      - high
      - Fixed in the grid. The stacks' M6 pads were 0.046 to 0.054 um wide and 1.536 um tall, a
        horizontal layer 1.5 um wide; with the M5 to M8 stacks capped at six cut rows they are under
-       0.44 um, and the sign-off's deck finds no M6.W.2 marker. It finds 16 M7.W.3 at the 0.256 um
-       M7 area pins, eight times the minimum width, which are to be resized.
+       0.44 um, and the sign-off's deck finds no M6.W.2 marker. It found 16 M7.W.3 at the 0.256 um
+       M7 area pins, eight times the minimum width; the pins are now 0.288 um, nine times.
      - top sign-off (drc); ``cluster:drc`` in ``signoff/pending``
    * - DR-33
      - The top's M9 straps ended at the core boundary, 0.261 um short of the N and S edges, so

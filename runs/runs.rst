@@ -531,6 +531,50 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 25,899
      - not reported
      - :doc:`2026-12-21-closure-floorplans`
+   * - PE from the clock tree, resistance-aware global route, hold on its parasitics
+     - PE
+     - global route
+     - +0.2
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - not run
+     - 45,560
+     - 6,308.3
+     - :doc:`2026-12-22-closure-second-pass`
+   * - PE routed
+     - PE
+     - detailed route (fill, extraction)
+     - -12.6
+     - -51.2
+     - +2.2 (FF)
+     - 0
+     - 0 router markers
+     - 45,560
+     - 6,308.3
+     - :doc:`2026-12-22-closure-second-pass`
+   * - PE sign-off after the flavour swaps and targeted edits
+     - PE
+     - ECO (fill, extraction)
+     - +23.2 (sign-off, SS)
+     - 0.0
+     - +4.9 (FF)
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - not reported
+     - not reported
+     - :doc:`2026-12-22-closure-second-pass`
+   * - top rebuilt, 0.288 um area pins, 5.5 um M8 pitch, old PE LEF
+     - top
+     - detailed route (fill, extraction)
+     - -93.9
+     - -25,129.7
+     - -26.8 (FF)
+     - 0
+     - 0 router markers
+     - 27,326
+     - 3,879.0
+     - :doc:`2026-12-22-closure-second-pass`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

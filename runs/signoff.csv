@@ -29,11 +29,11 @@ pe,core_area_um2,21415.1
 pe,die_area_um2,21499.1
 pe,excepted_endpoints,760
 pe,exceptions,10
-pe,hold_slack_ns,0.004902
+pe,hold_slack_ns,0.004166
 pe,max_delays_ns,1.25
 pe,period_ns,1.25
-pe,power_mw,38.9225
-pe,setup_slack_ns,0.023227
+pe,power_mw,38.9226
+pe,setup_slack_ns,0.023228
 pe,synth_cells,39950
 pe,timed_endpoints,39111
-pe,wire_length_um,385191
+pe,wire_length_um,385193

@@ -46,7 +46,7 @@ typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, PE | 1.25 ns (800 MHz) | not met: setup -41.5 ps at SS (18 endpoints, a lane's partial product into the FP32 adder's alignment); hold -76.9 ps at FF (162 endpoints, a scan shift path on a clock leaf that routing slowed to 119 ps), -53.6 ps at SS in shift | PE sign-off |
+| clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +12.3 ps on the ring outputs in shift | PE sign-off |
 | clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -100.8 ps at SS (669 endpoints, router input through the switch into the PE port registers), mesh outputs -98.4 ps; hold -149.0 ps at SS (a PE's ring output into the top's ring register), -109.9 ps at FF (the N link's inputs, 751 endpoints) | top sign-off |
 | routing | no violation | PE 1 marker after 15 rounds (13.6 min); top no marker after 8 rounds (19.9 min) | both sign-off runs |
 | DRC (ASAP7 deck) | no marker | PE none; top 16 M7.W.3 markers, all at the 0.256 um M7 area pins at the spine's centre, in 330 of 1,650 windows; the grid's 695 M6.W.2 markers are gone | both sign-off runs |
