@@ -33,11 +33,11 @@ set route_end_iter 9
 # The full repair stays off: on the last routed top (no marker, setup -125.9 ps, hold -165.2 ps)
 # the clock balance, 454 hold buffers and the slew repair rerouted 7,567 nets, and the router,
 # stopped on a pin without access point (DRT-1231), stood at 798 markers after four rounds.
-# Targeted edits after the swaps: a second driver for a clock net over 55 ps at SS (the ring
-# output registers read 61.4 ps at TT with 62 ps), and the slew repair with 10% kept and a buffer
-# for the far pins of a long net (19 pins up to 423.3 ps at SS on the last routed top).
+# Targeted edits after the swaps: the slew repair with 10% kept and a buffer for the far pins of
+# a long net (19 pins up to 423.3 ps at SS on the last routed top). Clock nets are not split here:
+# the repeaters on the top's long clock wires take their input from those wires, and a second
+# driver for the ring output registers' net put their edge 164 ps late (hold -113.8 ps).
 set eco_repair targeted
-set eco_clock_slew 55
 set eco_slew_margin 10
 # The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed,
 # except where a pin has less than 15 ps of hold slack: on the routed top 2,883 swaps took setup

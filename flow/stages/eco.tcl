@@ -188,7 +188,10 @@ proc eco_targeted_edits {} {
       # Ports stand in the report beside pins.
       set pin [get_pins -quiet $name]
       if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+      # Clock nets are left to the tree: a buffer there moves the edge.
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      dict lappend far [get_full_name $net] $pin
     }
   }
   close $handle
