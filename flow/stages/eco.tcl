@@ -175,7 +175,11 @@ proc eco_targeted_edits {} {
   if {![info exists ::eco_slew_margin]} {
     set ::eco_slew_margin 0
   }
-  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+  set wire_options {}
+  if {[info exists ::eco_max_wire_length]} {
+    set wire_options [list -max_wire_length $::eco_max_wire_length]
+  }
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin {*}$wire_options
   # The repair leaves a long wire whose driver is fast enough: its far pins get a buffer of their own.
   set limit [expr {320.0 * (1 - $::eco_slew_margin / 100.0)}]
   set_max_transition $limit [current_design]
@@ -188,9 +192,11 @@ proc eco_targeted_edits {} {
       # Ports stand in the report beside pins.
       set pin [get_pins -quiet $name]
       if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-      # Clock nets are left to the tree: a buffer there moves the edge.
+      # Clock nets are left to the tree: a buffer there moves the edge. A block's pin is left to
+      # the repeaters of the wire that reaches it: a buffer beside it only moves the slow edge.
       set net [get_nets -of_objects $pin]
       if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
       dict lappend far [get_full_name $net] $pin
     }
   }
