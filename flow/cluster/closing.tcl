@@ -38,9 +38,9 @@ set route_end_iter 9
 # the repeaters on the top's long clock wires take their input from those wires, and a second
 # driver for the ring output registers' net put their edge 164 ps late (hold -113.8 ps).
 set eco_repair targeted
-# The ring's words run up to 400 um from one PE to the next (u_pe_2 to u_pe_3) with no repeater:
-# the far-pin buffer at u_pe_3 saw 1.9 ns of slew. The slew repair gets repeaters every 100 um.
-set eco_max_wire_length 100
+# The ring's words run up to 400 um from one PE to the next (u_pe_2 to u_pe_3) with no repeater,
+# and a far-pin buffer beside u_pe_3 saw 1.9 ns of slew; such nets keep their wire. Repeaters
+# every 100 um (repair_design -max_wire_length) rerouted 1,793 nets and took setup to -127.1 ps.
 set eco_slew_margin 10
 # The ECO swaps the RVT cells on every path under 10 ps into LVT, which leaves the wires as routed,
 # except where a pin has less than 15 ps of hold slack: on the routed top 2,883 swaps took setup
