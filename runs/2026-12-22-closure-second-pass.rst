@@ -39,7 +39,9 @@ PE rebuilt from the clock tree
    grt                         45,560            +0.2         0.0       +7.6     799 + 32 hold buffers, no overflow
    route                                        -12.6       -51.2       +2.2     0 markers after 15 rounds, 14.8 min
    eco, flavour swaps                           +21.0         0.0       +2.2     43 cells RVT to LVT, wires as routed
-   eco, targeted edits                          +21.0         0.0       +2.2     18 port delay cells, 11 slew buffers
+   eco, targeted edits                          +23.2         0.0       +2.2     18 port delay cells, 1 clock net split,
+                                                                                 5 far-pin buffers, 76 nets rerouted, 0 markers
+   sign-off                                     +23.2                   +4.9     SIGNOFF PASS, 28 checks
 
 The 13 setup misses after routing all ran from ``u_arbiter.head[3]_reg`` into the banks' enables
 (``u_bank_4.ce_reg``), through RVT cells on long nets. The ECO puts every RVT cell on a path under
@@ -57,8 +59,15 @@ misses, each now mended by a targeted edit in the ECO:
 * One gated branch (``u_buffer`` entry 5, 8 registers) reached 63.3 ps of clock slew at TT
   against 60 ps. A BUFx16f in place of its BUFx12 left 61.2 ps, so the far half of its sinks
   gets a driver of its own.
-* Nine pins on ``net5994`` and one other net read 332 ps at SS against 320 ps; the route stage's
-  SPEF read them under the limit, so the ECO's slew repair keeps a 10% margin.
+* Nine pins on ``net5994`` and one other net read 332 ps at SS against 320 ps. The slew repair
+  with a 10% margin left them (the wire, not the driver, sets the slew), so the far pins of such a
+  net get a buffer of their own (five nets).
+
+The PE's ECO stage ran in a scratch copy of the tree (4 and then 8 threads) while the sign-off
+read the database before it; its outputs were copied into ``build/`` and stamped, and ``make``
+runs the stage in place. The PE's second sign-off found the first ring-port delay cells (at the
+ports themselves) too weak for the top's ring wires, so they now stand ahead of the port buffers;
+the PE passed again with +4.2 ps on the ring outputs in shift.
 
 Top supply mesh and the PEs' supply pins
 ----------------------------------------
@@ -109,4 +118,37 @@ The area pins are 0.288 um (nine times M7's minimum width; the deck rejects even
 
 The flavour swaps on this routed top (10 ps margin) changed 2,883 cells and took setup to -41.8 ps
 and hold to -45.3 ps: paths into the mesh inputs' registers are short at FF and long at SS, so
-the swaps now skip a cell with less than 15 ps of hold slack on any pin.
+the swaps now skip a cell with less than 15 ps of hold slack on any pin (2,882 swaps, setup
+-41.8 ps, hold unchanged at -26.8 ps).
+
+The second rebuild, from the floorplan, with the PE's LEF in pieces and the final mesh (8 threads
+for the ECO, 6 for the rest):
+
+.. code-block:: text
+
+   stage    cells    setup WNS (ps)   TNS (ps)      hold (ps)   notes
+   place    24,882       -18.2          -71.0          +21.5
+   cts      25,994       -87.5      -20,086.3         -119.6
+   grt      27,174       -87.2      -31,264.5           +5.0     1,152 hold buffers, no overflow
+   route                 -91.1      -34,360.1          -35.7     0 markers, 26.2 min
+   eco                   -14.9                         -35.7     3,438 cells to LVT, slew repair, 1 far-pin
+                                                                 buffer, 10 nets rerouted, 0 markers
+
+Three ECO edits were tried on this top and taken back:
+
+* The far-pin buffers first found 141 long nets, most of them the ring's data from one PE to the
+  next: the PE's first ring-port delay cells (``HB2xp67``) drove the port itself, and the top's
+  ring wires reached 2.75 ns of slew at their far ends. The PE's delay cells now stand ahead of its
+  port buffers.
+* A second driver for clock nets over 55 ps at SS split four nets. Three were driven by repeaters
+  on long clock wires, whose input is that wire, and the clone for the ring output registers put
+  their edge 164 ps late (hold -113.8 ps). The top splits no clock net.
+* Hold repair in the ECO (no margin, at most 1% more cells) rerouted 1,021 nets, stopped on a pin
+  without access point (DRT-1231 at ``u_router.g_input[7].u_input.buffer_tag[21]_reg/SE``) and
+  was stopped while every net was routed again.
+* With the PE's delay cells behind its port buffers, the far-pin buffers still went beside
+  ``u_pe_3``'s ring inputs, at the end of the ring's 400 um words from ``u_pe_2``: their inputs
+  read 1.9 ns of slew (88 pins over the limit at SS). Repeaters every 100 um
+  (``repair_design -max_wire_length``) rerouted 1,793 nets, routed clean, and took setup to
+  -127.1 ps (hold -24.7 ps). The ECO now leaves a block's pins, and so the ring's words, to their
+  wires.

@@ -575,6 +575,28 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 27,326
      - 3,879.0
      - :doc:`2026-12-22-closure-second-pass`
+   * - top rebuilt from the floorplan, the PE's LEF in pieces, final mesh
+     - top
+     - detailed route (fill, extraction)
+     - -91.1
+     - -34,360.1
+     - -35.7 (FF)
+     - 0
+     - 0 router markers
+     - 27,174
+     - 3,876.6
+     - :doc:`2026-12-22-closure-second-pass`
+   * - the same top after the flavour swaps and targeted edits
+     - top
+     - ECO (fill, extraction)
+     - -14.9
+     - not reported
+     - -35.7 (FF)
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+     - :doc:`2026-12-22-closure-second-pass`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

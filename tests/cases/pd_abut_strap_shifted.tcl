@@ -1,4 +1,4 @@
-# expect: M8 VDD strap at y 3.230 to 4.830 um on the E edge has no copy on the W edge
+# expect: M8 VDD strap at y 3.404 to 4.204 um on the E edge has no copy on the W edge
 # The east half of the lowest full-width M8 VDD strap shifted 0.4 um north, so its ends no longer line up.
 set width [[$block getDieArea] xMax]
 set strap ""
