@@ -246,14 +246,15 @@ its result.
        registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
      - high
      - Partly fixed. The PEs' clock pins are taken off before the tree and fed from the root by
-       taps of their own, and the top's tree is delayed only until the latest PE meets it: the
-       top's registers see the edge at about 540 ps after the tree against 699 ps, and flat at
-       570.6 to 690.8 ps at SS. Hold is left to the ECO on routed parasitics, and the ECO is left
-       out (DR-35). The routed top misses setup by 100.8 ps at sign-off (669 endpoints, router
-       inputs through the switch into the PE port registers), against 805.5 ps, and hold by 149.0
-       ps; port registers lie up to 75.4 ps from the mean. Setup repair on the top's global-route
-       parasitics still runs too long to use, and ring_clk is not balanced.
-     - ``runs/2026-12-21-closure-floorplans.rst``; ``cluster:slack`` and ``cluster:clocks`` in
+       taps of their own, and the top's tree is delayed only until the latest PE meets it.
+       Resistance-aware global routing (DR-43) took the top's global-route setup from -171.7 to
+       -87.2 ps, hold is repaired on its parasitics (1,152 buffers), and the ECO's flavour swaps
+       (3,438 cells, none with less than 15 ps of hold slack) took the routed -91.1 ps to -14.9 ps
+       at sign-off (33 endpoints, router input stage into the output stage's credit counters).
+       Hold misses by 38.7 ps at SS, 36.0 ps at FF on the N link's inputs, whose clock leaf sees
+       the edge 84 ps after its parent, and 109.4 ps in shift at ring_rst_n; port registers lie up
+       to 74.2 ps from the mean. Hold repair in the ECO stopped on a pin without access point.
+     - ``runs/2026-12-22-closure-second-pass.rst``; ``cluster:slack`` and ``cluster:clocks`` in
        ``signoff/pending``
    * - DR-28
      - The top's detailed routing stops at 3,827 markers after eight rounds. 3,821 of them lie in

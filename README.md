@@ -15,13 +15,11 @@ datapath lanes in green, the ingress in blue, the egress in purple and the ring 
 cells whose names synthesis did not keep are grey. The placed top, with the router in red in the
 middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 
-The design is **not signed off**. Both levels were rebuilt from RTL in the closure pass
-(runs/2026-12-21-closure-floorplans.rst) and `signoff run` has run in full on both. The PE's run
-ends **SIGNOFF OPEN** with routing (one marker), slack, clocks and electrical open; rtl, drc, lvs
-and ir now pass. The top's run ends **SIGNOFF OPEN** as well, with ir, drc (16 markers at the area
-pins), slack, clocks, electrical and levels open; routing, lvs, crossings and rtl pass. Each open
-check stands with its figure in
-`signoff/pending`. `make pictures` draws both levels from the placed and the final databases.
+The PE is **signed off**: `signoff run signoff/pe.toml --record` ends **SIGNOFF PASS** with 28 checks
+passed (runs/2026-12-22-closure-second-pass.rst). The top is **not signed off**: its run ends
+**SIGNOFF OPEN** with slack and clocks open, and every other check passes, drc, lvs, ir, routing and
+levels among them. Each open check stands with its figure in `signoff/pending`. `make pictures`
+draws both levels from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -36,46 +34,45 @@ grey.
 
 ## Targets and results
 
-Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
-`signoff run signoff/cluster.toml --record` on the databases that `make` built from commit
-03f8921 (PE) and c06d4d2 (top); stages that later commits left unchanged in behaviour were
-restamped, not run again (runs/2026-12-21-closure-floorplans.rst) (runs/2026-12-21-closure-
-floorplans.rst); `runs/signoff.csv` holds their main
-figures. Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
+Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` (the PE
+built by `make` from commit 07b32cb) and `signoff run signoff/cluster.toml --record` (the top from
+commit 51010a6); stages that later commits left unchanged in behaviour were restamped, not run
+again (runs/2026-12-22-closure-second-pass.rst). `runs/signoff.csv` holds their main figures.
+Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +12.3 ps on the ring outputs in shift | PE sign-off |
-| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -100.8 ps at SS (669 endpoints, router input through the switch into the PE port registers), mesh outputs -98.4 ps; hold -149.0 ps at SS (a PE's ring output into the top's ring register), -109.9 ps at FF (the N link's inputs, 751 endpoints) | top sign-off |
-| routing | no violation | PE 1 marker after 15 rounds (13.6 min); top no marker after 8 rounds (19.9 min) | both sign-off runs |
-| DRC (ASAP7 deck) | no marker | PE none; top 16 M7.W.3 markers, all at the 0.256 um M7 area pins at the spine's centre, in 330 of 1,650 windows; the grid's 695 M6.W.2 markers are gone | both sign-off runs |
+| clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +4.2 ps on the ring outputs in shift | PE sign-off |
+| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -14.9 ps at SS (33 endpoints, the router's input stages through the switch into the output stages' credit counters), a mesh output -1.2 ps; hold -38.7 ps at SS (a router input register's scan input), -36.0 ps at FF (the N link's inputs, 144 endpoints), -109.4 ps at SS in shift (`ring_rst_n` into its synchroniser) | top sign-off |
+| routing | no violation | PE none after 15 rounds (14.8 min) and in the ECO; top none after 9 rounds (26.2 min) and in the ECO | both sign-off runs |
+| DRC (ASAP7 deck) | no marker | PE none; top none | both sign-off runs |
 | LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
-| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE 0.37%; top VDD 4.22% at u_pe_2's pins, VSS 5.67% at u_pe_5's (review table DR-30) | both sign-off runs |
-| IR drop, both levels added | at most 2% per rail | not met: VDD 4.595%, VSS 6.028%, nearly all of it the top's own drop | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -188.7 ps at SS at `mesh_w_tx_data[4]`; hold -222.3 ps at SS into the N link's input registers, -155.3 ps at FF into the top's ring output registers, -236.0 ps at SS in shift | `make flat-timing` |
-| clock slew | at most 60 ps | PE 106.1 ps at TT on 50 of 6,175 clock pins; top 128.2 ps on 22 of 3,665 | both sign-off runs |
-| top port registers against the mean arrival | within 62.5 ps | up to 75.4 ps (61 of 331 registers) | top sign-off |
-| data slew | at most 320 ps | PE 27 pins over at SS (worst 396.5 ps); top 19 (worst 423.3 ps) | both sign-off runs |
+| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.48%, VSS 0.46% (review tables DR-30, DR-44) | both sign-off runs |
+| IR drop, both levels added | at most 2% per rail | VDD 0.806%, VSS 0.745% (the top's worst 0.475% and 0.457% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -76.3 ps at SS at `mesh_w_tx_data[19]`; hold -109.7 ps at SS into a router input register's scan input, -98.3 ps at FF into the top's `ring_out_valid_reg`, -180.9 ps at SS in shift; inside the PEs setup +23.2 ps, hold +2.5 ps at FF and -6.5 ps at SS in shift | `make flat-timing` |
+| clock slew | at most 60 ps | PE 54.2 ps at TT; top 61.0 ps at TT on 6 of 3,665 pins | both sign-off runs |
+| top port registers against the mean arrival | within 62.5 ps | up to 74.2 ps (20 of 331 registers, the N link's inputs) | top sign-off |
+| data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 309.4 ps at SS (none over) | both sign-off runs |
 | RTL comparison | every register proved | passes at both levels; on the placed PE 6,192 of 6,199 registers were proved and the write buffer's seven diagonal age bits decided by random runs, with 600 of 600 bank inputs | both sign-off runs, runs/2026-12-21-pe-rtl-comparison.rst |
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
 | scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, first-pass netlists) | `make scan-capture-sim` |
-| MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring | `make mbist-netlist-sim` |
+| MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring (the sign-off's final netlists) | `make mbist-netlist-sim` |
 | MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (first-pass netlists) | `make mbist-fault-sim` |
 | status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
-| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | setup closes (worst +385.3 ps westward); hold +21.9 ps southward in step at FF, -28.1 ps with the south cluster's clock 50 ps late | `make hop-timing` |
-| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 164 strap ends meet their copies, 171,171 shape pairs at the kit's spacing | `make abutment` |
+| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +510.9 ps (westward, 50 ps between neighbours), hold worst +7.1 ps at FF (southward, the south cluster's clock 50 ps late) | `make hop-timing` |
+| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,307 shape pairs at the kit's spacing | `make abutment` |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload`, both sign-off runs |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.0% at global route | PE stage reports, `make layout-targets` |
+| PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.2% final | PE stage reports, `make layout-targets` |
 | outline | PE at most 21,500 um2, cluster at most 166,000 um2, about 3:2 | PE 155.52 x 138.24 um (21,499 um2); cluster 493.344 x 329.4 um (162,508 um2, 1.498:1) | both sign-off runs (goals) |
 | channels between partitions | at most 12 um | 11.664 um between PEs | `make layout-targets` |
 | SLVT share | at most 28% of cells | 0%: synthesis and repair use LVT and RVT only | `make layout-targets` |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | 10, longest 389 | flow/cluster/scan_chains.map |
 | line and branch coverage | at least 90% | 100% at both levels, five points left out with reasons | both sign-off runs, and CI |
-| PE power, cluster workload | | 39.0 mW | PE sign-off |
+| PE power, cluster workload | | 38.9 mW | PE sign-off |
 | cells per level | plan 26,000 PE, 15,000 top | synthesis PE 39,950, top 21,668 | runs/2026-12-21-sizes.rst |
 
 Stage figures before sign-off (placement, tree, global route) are in `runs/runs.rst`. The
@@ -137,46 +134,37 @@ it installs when missing.
 
 Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
 
-- PE timing (review tables DR-24, DR-35). Setup misses by 41.5 ps at SS on 18 endpoints in the
-  lanes' FP32 adder. Hold misses by 76.9 ps at FF on 162 endpoints: a scan shift path whose clock
-  leaf, in the row gap between the east banks, takes 119 ps once routed against 21 ps for the
-  leaf beside it. The PE's ECO is left out: three ECOs on the routed PE did worse than the routed
-  database, since the buffers for the banks' 50 ps input hold crowd the pins between the east
-  banks and some are legalised across a bank from their driver (runs/2026-12-21-closure-
-floorplans.rst).
-  The PE's clock slews (106.1 ps on 50 pins) and 27 data slews are unrepaired for the same reason.
-- Top timing (DR-27). Routed on the new spine, the top misses setup by 100.8 ps at SS, on the
-  router's paths from its input stages through the switch into the PE port registers, and its mesh
-  outputs by 98.4 ps; hold by 149.0 ps (a PE's ring output into the top's ring register) and 109.9
-  ps at FF on the N link's inputs, with no hold repair after routing: the top's ECO, which balanced
-  the PEs' clocks on their final views, added 454 hold buffers and rerouted 7,567 nets, stood at
-  798 router markers after four rounds and is left out. Port registers lie up to 75.4 ps from the
-  mean arrival; ring_clk reaches the top's ring registers at 587 to 722 ps against the PEs' 438 to
-  482 ps. Setup repair on the top's global-route parasitics still runs too long to use.
-- The top's IR drop (DR-30): the spine's rails all have their stacks now, and the drop (VDD 4.22%,
-  VSS 5.67%) sits at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. A first routing of
-  the same floorplan with four cut rows read 1.60% on VDD while the PE's ECO trials stood; the
-  difference is not explained.
+- Top timing (review table DR-27). Setup misses by 14.9 ps at SS on 33 endpoints, from the router's
+  input stages through the switch into the output stages' credit counters, every RVT cell on
+  them already swapped to LVT; one mesh output by 1.2 ps. Hold misses by 38.7 ps at SS, by
+  36.0 ps at FF on the N link's input registers, whose clock leaf sees the edge 84 ps after its
+  parent, and by 109.4 ps in shift at `ring_rst_n`. Hold repair in the ECO rerouted 1,021 nets
+  and stopped on a pin without access point, so the top's ECO makes only flavour swaps and
+  targeted edits.
+- Top clocks (DR-27). The N link's input registers lie 74.2 ps from the mean arrival (20 of 331
+  port registers over 62.5 ps), and six ring output registers see 61.0 ps of clock slew at TT
+  behind a repeater on the ring_clk wire. A second driver for that net put their edge 164 ps late
+  and was taken back.
+- The ring's words run up to 400 um from one PE to the next (`u_pe_2` to `u_pe_3`) without a
+  repeater. The sign-off does not judge a block's input pins, and a buffer beside `u_pe_3` read
+  1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
+- Flat timing and the skew between the levels (rows `flat_timing` and `skew_insertion` in
+  `signoff/pending`) with the figures above; `ring_clk` reaches the top's ring registers 150 to
+  260 ps after the PEs'.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
-  take most of the hold buffers (3,017 at the PE's tree stage, while every scan input meets hold
-  with ideal clocks, DR-37).
-- The router's one-cycle request and grant loop keeps its stages within about 100 um: spreading
-  the port stages along the spine missed by 291.9 ps at placement (DR-28). The router stays in
-  the middle of the spine.
-- The ring slice does not refresh its status copies during a ring reset, so the first read after
-  one can return a copy older than the 16 ring_clk cycles allowed (21.8 measured, DR-38). The
-  snapshot's stability is proved by `make formal`, which assumes clk runs during a ring reset, as
-  the specification does not yet state. Mutants 92 and 108 (lines 327 and 363) still survive the
-  sign-off's mutant draw, which runs the bench only; at the ports they only make copies younger.
-- No sign-off mode times scan capture, where scan_clk drives both trees and the crossings become
-  same-edge paths (DR-40); the capture comparison runs at zero delay.
+  take most of the hold buffers (DR-37).
+- The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
+- The ring slice does not refresh its status copies during a ring reset (DR-38). The snapshot's
+  stability is proved by `make formal`, which assumes clk runs during a ring reset, as the
+  specification does not yet state. Mutants 92 and 108 (lines 327 and 363) still survive the
+  sign-off's mutant draw, which runs the bench only.
+- No sign-off mode times scan capture (DR-40); the capture comparison runs at zero delay.
 - The mesh budget of the specification does not predict the hop between clusters, and no skew
   limit between neighbours' clocks is stated (DR-39).
-- The scan capture and MBIST fault figures above are from the first pass's netlists; they were not
-  run again on the final netlists of this pass.
-- The top's M7 area pins (0.256 um) break M7.W.3, an even multiple of the 32 nm minimum width.
+- The scan capture and MBIST fault figures are from the first pass's netlists.
 - The sign-off's DRC runs on a random share of the windows.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
   check is N/A for the kit.
+- Release 1.0 waits for the top's sign-off.
