@@ -152,3 +152,41 @@ Three ECO edits were tried on this top and taken back:
   (``repair_design -max_wire_length``) rerouted 1,793 nets, routed clean, and took setup to
   -127.1 ps (hold -24.7 ps). The ECO now leaves a block's pins, and so the ring's words, to their
   wires.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cluster.toml --record`` on the rebuilt top (ECO of commit 51010a6) ends
+SIGNOFF OPEN, 28 passed:
+
+.. code-block:: text
+
+   PASS  drc          (was 16 M7.W.3 markers)
+   PASS  ir           VDD 0.48%, VSS 0.46% (was 4.22%, 5.67%)
+   PASS  electrical   worst 309.4 ps at SS (was 19 pins over, 423.3 ps)
+   PASS  levels       (the PE's run passes)
+   PASS  routing, lvs, crossings, rtl, goals, mutants, faults
+   OPEN  slack        setup -14.9 ps at SS (33 endpoints, was -100.8 ps, 669), mesh output -1.2 ps
+                      hold -38.7 ps SS, -36.0 ps FF (was -149.0, -109.9 ps), -109.4 ps in shift
+   OPEN  clocks       port registers 74.2 ps from the mean (20 of 331), clock slew 61.0 ps at TT
+
+The own checks on both final databases:
+
+.. code-block:: text
+
+   make ir-sum           PASS  VDD 0.806%, VSS 0.745% (was 4.595%, 6.028%)
+   make layout-targets   PASS  PE 52.93% placed, 56.15% final
+   make abutment         PASS  568 pins paired, 440 strap ends meet, 174,307 shape pairs apart
+   make hop-timing       PASS  setup worst +510.9 ps, hold worst +7.1 ps at FF (50 ps skew)
+   make scan-shift-sim   PASS  106 of 106 chains flushed over 882 shifts
+   make mbist-netlist-sim PASS 48 of 48 banks, 2,566 cycles, each read over the ring
+   make flat-timing      FAIL  setup -76.3 ps at mesh_w_tx_data[19]; hold -109.7 ps SS,
+                               -98.3 ps FF (ring_out_valid_reg), -180.9 ps in shift
+
+The flat timing ran while the top's sign-off was still running, so it did not read the top's own
+figures from its report (one more FAIL line for that); its slack figures stand. The top's N link
+input registers hang on ``clkbuf_leaf_37_clk_core_regs``, which sees the edge 84 ps after its
+parent (a 45 fF net), and set both the input hold and the port skew; moving them to an earlier
+tap was not tried. The scan capture comparison and the planted MBIST fault were not run again on
+these netlists.
+

@@ -597,6 +597,17 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - not reported
      - not reported
      - :doc:`2026-12-22-closure-second-pass`
+   * - top sign-off of the rebuilt top
+     - top
+     - ECO (fill, extraction)
+     - -14.9 (sign-off, SS)
+     - -231.2
+     - -38.7 (SS), -36.0 (FF)
+     - 0
+     - SIGNOFF OPEN, 28 passed, slack and clocks open; DRC and LVS clean
+     - not reported
+     - not reported
+     - :doc:`2026-12-22-closure-second-pass`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
