@@ -121,14 +121,14 @@ straps, with via stacks down to the PEs' M5 straps.
      - vertical
      - 1.6 um
      - 2.4 um apart, VSS at x 3.2 um, VDD at x 7.2 um
-     - 20.0 um
+     - 10.0 um
      - y 0 to 329.4 um, edge to edge
    * - M8
      - horizontal
-     - 1.6 um
-     - 2.4 um apart
-     - 23.181 um, a fourteenth of the span between the edge strips' centres, and 0.2 um straps at
-       the N and S edges
+     - 0.8 um
+     - 1.0 um apart, VSS below VDD
+     - 5.498 um, a 33rd of the span between the two PE rows' middles, one pair centred on each
+       row's middle and one over each edge strip
      - edge to edge
    * - M5 (top)
      - vertical
@@ -144,7 +144,7 @@ straps, with via stacks down to the PEs' M5 straps.
      - edge to edge
 
 The M8 and M9 mesh keeps a 12.96 um square opening at the spine's centre over the area pins. The
-die width is not a multiple of the M9 pitch, so along a row the M9 pairs are 20 um apart inside a
+die width is not a multiple of the M9 pitch, so along a row the M9 pairs are 10 um apart inside a
 cluster, but the last pair starts at x 483.2 um and the neighbour's first 13.344 um further on.
 The M9 straps meet their copies at the N and S edges, so a column of clusters shares its M9 mesh.
 The M5 to M8 stacks are capped at six cut rows, which keeps their M6 pads under 0.44 um. The static
@@ -152,10 +152,12 @@ drop budget is 2% per rail, 1.4% for the top and 0.6% inside each PE, with 1.5 m
 (72 mW for the 48). A supply that differs from this model changes the top's share and must be
 checked against it.
 
-With this model the rebuilt top drops 4.22% on VDD (29.5 mV at ``u_pe_2``'s pins) and 5.67% on
-VSS (39.7 mV at ``u_pe_5``'s) at SS, and the PE 0.37% inside. Added, the two levels come to VDD
-4.595% and VSS 6.028%, against 2% (``signoff run --record`` on both levels and ``make ir-sum``,
-run record *Closure pass: floorplans, repair and clocks of both levels*).
+The PE's LEF gives each of its M5 supply straps in abutting pieces of about 5 um, so that a drop
+analysis at the chip spreads each PE's 38.9 mW along its straps; with one shape per strap the
+analysis draws a block's current from the middle of each shape. With this model the rebuilt top
+drops 0.48% on VDD and 0.46% on VSS at SS, and the PE 0.33% and 0.29% inside. Added, the two
+levels come to VDD 0.806% and VSS 0.745%, against 2% (``signoff run --record`` on both levels and
+``make ir-sum``, run record *Closure, second pass*).
 
 Clocks
 ------
@@ -318,12 +320,10 @@ MBIST and scan ports on ``clk`` and 5,000 ps at its ring ports on ``ring_clk``.
 Known limits
 ------------
 
-Both sign-off runs end SIGNOFF OPEN. The figures are those of ``signoff run signoff/pe.toml
---record`` and ``signoff run signoff/cluster.toml --record`` on the rebuilt levels and of the
-project's own checks on the same databases (run record *Closure pass: floorplans, repair and clocks
-of both levels*). The ECOs tried on the routed databases did worse than the routed databases
-themselves and are left out at both levels (same record), so hold, slew and clock slew are not
-repaired after routing.
+The PE's sign-off run ends SIGNOFF PASS and the top's SIGNOFF OPEN. The figures are those of
+``signoff run signoff/pe.toml --record`` and ``signoff run signoff/cluster.toml --record`` and of
+the project's own checks on the same databases (run record *Closure, second pass*). The ECOs make
+flavour swaps and targeted edits only; hold at the top is not repaired after routing.
 
 .. list-table::
    :header-rows: 1
@@ -332,32 +332,30 @@ repaired after routing.
      - PE
      - top
    * - setup at SS
-     - -41.5 ps
-     - -100.8 ps (669 endpoints), mesh outputs -98.4 ps against the 815 ps budget
+     - +23.2 ps
+     - -14.9 ps (33 endpoints), one mesh output -1.2 ps against the 815 ps budget
    * - hold
-     - -76.9 ps at FF
-     - -149.0 ps at SS, -109.9 ps at FF
-   * - routing, LVS
-     - 1 router marker, LVS passes
-     - both pass
-   * - DRC
-     - passes
-     - 16 M7.W.3 markers at the 0.256 um M7 area pins
+     - +4.9 ps at FF
+     - -38.7 ps at SS, -36.0 ps at FF (the N link's inputs), -109.4 ps at SS in ``shift``
+   * - routing, LVS, DRC
+     - pass
+     - pass
    * - static IR drop
-     - 0.37%, passes
-     - VDD 4.22%, VSS 5.67% at the PEs' pins
+     - VDD 0.33%, VSS 0.29%
+     - VDD 0.48%, VSS 0.46%
    * - clocks
-     - clock slew 106.1 ps against 60 ps
-     - port registers up to 75.4 ps from the mean arrival against 62.5 ps, clock slew 128.2 ps
+     - pass (clock slew 54.2 ps)
+     - port registers up to 74.2 ps from the mean arrival against 62.5 ps, clock slew 61.0 ps
        against 60 ps
 
-- Flat timing across both levels (``make flat-timing``) misses setup by 188.7 ps at SS and hold by
-  222.3 ps at SS, 155.3 ps at FF and 236.0 ps in ``shift``.
-- The IR drop of both levels added (``make ir-sum``) is VDD 4.595% and VSS 6.028%, against 2%.
-- Between abutted clusters (``make hop-timing``) setup closes, with the worst hop at +385.3 ps. Hold
-  at FF has 21.9 ps of margin southward with both clusters' clocks in step, and misses by 28.1 ps
-  when the south cluster's clock is 50 ps late. The specification gives no skew limit between
-  neighbours.
+- Flat timing across both levels (``make flat-timing``) misses setup by 76.3 ps at SS (a mesh
+  output against its budget) and hold by 109.7 ps at SS, 98.3 ps at FF and 180.9 ps in ``shift``.
+- The IR drop of both levels added (``make ir-sum``) is VDD 0.806% and VSS 0.745%, within 2%.
+- Between abutted clusters (``make hop-timing``) setup closes with the worst hop at +510.9 ps, and
+  hold at FF with 7.1 ps to spare when the south cluster's clock is 50 ps late. The specification
+  gives no skew limit between neighbours.
+- The ring's words from one PE to the next run up to 400 um without a repeater; the PE's input
+  sees a slow edge there, which the sign-off does not judge on a block's pin.
 - ``ring_clk`` is not balanced between the top and the PEs (section "Clocks").
 - The top's abstract has no ``scan_clk`` arc.
 - No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.

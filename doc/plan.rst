@@ -584,10 +584,11 @@ and 1.4% at the top (pads, M9 and M8 mesh and via stacks down to the PE straps).
 feeds its straps along their whole length, so a script of our own adds the top's drop at each PE's
 pins to that PE's own drop and holds the sum to 2%.
 
-On the rebuilt levels the PE's own drop is 0.37%. The top's is 4.22% on VDD and 5.67% on VSS, worst
-at the PEs' pins, where the M8 mesh meets the PEs' M5 straps. The sums are VDD 4.595% and VSS
-6.028%, so the limit is not met (``signoff run --record`` on both levels and ``make ir-sum``, run
-record *Closure pass: floorplans, repair and clocks of both levels*).
+On the rebuilt levels the PE's own drop is 0.33% (VDD) and 0.29% (VSS). The top's is 0.48% and
+0.46%, with M8 pairs every 5.5 um and M9 pairs every 10 um, and the PE's LEF giving its M5 supply
+straps in 5 um pieces so that the top's analysis spreads each PE's current along them. The sums are
+VDD 0.806% and VSS 0.745%, within the limit (``signoff run --record`` on both levels and ``make
+ir-sum``, run record *Closure, second pass*).
 
 Cells
 ~~~~~

@@ -150,7 +150,7 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
 - Flat timing and the skew between the levels (rows `flat_timing` and `skew_insertion` in
   `signoff/pending`) with the figures above; `ring_clk` reaches the top's ring registers 150 to
-  260 ps after the PEs'.
+  290 ps after the PEs'.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
