@@ -183,10 +183,12 @@ The own checks on both final databases:
    make flat-timing      FAIL  setup -76.3 ps at mesh_w_tx_data[19]; hold -109.7 ps SS,
                                -98.3 ps FF (ring_out_valid_reg), -180.9 ps in shift
 
-The flat timing ran while the top's sign-off was still running, so it did not read the top's own
-figures from its report (one more FAIL line for that); its slack figures stand. The top's N link
+The first flat timing ran while the top's sign-off was still running and could not read the top's
+own figures from its report (one more FAIL line); a second run after the sign-off read the same
+slacks without it. The planted MBIST fault (``make mbist-fault-sim``, bit 12 of PE 4's bank 2
+stuck at 0) ran on these netlists: the ring reports that bank alone. The top's N link
 input registers hang on ``clkbuf_leaf_37_clk_core_regs``, which sees the edge 84 ps after its
 parent (a 45 fF net), and set both the input hold and the port skew; moving them to an earlier
-tap was not tried. The scan capture comparison and the planted MBIST fault were not run again on
-these netlists.
+tap was not tried. The scan capture comparison was started on these netlists and had not ended
+when the session closed; its figure stays the first pass's.
 

@@ -58,7 +58,7 @@ typical-only bank macro.
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
 | scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, first-pass netlists) | `make scan-capture-sim` |
 | MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring (the sign-off's final netlists) | `make mbist-netlist-sim` |
-| MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (first-pass netlists) | `make mbist-fault-sim` |
+| MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (the sign-off's final netlists of this pass) | `make mbist-fault-sim` |
 | status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
 | mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +510.9 ps (westward, 50 ps between neighbours), hold worst +7.1 ps at FF (southward, the south cluster's clock 50 ps late) | `make hop-timing` |
 | abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,307 shape pairs at the kit's spacing | `make abutment` |
@@ -161,7 +161,7 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - No sign-off mode times scan capture (DR-40); the capture comparison runs at zero delay.
 - The mesh budget of the specification does not predict the hop between clusters, and no skew
   limit between neighbours' clocks is stated (DR-39).
-- The scan capture and MBIST fault figures are from the first pass's netlists.
+- The scan capture figure is from the first pass's netlists.
 - The sign-off's DRC runs on a random share of the windows.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
