@@ -24,6 +24,8 @@ KIT = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT)/lef/fakeram_256x64.lef
 KIT_GDS = $(foreach vt,L R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The top's ECO puts the cells of its last setup misses into SLVT (flow/cluster/flavours.tcl), so
+# its GDS reads the SLVT cells too.
 PYTHON_EXE ?= python3
 
 # $(call gds,DEF,TOP,OUT,LEFS,GDS)
@@ -171,7 +173,8 @@ $(CLUSTER)/final.sha: $(CLUSTER)/eco.odb $(PE)/final.gds FORCE
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
 	LEVEL=cluster $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
-	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(PE)/pe.lef,$(KIT_GDS) $(PE)/final.gds)
+	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
+	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 
 cluster-final: $(CLUSTER)/final.gds
 
@@ -193,19 +196,19 @@ cluster-abstract: $(CLUSTER)/cluster_slow.lib
 # $(call closing_stages,LEVEL,REPAIR_SDC,EXTRA_INPUTS,EXTRA_PREREQUISITES,ECO_INPUTS)
 define closing_stages
 build/$(1)/cts.sha: build/$(1)/place.odb $(4) FORCE
-	$$(call stamp,build/$(1)/place.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	$$(call stamp,build/$(1)/place.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl flow/$(1)/flavours.tcl) \
 	  flow/stages/cts.tcl $(2),$$(VTS))
 
 build/$(1)/grt.sha: build/$(1)/cts.odb FORCE
-	$$(call stamp,build/$(1)/cts.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	$$(call stamp,build/$(1)/cts.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl flow/$(1)/flavours.tcl) \
 	  flow/stages/grt.tcl $(2),$$(VTS))
 
 build/$(1)/route.sha: build/$(1)/grt.odb FORCE
-	$$(call stamp,build/$(1)/grt.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	$$(call stamp,build/$(1)/grt.odb $(3) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl flow/$(1)/flavours.tcl) \
 	  flow/stages/route.tcl $(2),$$(VTS))
 
 build/$(1)/eco.sha: build/$(1)/route.odb $(5) FORCE
-	$$(call stamp,build/$(1)/route.odb $(3) $(5) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl) \
+	$$(call stamp,build/$(1)/route.odb $(3) $(5) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl flow/$(1)/flavours.tcl) \
 	  flow/stages/eco.tcl $(2),$$(VTS))
 
 build/$(1)/%.odb: build/$(1)/%.sha

@@ -28,7 +28,8 @@ if {[catch {
     }
     set extra [list $::env(PE_LIB)]
   }
-  read_libs $vts $extra
+  # The top's ECO puts some cells into SLVT.
+  read_libs [concat $vts SLVT] $extra
   read_db $::env(DB)
   set ::clock_tree_built 1
   read_spef $::env(SPEF)

@@ -35,7 +35,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # NETLIST COPIES
-echo "+ $pe_netlist $cluster_netlist > $out (LVT cells named as RVT, physical cells left out)"
+echo "+ $pe_netlist $cluster_netlist > $out (LVT and SLVT cells named as RVT, physical cells left out)"
 copy_netlist "$pe_netlist" "$out/pe.v"
 copy_netlist "$cluster_netlist" "$out/cluster.v"
 

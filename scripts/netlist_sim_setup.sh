@@ -22,10 +22,11 @@ models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,S
 require_files "${models[@]}"
 
 # NETLIST COPIES
-# The kit has Verilog models for its RVT cells only, and the LVT cells have the same function.
+# The kit has Verilog models for its RVT cells only, and the LVT and SLVT cells have the same
+# function.
 # Tap, fill and decap cells have no ports and are left out.
 copy_netlist() {
-    sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$1" \
+    sed 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' "$1" \
         | awk '!/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ *\( *\) *; *$/' > "$2" \
         || fail "copy of $1 failed"
 }

@@ -16,6 +16,16 @@ set_case_analysis 0 [get_ports scan_clk]    ;# stopped outside shift
 source constraints/cluster/environment.sdc
 source constraints/cluster/interfaces.sdc
 
+# RESET INPUTS IN SHIFT
+# The shift mode times every input for hold from the mean arrival of scan_clk with nothing
+# outside, the reset pins too: their synchronisers' first flops missed by 77.5 ps (rst_n) and
+# 109.4 ps (ring_rst_n) at SS in the second pass, since repair saw those pins only as asynchronous.
+# In shift scan_clk drives the functional trees, so repair checks the same hold on them here; in
+# func the pins are asynchronous and the buffers only add margin under the 1,250 ps bound.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+
 # TEST CONTROLS
 # mbist_mode and scan_en are static within a mode, timed on clk with nothing outside. They have no
 # hold relation: each sign-off mode holds both constant by case analysis, and they change only

@@ -6,7 +6,8 @@ source [file dirname [info script]]/setup.tcl
 # One corner a session: with several loaded, the fast view would get the slow clock-to-output.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set view [dict get {SS slow TT typical FF fast} $corner]
-foreach lib [concat [kit_cell_libs $corner $vts] [list $kit_sram_lib build/pe/pe_$view.lib]] {
+# The ECO's SLVT cells (flavours.tcl) are read beside the synthesis flavours.
+foreach lib [concat [kit_cell_libs $corner [concat $vts SLVT]] [list $kit_sram_lib build/pe/pe_$view.lib]] {
   read_liberty $lib
 }
 read_db $build/final.odb

@@ -23,30 +23,33 @@ proc report_level_clocks {path} {
   puts [read [open $path]]
 }
 
-# Each PE whose registers see the edge more than 20 ps ahead of the top's gets buffers ahead of
-# its clock pin, one at a time, placed beside the pin, until the two are closest.
+# Each PE whose registers see a clock's edge more than 20 ps ahead of the top's gets buffers ahead
+# of its clock pin, one at a time, placed beside the pin, until the two are closest. Both clocks
+# are balanced so: clk, and ring_clk, whose PE pins are tapped from the root as clk's are.
 proc balance_block_clocks {latency_path} {
   set handle [open $latency_path]
-  set inside [dict get [read $handle] clk]
+  set latencies [read $handle]
   close $handle
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set inserted 0
-  foreach {index name} [pe_instances] {
-    set top [mean_clock_arrival clk slow]
-    set iterm [[$block findInst $name] findITerm clk]
+  foreach clock {clk ring_clk} {
+   set inside [dict get $latencies $clock]
+   foreach {index name} [pe_instances] {
+    set top [mean_clock_arrival $clock slow]
+    set iterm [[$block findInst $name] findITerm $clock]
     for {set count 0} {$count < 12} {incr count} {
       # Arrivals are read from the timing graph, which an inserted buffer leaves stale.
       sta::worst_slack_cmd max
-      set pin [get_pins $name/clk]
+      set pin [get_pins $name/$clock]
       set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      set early [expr {$top - [sta::time_sta_ui [dict get $arrivals clk slow]] - $inside}]
+      set early [expr {$top - [sta::time_sta_ui [dict get $arrivals $clock slow]] - $inside}]
       if {$early < 20.0} break
       set net [$iterm getNet]
       # The ECO balances again on the PE's final views, beside the buffers of global route.
-      set delay_name clock_balance_${index}_$count
+      set delay_name clock_balance_${clock}_${index}_$count
       for {set tag 0} {[$block findInst $delay_name] ne "NULL"} {incr tag} {
-        set delay_name clock_balance_${index}_${count}_$tag
+        set delay_name clock_balance_${clock}_${index}_${count}_$tag
       }
       set delay [odb::dbInst_create $block $buffer $delay_name]
       set wire [odb::dbNet_create $block ${delay_name}_net]
@@ -61,7 +64,9 @@ proc balance_block_clocks {latency_path} {
       incr inserted
       estimate_parasitics -placement
     }
-    puts [format "clock balance: %s %d buffers, registers %.1f ps ahead of the top's" $name $count $early]
+    puts [format "clock balance: %s %s %d buffers, registers %.1f ps ahead of the top's" $clock $name $count \
+      $early]
+   }
   }
   return $inserted
 }
@@ -86,7 +91,7 @@ proc tap_block_clocks {detached buffer_name} {
     } else {
       error "clock net $root_name has no driver to tap"
     }
-    set name clock_tap_[[$iterm getInst] getName]
+    set name clock_tap_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
     set tap [odb::dbInst_create $block $buffer $name]
     set wire [odb::dbNet_create $block ${name}_net]
     $wire setSigType CLOCK

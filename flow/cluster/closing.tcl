@@ -9,8 +9,10 @@ set setup_margin 10
 set skip_tree_setup_repair 1
 set skip_route_setup_repair 1
 
-# The PEs' clock pins are fed from the root after the tree (balance.tcl).
-set block_clock_taps {pe clk}
+# The PEs' clock pins, clk and ring_clk, are fed from the root after the tree (balance.tcl). Taken
+# as sinks, the ring_clk pins drew eight delay buffers ahead of the top's ring registers, which
+# then saw the edge 150 to 290 ps after the PEs' in flat timing.
+set block_clock_taps {pe clk pe ring_clk}
 
 # Hold is not repaired on placement parasitics: in the first pass that repair put 27 hold buffers
 # on the worst setup path for a skew that routing took away (DR-27). Once globally routed
@@ -47,6 +49,14 @@ set eco_slew_margin 10
 # from -93.9 to -41.8 ps and hold from -26.8 to -45.3 ps.
 set eco_flavour_margin 10
 set eco_flavour_hold 15
+# The LVT cells of the paths still under 5 ps then go to SLVT (flavours.tcl).
+set eco_slvt_margin 5
+source [file dirname [info script]]/flavours.tcl
+# Hold is repaired once more on the routed parasitics, with setup kept and at most 3% more cells:
+# routing took the global route's +5 ps to -35.7 ps on the N link's inputs and a router input's
+# scan input. The router runs again on the nets of a pin without access point (DRT-1231).
+set eco_targeted_hold 5
+set eco_hold_buffers 3
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}

@@ -7,11 +7,47 @@ require_legal_macros
 require_supply
 set_flow_dont_use
 
+# Registers stand within this distance of the spine, in um: its own rows and the channels' mouths.
+set register_reach 20.0
+
+proc keep_registers_by_spine {low high reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set box [$inst getBBox]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    set top [expr {double([$box yMax]) / $dbu}]
+    if {$top < $low - $reach} {
+      set y [expr {int(ceil($low * $dbu))}]
+    } elseif {$bottom > $high + $reach} {
+      set y [expr {int(floor($high * $dbu)) - [$master getHeight]}]
+    } else {
+      continue
+    }
+    $inst setLocation [$box xMin] $y
+    incr moved
+  }
+  return $moved
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# REGISTERS BY THE SPINE
+# The top's clock tree stands in the spine. In the last pass the placer drew 28 of the N link's
+# input registers up to its ports in the north strip, 140 um from the spine; their clock leaf came
+# 84 ps after its parent, which set the port skew (74.2 ps against 62.5) and the N link's input
+# hold at FF (-36.0 ps). A register farther than register_reach from the spine moves to the
+# spine's edge at its own x; the wire to the port gets its buffers from the repair below.
+set spine_low [expr {$strip_height + [[[ord::get_db] findMaster pe] getHeight] / 1000.0}]
+set spine_high [expr {$spine_low + $spine_height}]
+set moved [keep_registers_by_spine $spine_low $spine_high $register_reach]
+puts "place: $moved registers moved to the spine"
 estimate_parasitics -placement
 
 # SCAN CHAINS

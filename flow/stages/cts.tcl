@@ -11,8 +11,14 @@ set_flow_dont_use
 
 # CLOCK TREES
 set detached [detach_macro_clocks $kit_sram clk]
+# A level may list its blocks' clock pins ({master pin ...}) to be fed from each clock's root after
+# the tree instead of being balanced by it.
 if {[info exists block_clock_taps]} {
-  set tapped [detach_macro_clocks {*}$block_clock_taps]
+  set tapped {}
+  foreach {master pin} $block_clock_taps {
+    set taps($pin) [detach_macro_clocks $master $pin]
+    lappend tapped {*}$taps($pin)
+  }
 }
 # Double-width clock wires over the banks left global routing with overflow.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
@@ -31,7 +37,11 @@ set ::clock_tree_built 1
 read_sdc $repair_sdc
 estimate_parasitics -placement
 if {[info exists tapped]} {
-  delay_register_tree clk [lindex [lindex $tapped 0] 1] BUFx4_ASAP7_75t_L $pe_latency
+  foreach {master pin} $block_clock_taps {
+    if {[llength $taps($pin)]} {
+      delay_register_tree $pin [lindex [lindex $taps($pin) 0] 1] BUFx4_ASAP7_75t_L $pe_latency
+    }
+  }
   detailed_placement {*}$displacement
   estimate_parasitics -placement
 }

@@ -85,9 +85,15 @@ if {[info exists eco_flavour_margin]} {
   }
   puts [format "eco: %d cells to LVT, setup %.1f ps, hold %.1f ps" $swapped \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {$eco_repair eq "0"} {
-    write_stage $build/eco.odb
-  }
+}
+
+# A level may add edits of its own on the routed database here (eco_level_edits, in its closing
+# scripts), before any cell moves or wire is destroyed.
+if {[llength [info procs eco_level_edits]]} {
+  eco_level_edits
+}
+if {$eco_repair eq "0" && [info exists eco_flavour_margin]} {
+  write_stage $build/eco.odb
 }
 
 # TARGETED EDITS
@@ -186,6 +192,7 @@ proc eco_targeted_edits {} {
   set report $::build/eco_slew.rpt
   report_check_types -max_slew -violators > $report
   set far {}
+  set far_nets {}
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
@@ -198,6 +205,8 @@ proc eco_targeted_edits {} {
       if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
       dict lappend far [get_full_name $net] $pin
+      # The net is passed as an object: a name with bus brackets is not found again (STA-0143).
+      dict set far_nets [get_full_name $net] $net
     }
   }
   close $handle
@@ -211,7 +220,7 @@ proc eco_targeted_edits {} {
       incr sum_y $y
     }
     set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pins -location $location \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [dict get $far_nets $net] -load_pins $pins -location $location \
       -buffer_name far_slew_$count
     incr count
   }
@@ -302,15 +311,34 @@ if {$eco_repair eq "0"} {
   # GRT-0116 (congestion). The detailed router resolves what is left, and reports what it cannot.
   global_route -end_incremental -allow_congestion
   # The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
-  # touch. Then every signal net loses its wires and is routed again along its global route.
-  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]} {
-    puts "eco: detailed routing stopped ($message); routing every signal net again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # touch. The nets on that pin's cell then lose their wires too and the router runs again, up to
+  # five times; after that every signal net loses its wires and is routed along its global route.
+  set stops 0
+  while {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]} {
+    incr stops
+    set cleared 0
+    foreach token [regexp -all -inline {[^\s]+/[^\s]+} $message] {
+      set inst [$block findInst [file dirname $token]]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
       }
     }
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
+    puts "eco: detailed routing stopped ($message); $cleared nets of that cell lose their wires"
+    if {$cleared == 0 || $stops >= 5} {
+      puts "eco: routing every signal net again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
+      break
+    }
   }
   filler_placement $fill_cells
   global_connect
