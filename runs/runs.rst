@@ -608,6 +608,28 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - not reported
      - not reported
      - :doc:`2026-12-22-closure-second-pass`
+   * - PE rebuilt on a new machine
+     - PE
+     - route (detailed)
+     - -12.6
+     - -51.2
+     - +2.2 (FF)
+     - 0
+     - 0 markers
+     - 130,007
+     - not reported
+     - :doc:`2026-12-22-third-pass-flow`
+   * - the same PE, ECO (its database removed on STA-0143, run again)
+     - PE
+     - ECO (fill, extraction)
+     - +23.2
+     - 0.0
+     - +2.2 (FF)
+     - 0
+     - see record
+     - 130,058
+     - not reported
+     - :doc:`2026-12-22-third-pass-flow`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

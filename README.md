@@ -167,4 +167,11 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
   check is N/A for the kit.
+- The third pass's flow changes for the top (registers kept by the spine, `ring_clk` tapped like
+  `clk`, the reset inputs' shift hold in repair, SLVT on the last setup misses, hold repair in the
+  ECO with a retry on a pin without access point) are committed but have not yet run past
+  placement; the figures above are the second pass's (runs/2026-12-22-third-pass-flow.rst).
+- The PE's timing view carries its clock pins as lumped loads, so the top's timing puts the PEs'
+  registers 65 to 90 ps later than flat timing does; a PE-to-top path can pass hold in the
+  sign-off and miss it flat (runs/2026-12-22-third-pass-flow.rst).
 - Release 1.0 waits for the top's sign-off.
