@@ -21,6 +21,13 @@ proc read_slvt_views {} {
 proc eco_level_edits {} {
   if {![info exists ::eco_slvt_margin]} return
   read_slvt_views
+  # The filler placer fills a gap only with fillers of its neighbours' flavour (DPL-0050), so the
+  # ECO's fill takes the SLVT fillers and decaps too.
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    if {"${cell}_ASAP7_75t_SL" ni $::fill_cells} {
+      lappend ::fill_cells ${cell}_ASAP7_75t_SL
+    }
+  }
   set db [ord::get_db]
   set swapped 0
   for {set round 0} {$round < 20} {incr round} {

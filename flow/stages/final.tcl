@@ -8,7 +8,15 @@ write_stage $build/final.odb
 write_def $build/final.def
 
 # HAND-OFF NETLIST AND PARASITICS
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build/final.v
+# The top's ECO also fills beside its SLVT cells with SLVT fillers (flow/cluster/flavours.tcl).
+set removed [concat $fill_cells [list $tap_cell]]
+foreach cell $fill_cells {
+  set twin [regsub {_ASAP7_75t_[RL]$} $cell _ASAP7_75t_SL]
+  if {$twin ni $removed && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend removed $twin
+  }
+}
+write_verilog -remove_cells $removed $build/final.v
 set_kit_rc
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/final.spef
