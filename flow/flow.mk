@@ -37,7 +37,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-final cluster-cts cluster-grt \
-  cluster-route cluster-eco cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
+  cluster-route cluster-eco cluster-recover cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
   check-floorplan check-floorplan-cases scan-maps scan-maps-placement power-sources
 FORCE:
 
@@ -167,12 +167,20 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sha
 
 cluster-place: $(CLUSTER)/place.odb
 
-$(CLUSTER)/final.sha: $(CLUSTER)/eco.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/eco.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+# The top's setup recovery after its ECO (flow/stages/recover.tcl).
+$(CLUSTER)/recover.sha: $(CLUSTER)/eco.odb FORCE
+	$(call stamp,$(CLUSTER)/eco.odb $(CLUSTER)/eco.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib $(FLOW_COMMON) $(FLOW_ROUTE) \
+	  flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
+	  $(CLUSTER_REPAIR_SDC),$(VTS))
+
+cluster-recover: $(CLUSTER)/recover.odb
+
+$(CLUSTER)/final.sha: $(CLUSTER)/recover.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/recover.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=recover $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 
@@ -209,7 +217,7 @@ build/$(1)/route.sha: build/$(1)/grt.odb FORCE
 
 build/$(1)/eco.sha: build/$(1)/route.odb $(5) FORCE
 	$$(call stamp,build/$(1)/route.odb $(3) $(5) $$(FLOW_COMMON) $$(FLOW_ROUTE) flow/$(1)/setup.tcl flow/$(1)/closing.tcl $$(wildcard flow/$(1)/balance.tcl flow/$(1)/flavours.tcl) \
-	  flow/stages/eco.tcl $(2),$$(VTS))
+	  flow/lib/eco_route.tcl flow/stages/eco.tcl $(2),$$(VTS))
 
 build/$(1)/%.odb: build/$(1)/%.sha
 	LEVEL=$(1) $$(call openroad,flow/stages/$$*.tcl,build/$(1)/$$*.log)

@@ -81,3 +81,11 @@ set displacement {-max_displacement {80 80}}
 
 # CLOCK BALANCE REPORT
 source [file dirname [info script]]/balance.tcl
+
+# SETUP RECOVERY AND SHIFT INPUT HOLD (flow/stages/recover.tcl)
+# The margins stand above the sign-off's figures: on the third pass's top the sign-off read setup
+# 4.7 ps and hold about 1 ps worse than the flow at the mesh ports.
+set recover_margin 10
+set recover_hold 8
+set recover_port_hold 30
+set recover_clk_inputs {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit scan_in*}

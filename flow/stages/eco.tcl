@@ -2,6 +2,7 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/eco_route.tcl
 
 # A level may read other views of its blocks here than in the stages before.
 if {![info exists eco_slow]} {
@@ -38,14 +39,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # A level may keep the swaps off cells whose pins have less hold slack than eco_flavour_hold ps: on
 # the top, paths into the mesh inputs' registers are short at FF and long at SS.
 proc eco_hold_slack {inst} {
-  set worst 1e6
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
+  return [worst_pin_slack $inst slack_min]
 }
 if {[info exists eco_flavour_margin]} {
   set db [ord::get_db]
@@ -230,12 +224,7 @@ proc eco_targeted_edits {} {
   if {[info exists ::eco_targeted_hold]} {
     repair_timing -hold -hold_margin $::eco_targeted_hold -max_buffer_percent $::eco_hold_buffers
   }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::before [$inst getName]] &&
-        [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  eco_free_resized
   puts [format "eco: edits done, setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -258,16 +247,7 @@ if {![info exists eco_end_iter]} {
 if {$eco_repair eq "0"} {
   puts "eco: no repair at this level"
 } else {
-  remove_fillers
-  set block [ord::get_db_block]
-  set ::before {}
-  foreach inst [$block getInsts] {
-    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  global_route -start_incremental
+  eco_begin
   if {$eco_repair eq "targeted"} {
     eco_targeted_edits
   } else {
@@ -284,69 +264,6 @@ if {$eco_repair eq "0"} {
     }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
   }
-  detailed_placement {*}$displacement
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    set name [$inst getName]
-    if {[dict exists $::before $name] &&
-        [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets rerouted"
-  # The ECO's global route sees the detailed routes around it: on the PE's 220 nets it stopped on
-  # GRT-0116 (congestion). The detailed router resolves what is left, and reports what it cannot.
-  global_route -end_incremental -allow_congestion
-  # The router can stop on a pin without access point (DRT-1231) on nets that the ECO did not
-  # touch. The nets on that pin's cell then lose their wires too and the router runs again, up to
-  # five times; after that every signal net loses its wires and is routed along its global route.
-  set stops 0
-  while {[catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]} {
-    incr stops
-    set cleared 0
-    foreach token [regexp -all -inline {[^\s]+/[^\s]+} $message] {
-      set inst [$block findInst [file dirname $token]]
-      if {$inst eq "NULL"} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    puts "eco: detailed routing stopped ($message); $cleared nets of that cell lose their wires"
-    if {$cleared == 0 || $stops >= 5} {
-      puts "eco: routing every signal net again"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
-      break
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  # Written before the extraction, which drops the router's patch wires.
-  write_stage $build/eco.odb
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/eco.spef
-  read_spef $build/eco.spef
+  eco_finish eco
 }
 report_routed_stage eco $build

@@ -3,7 +3,8 @@ source flow/$::env(LEVEL)/closing.tcl
 
 # Liberty only sets the units that the wire model needs.
 read_libs $vts
-read_db $build/eco.odb
+# A level with a setup recovery after its ECO names that stage's database (SOURCE).
+read_db $build/[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "eco"}].odb
 write_stage $build/final.odb
 write_def $build/final.def
 

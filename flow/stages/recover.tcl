@@ -1,0 +1,218 @@
+# SETUP RECOVERY
+# The ECO's hold repair times the nets that it creates without parasitics (EST-0027: a database
+# timed from its SPEF has no estimate for a new net), and legalisation can put a new hold buffer
+# far along a long wire. On the third pass's top, five of the N link's input paths read -111.7 ps
+# at SS once extracted, through a BUFx2 hold buffer driving 27.6 fF of wire, with 134 ps of hold
+# slack at FF. This stage reads the ECO's database and parasitics. On every path under
+# recover_margin ps at the slow corner, each data buffer of x2 to x4 drive goes to the x6f buffer
+# of its flavour, and keeps it only where the path's setup improves and every pin of the buffer
+# keeps recover_hold ps of hold slack.
+#
+# Hold is then mended where it stands under recover_hold ps, with delay buffers beside the
+# endpoint's pin. The shift mode times every input for hold from the mean arrival of scan_clk over
+# the registers of both trees, which the flow's constraints cannot time with scan_clk stopped: on
+# the third pass's top the sign-off's shift mode read 13.6 to 20.2 ps less hold at the mesh inputs
+# than the flow (in_flit[31] of the N link +6.7 ps in the flow, -13.5 ps at SS in shift), so the
+# endpoints behind those inputs keep recover_port_hold ps instead. A buffer goes in only where the
+# endpoint's setup slack pays for it. The new and resized cells alone move, their nets are routed again and
+# the database is extracted. With nothing to mend the ECO's database passes on unchanged.
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/closing.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+source flow/lib/eco_route.tcl
+
+if {![info exists recover_margin]} {
+  set recover_margin 0
+}
+if {![info exists recover_hold]} {
+  set recover_hold 10
+}
+# The delay buffer and its delay at each corner beside a register's pin (ps).
+set recover_hold_cell BUFx2_ASAP7_75t_R
+set recover_delay_fast 12.0
+set recover_delay_slow 35.0
+if {![info exists recover_port_hold]} {
+  set recover_port_hold $recover_hold
+}
+# The inputs that the level's constraints time from clk's mean arrival.
+if {![info exists recover_clk_inputs]} {
+  set recover_clk_inputs {}
+}
+if {![info exists eco_slow]} {
+  set eco_slow $extra_slow
+  set eco_fast $extra_fast
+}
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
+if {![info exists eco_end_iter]} {
+  set eco_end_iter $route_end_iter
+}
+# A level whose ECO puts cells into SLVT (read_slvt_views) reads their views with the others, before
+# the database: read after it, they stopped this stage on an assertion in the timing graph.
+if {[llength [info procs read_slvt_views]]} {
+  set eco_slow [concat $eco_slow [kit_cell_libs SS SLVT]]
+  set eco_fast [concat $eco_fast [kit_cell_libs FF SLVT]]
+}
+read_clocked_stage $build/eco.odb $repair_sdc $vts $eco_slow $eco_fast
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+read_spef $build/eco.spef
+
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "recover: ECO setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# CLOCK SLEW
+# A clock net whose register pins see more than recover_clock_slew ps at SS gets a repeater of its
+# driver's kind halfway between the driver and its sinks, which then drives them all. On the third
+# pass's top one BUFx12f drove the six ring output registers over 120 um of wire: 67.4 ps at SS and
+# 62.3 ps at TT against the sign-off's 60 ps there.
+if {![info exists recover_clock_slew]} {
+  set recover_clock_slew 58.0
+}
+set slow_clocks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $recover_clock_slew} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_clocks [get_full_name $net] $net
+  }
+}
+puts "recover: [dict size $slow_clocks] clock nets over $recover_clock_slew ps"
+
+# The paths are read whole before any swap, which would free them.
+set candidates {}
+if {$setup_before < $recover_margin} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $recover_margin]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {$dbinst eq "NULL"} continue
+      # The clock tree's buffers are left to the tree.
+      set output [$dbinst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      if {[regexp {^BUFx(2|3|4|4f)_ASAP7_75t_(R|L|SL)$} [[$dbinst getMaster] getName] -> drive flavour]} {
+        dict set candidates [$dbinst getName] [list $inst $dbinst $flavour]
+      }
+    }
+  }
+  puts "recover: [llength $ends] endpoints under $recover_margin ps, [dict size $candidates] buffers to try"
+}
+
+set db [ord::get_db]
+set kept 0
+set hold_target [expr {max($recover_hold, $recover_port_hold)}]
+if {[dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_target} {
+  eco_begin
+  set block [ord::get_db_block]
+  set repeaters 0
+  dict for {name net} $slow_clocks {
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [get_pins -of_objects $net -filter "direction==input"]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $sinks {
+      lassign [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr {($x + $sum_x / [llength $sinks]) / 2000.0}] [expr {($y + $sum_y / [llength $sinks]) / 2000.0}]]
+    set repeater recover_clock_$repeaters
+    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net $net -load_pins $sinks -location $location \
+      -buffer_name $repeater
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $sinks 0]]] setSigType CLOCK
+    puts [format "recover: %s gets %s at (%.1f, %.1f) for its %d sinks" $name $repeater {*}$location [llength $sinks]]
+    incr repeaters
+  }
+  set kept $repeaters
+  dict for {name entry} $candidates {
+    lassign $entry inst dbinst flavour
+    set old [$dbinst getMaster]
+    set twin [$db findMaster BUFx6f_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} continue
+    set setup [worst_pin_slack $inst slack_max direction==output]
+    $dbinst swapMaster $twin
+    set setup_after [worst_pin_slack $inst slack_max direction==output]
+    set hold_after [worst_pin_slack $inst slack_min]
+    if {$setup_after <= $setup || $hold_after < $recover_hold} {
+      $dbinst swapMaster $old
+      puts [format "recover: %s kept as %s (setup %.1f to %.1f ps, hold %.1f ps)" $name [$old getName] \
+        $setup $setup_after $hold_after]
+      continue
+    }
+    puts [format "recover: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" $name [$twin getName] $setup \
+      $setup_after $hold_after]
+    incr kept
+  }
+  puts [format "recover: %d buffers resized, setup %.1f ps, hold %.1f ps" $kept \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # HOLD
+  # Endpoints reached from the inputs that are timed on clk's mean arrival keep recover_port_hold,
+  # the others recover_hold.
+  set mend {}
+  if {[llength $recover_clk_inputs]} {
+    foreach end [find_timing_paths -from [get_ports $recover_clk_inputs] -path_delay min -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $recover_port_hold] {
+      dict set mend [get_full_name [get_property $end endpoint]] \
+        [list [get_property $end endpoint] [expr {$recover_port_hold - [get_property $end slack]}]]
+    }
+  }
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $recover_hold] {
+    set name [get_full_name [get_property $end endpoint]]
+    set need [expr {$recover_hold - [get_property $end slack]}]
+    if {![dict exists $mend $name] || [lindex [dict get $mend $name] 1] < $need} {
+      dict set mend $name [list [get_property $end endpoint] $need]
+    }
+  }
+  set mend [dict values $mend]
+  set inserted 0
+  set skipped 0
+  foreach entry $mend {
+    lassign $entry pin need
+    set count [expr {min(int(ceil($need / $recover_delay_fast)), 4)}]
+    set room [expr {[get_property $pin slack_max] - $recover_margin}]
+    set count [expr {min($count, int(floor($room / $recover_delay_slow)))}]
+    if {$count < 1} {
+      incr skipped
+      continue
+    }
+    # An output port's hold is left to its budget.
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [sta::sta_to_db_inst $inst] eq "NULL"} {
+      incr skipped
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst $inst] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    for {set n 0} {$n < $count} {incr n} {
+      insert_buffer -buffer_cell $recover_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name recover_hold_$inserted
+      incr inserted
+    }
+  }
+  puts [format "recover: %d endpoints under their hold target, %d delay buffers, %d left for want of setup slack" \
+    [llength $mend] $inserted $skipped]
+  eco_free_resized
+  set kept [expr {$kept + $inserted}]
+  puts [format "recover: edits done, setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+if {$kept} {
+  eco_finish recover
+} else {
+  puts "recover: nothing to resize, the ECO's database passes on"
+  file copy -force $build/eco.odb $build/recover.odb.part
+  file rename -force $build/recover.odb.part $build/recover.odb
+  # The copy keeps the ECO database's date, older than this stage's stamp.
+  file mtime $build/recover.odb [clock seconds]
+}
+report_routed_stage recover $build
