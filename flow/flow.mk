@@ -167,20 +167,30 @@ $(CLUSTER)/place.odb: $(CLUSTER)/place.sha
 
 cluster-place: $(CLUSTER)/place.odb
 
-# The top's setup recovery after its ECO (flow/stages/recover.tcl).
+# The top's setup recovery and hold stage after its ECO (flow/stages/recover.tcl), in two rounds.
 $(CLUSTER)/recover.sha: $(CLUSTER)/eco.odb FORCE
 	$(call stamp,$(CLUSTER)/eco.odb $(CLUSTER)/eco.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib $(FLOW_COMMON) $(FLOW_ROUTE) \
 	  flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
 	  $(CLUSTER_REPAIR_SDC),$(VTS))
 
-cluster-recover: $(CLUSTER)/recover.odb
+# A second round on the first's database, with the first round's new nets extracted.
+$(CLUSTER)/recover2.sha: $(CLUSTER)/recover.odb FORCE
+	$(call stamp,$(CLUSTER)/recover.odb $(CLUSTER)/recover.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib $(FLOW_COMMON) \
+	  $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl flow/lib/eco_route.tcl \
+	  flow/stages/recover.tcl $(CLUSTER_REPAIR_SDC),$(VTS))
 
-$(CLUSTER)/final.sha: $(CLUSTER)/recover.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/recover.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+$(CLUSTER)/recover2.odb: $(CLUSTER)/recover2.sha
+	LEVEL=cluster RECOVER_FROM=recover RECOVER_TO=recover2 $(call openroad,flow/stages/recover.tcl,$(CLUSTER)/recover2.log)
+	@cat $(CLUSTER)/recover2.rpt
+
+cluster-recover: $(CLUSTER)/recover2.odb
+
+$(CLUSTER)/final.sha: $(CLUSTER)/recover2.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/recover2.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster SOURCE=recover $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=recover2 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 

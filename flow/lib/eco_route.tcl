@@ -73,21 +73,21 @@ proc eco_finish {stage} {
   # five times; after that every signal net loses its wires and is routed along its global route.
   set report $::build/${stage}_drc.rpt
   set stops 0
-  while {[catch {detailed_route -output_drc $report -droute_end_iter $::eco_end_iter -verbose 1} message]} {
+  # The error that Tcl sees names no pin, and the log is not yet written when it returns: the
+  # router's messages are caught as they go to the log ("[ERROR DRT-1231] Pin P does not have
+  # access point", with the database's own escapes in the name).
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::eco_end_iter -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
     incr stops
     set cleared 0
-    # The error that Tcl sees names no pin; the stage's log does ("[ERROR DRT-1231] Pin P does not
-    # have access point"), with the database's own escapes in the name.
-    set pins [regexp -all -inline {[^\s]+/[^\s]+} $message]
-    set log $::build/$stage.log
-    if {[file exists $log]} {
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          lappend pins $pin
-        }
+    set pins {}
+    foreach line [split "$message\n$text" "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
       }
-      close $handle
     }
     foreach token [lsort -unique $pins] {
       set inst [$block findInst [file dirname $token]]
@@ -112,7 +112,16 @@ proc eco_finish {stage} {
       break
     }
   }
-  filler_placement $::fill_cells
+  # The filler placer fills a gap only with fillers of its neighbours' flavour (DPL-0050): the fill
+  # takes the twins of every flavour that the database holds.
+  set fill $::fill_cells
+  foreach cell $::fill_cells {
+    set twin [regsub {_ASAP7_75t_[RL]$} $cell _ASAP7_75t_SL]
+    if {$twin ni $fill && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      lappend fill $twin
+    }
+  }
+  filler_placement $fill
   global_connect
   check_placement -verbose
   # Written before the extraction, which drops the router's patch wires.

@@ -6,7 +6,7 @@
 # slack at FF. This stage reads the ECO's database and parasitics. On every path under
 # recover_margin ps at the slow corner, each data buffer of x2 to x4 drive goes to the x6f buffer
 # of its flavour, and keeps it only where the path's setup improves and every pin of the buffer
-# keeps recover_hold ps of hold slack.
+# keeps the larger of recover_hold and recover_port_hold ps of hold slack.
 #
 # Hold is then mended where it stands under recover_hold ps, with delay buffers beside the
 # endpoint's pin. The shift mode times every input for hold from the mean arrival of scan_clk over
@@ -55,14 +55,20 @@ if {[llength [info procs read_slvt_views]]} {
   set eco_slow [concat $eco_slow [kit_cell_libs SS SLVT]]
   set eco_fast [concat $eco_fast [kit_cell_libs FF SLVT]]
 }
-read_clocked_stage $build/eco.odb $repair_sdc $vts $eco_slow $eco_fast
+# A second round reads the first's database (RECOVER_FROM) and writes its own (RECOVER_TO): the
+# first round's new nets had no parasitics while it chose its edits. On the third pass's top a clock
+# repeater put six ring output registers' edge 21 ps later, for -14.7 ps of hold once extracted,
+# and two delay buffers behind a 34 fF N-link wire took its setup to -15.9 ps.
+set from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : "eco"}]
+set to [expr {[info exists ::env(RECOVER_TO)] ? $::env(RECOVER_TO) : "recover"}]
+read_clocked_stage $build/$from.odb $repair_sdc $vts $eco_slow $eco_fast
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-read_spef $build/eco.spef
+read_spef $build/$from.spef
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "recover: ECO setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "recover: %s setup %.1f ps, hold %.1f ps" $from $setup_before $hold_before]
 
 # CLOCK SLEW
 # A clock net whose register pins see more than recover_clock_slew ps at SS gets a repeater of its
@@ -140,7 +146,7 @@ if {[dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_
     $dbinst swapMaster $twin
     set setup_after [worst_pin_slack $inst slack_max direction==output]
     set hold_after [worst_pin_slack $inst slack_min]
-    if {$setup_after <= $setup || $hold_after < $recover_hold} {
+    if {$setup_after <= $setup || $hold_after < $hold_target} {
       $dbinst swapMaster $old
       puts [format "recover: %s kept as %s (setup %.1f to %.1f ps, hold %.1f ps)" $name [$old getName] \
         $setup $setup_after $hold_after]
@@ -207,12 +213,13 @@ if {[dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 if {$kept} {
-  eco_finish recover
+  eco_finish $to
 } else {
-  puts "recover: nothing to resize, the ECO's database passes on"
-  file copy -force $build/eco.odb $build/recover.odb.part
-  file rename -force $build/recover.odb.part $build/recover.odb
+  puts "recover: nothing to mend, $from.odb passes on"
+  file copy -force $build/$from.odb $build/$to.odb.part
+  file copy -force $build/$from.spef $build/$to.spef
+  file rename -force $build/$to.odb.part $build/$to.odb
   # The copy keeps the ECO database's date, older than this stage's stamp.
-  file mtime $build/recover.odb [clock seconds]
+  file mtime $build/$to.odb [clock seconds]
 }
-report_routed_stage recover $build
+report_routed_stage $to $build
