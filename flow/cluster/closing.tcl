@@ -86,9 +86,12 @@ source [file dirname [info script]]/balance.tcl
 # Setup is recovered to 10 ps over the flow's own figure: on the third pass's top the sign-off read
 # 4.7 ps less at a mesh output. Hold is mended to 4 ps, where the flow and the sign-off agreed
 # (u_pe_3's fab_out_data[3] into the router, -3.8 ps in both), and to 24 ps behind the mesh and
-# scan inputs, where the sign-off's shift mode read up to 20.2 ps less than the flow. A margin of
-# 8 ps and 30 ps put 644 delay buffers into the spine, and the router stopped at 123 markers.
+# scan inputs and rst_n, where the sign-off's shift mode read up to 20.2 ps less than the flow.
+# Margins of 8 ps and 30 ps put 644 delay buffers into the spine, and the router stopped at 123
+# markers.
 set recover_margin 10
 set recover_hold 4
 set recover_port_hold 24
-set recover_clk_inputs {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit scan_in*}
+# rst_n is timed so in shift too: with the mesh and scan inputs alone the sign-off read -1.4 ps of
+# hold at FF in shift into its synchroniser.
+set recover_clk_inputs {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit scan_in* rst_n}
