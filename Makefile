@@ -51,9 +51,11 @@ clean:
 # LAYOUT PICTURES
 # runs/*_place.png and runs/*_layout.png are made here from the placed and the final databases and
 # committed.
-runs/%_layout.png: build/%/final.odb scripts/layout_dump.tcl scripts/layout_picture.py
+# The final database is written with the GDS; as a prerequisite of its own it would match the
+# stages' pattern rule, which runs the final stage again.
+runs/%_layout.png: build/%/final.gds scripts/layout_dump.tcl scripts/layout_picture.py
 	mkdir -p build/pictures
-	ODB=$< BOXES=build/pictures/$*_layout.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
+	ODB=build/$*/final.odb BOXES=build/pictures/$*_layout.boxes openroad -exit -no_init scripts/layout_dump.tcl > build/pictures/$*_dump.log
 	BOXES=build/pictures/$*_layout.boxes PNG=$@ $(PYTHON_EXE) scripts/layout_picture.py
 
 runs/%_place.png: build/%/place.odb scripts/layout_dump.tcl scripts/layout_picture.py

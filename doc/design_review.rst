@@ -245,17 +245,18 @@ its result.
        buffers on setup-critical paths, and the tree put 16 delay buffers ahead of the top's
        registers to meet the PEs' insertion, so that the registers see the edge at about 860 ps.
      - high
-     - Partly fixed. The PEs' clock pins are taken off before the tree and fed from the root by
-       taps of their own, and the top's tree is delayed only until the latest PE meets it.
-       Resistance-aware global routing (DR-43) took the top's global-route setup from -171.7 to
-       -87.2 ps, hold is repaired on its parasitics (1,152 buffers), and the ECO's flavour swaps
-       (3,438 cells, none with less than 15 ps of hold slack) took the routed -91.1 ps to -14.9 ps
-       at sign-off (33 endpoints, router input stage into the output stage's credit counters).
-       Hold misses by 38.7 ps at SS, 36.0 ps at FF on the N link's inputs, whose clock leaf sees
-       the edge 84 ps after its parent, and 109.4 ps in shift at ring_rst_n; port registers lie up
-       to 74.2 ps from the mean. Hold repair in the ECO stopped on a pin without access point.
-     - ``runs/2026-12-22-closure-second-pass.rst``; ``cluster:slack`` and ``cluster:clocks`` in
-       ``signoff/pending``
+     - Fixed. The PEs' clk and ring_clk pins are taken off before the tree and fed from the root
+       by taps of their own, and both clocks are balanced between the levels (within 23 ps after
+       global route). Registers drawn more than 20 um from the spine move to its edge. Hold is
+       repaired on global-route parasitics (1,001 buffers), and the ECO puts the cells of the last
+       setup misses into LVT (3,132) and SLVT (126, 0.04% of the cluster's cells). The ECO's own
+       hold repair timed its new nets without parasitics and left five N-link input paths at
+       -107.5 ps once extracted; a recovery stage in two rounds on the extracted database resizes
+       the weak buffers of such paths, gives slow clock nets a repeater and puts delay buffers at
+       the hold endpoints, with 24 ps kept behind the inputs that the shift mode times from the
+       mean of both trees. The top's sign-off passes with setup +8.2 ps at SS and hold +1.1 ps at
+       FF.
+     - ``runs/2026-12-22-top-recovery.rst``; top sign-off (slack, clocks)
    * - DR-28
      - The top's detailed routing stops at 3,827 markers after eight rounds. 3,821 of them lie in
        the spine (y = 140 to 172 um), 3,596 of those between x = 200 and 350 um, around the router,

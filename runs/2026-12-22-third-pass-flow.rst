@@ -84,3 +84,6 @@ The build folder started empty on a new machine; the PE ran on 8 threads from sy
 The route and ECO rows count fill and decap cells. The PE's first ECO wrote its report (above)
 and then failed on the STA-0143 warning, and make removed its database; it runs again with the
 fix. The top's synthesis gave 21,668 cells, as before.
+
+The top's run on these changes, the recovery stage that followed its ECO and its sign-off are in
+:doc:`2026-12-22-top-recovery`.

@@ -105,4 +105,49 @@ round mended both.
 
 The sign-off run on the two-round build failed slack on one endpoint alone: hold -1.4 ps at FF in
 shift from ``rst_n`` into ``u_rst_sync.meta_reg``, which the stage did not yet time as a shifted
-input. ``rst_n`` now joins the mesh and scan inputs, and both rounds ran again.
+input. ``rst_n`` now joins the mesh and scan inputs, and both rounds ran again:
+
+.. code-block:: text
+
+   round   edits                                            route       WNS (ps)  hold (ps)  time
+   1       31 resized, 3 clock repeaters, 221 delay buffers  0 markers    -15.9     -14.7    1,144 s
+   2       5 resized, 51 delay buffers                       0 markers     +6.0      +4.4      790 s
+
+Sign-off
+--------
+
+``signoff run signoff/cluster.toml --record`` on this build:
+
+.. code-block:: text
+
+   mode   corner   setup WNS (ps)   hold WNS (ps)
+   func   SS           +8.2             +4.5
+   func   FF         +146.6             +1.1
+   shift  SS       +3,485.1             +4.5
+   shift  FF       +4,246.1             +1.1
+
+The worst setup path runs from ``mesh_n_rx_data[19]`` into its N-link input register, and the
+worst hold path from ``u_pe_4`` into ``u_router.g_input[8].u_input.in_flit[31]_reg``. Clock slew
+and the port registers' spread about the mean arrival pass.
+
+Own checks on this build
+------------------------
+
+.. code-block:: text
+
+   check                 result
+   layout-targets        PASS: PE 52.93% at placement, channels 11.664 um, SLVT 126 of 301,273 cells (0.04%)
+   abutment              PASS: 568 of 568 pins paired, 440 strap ends meet, 174,199 shape pairs at spacing
+   hop-timing            PASS: setup +465.6 ps at SS (northward, 50 ps), hold +53.1 ps at FF (eastward, 50 ps)
+   scan-shift-sim        PASS: 106 chains flushed over 882 shifts
+   mbist-netlist-sim     PASS: 48 banks pass March C- in 2,566 cycles
+   mbist-fault-sim       PASS: the ring reports PE 4 bank 2 alone
+   flat-timing           FAIL: setup -93.9 ps at SS at mesh_w_tx_data[1], hold -127.6 ps at SS and
+                         -87.3 ps at FF into u_router.g_input[9].u_input.in_flit[2]_reg
+
+Flat timing puts the PEs' registers on ``clk`` at a mean of 493.1 ps at SS against the top's
+608.1 ps, while the top's own timing, which reads the PE's Liberty view with its clock pins as
+lumped loads, balances the two. The flat hold misses are paths from a PE into the router, and
+the flat setup miss is a mesh output timed against the flat mean arrival. This run of flat
+timing also reported that it could not read the top's sign-off figures, since the sign-off was
+still running.

@@ -630,6 +630,72 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 130,058
      - not reported
      - :doc:`2026-12-22-third-pass-flow`
+   * - top on the third pass's flow
+     - top
+     - detailed placement
+     - -44.7
+     - -2,452.5
+     - +40.0
+     - not run
+     - not run
+     - 24,928
+     - 3,570
+     - :doc:`2026-12-22-top-recovery`
+   * - the same
+     - top
+     - global route
+     - -83.9
+     - -23,561.8
+     - +4.4
+     - 0
+     - not run
+     - 27,005
+     - 3,859
+     - :doc:`2026-12-22-top-recovery`
+   * - the same
+     - top
+     - route (detailed)
+     - -96.5
+     - -27,400.9
+     - -26.0
+     - 0
+     - 0 markers
+     - 145,993
+     - not reported
+     - :doc:`2026-12-22-top-recovery`
+   * - the same, ECO with LVT and SLVT swaps
+     - top
+     - ECO (fill, extraction)
+     - -107.5
+     - -291.1
+     - -3.8
+     - 0
+     - 0 markers
+     - 146,507
+     - not reported
+     - :doc:`2026-12-22-top-recovery`
+   * - the same, recovery round one
+     - top
+     - recovery (fill, extraction)
+     - -15.9
+     - -15.9
+     - -14.7
+     - 0
+     - 0 markers
+     - see record
+     - not reported
+     - :doc:`2026-12-22-top-recovery`
+   * - the same, recovery round two
+     - top
+     - recovery (fill, extraction)
+     - +6.0
+     - 0.0
+     - +4.4
+     - 0
+     - 0 markers
+     - see record
+     - not reported
+     - :doc:`2026-12-22-top-recovery`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

@@ -15,11 +15,11 @@ datapath lanes in green, the ingress in blue, the egress in purple and the ring 
 cells whose names synthesis did not keep are grey. The placed top, with the router in red in the
 middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 
-The PE is **signed off**: `signoff run signoff/pe.toml --record` ends **SIGNOFF PASS** with 28 checks
-passed (runs/2026-12-22-closure-second-pass.rst). The top is **not signed off**: its run ends
-**SIGNOFF OPEN** with slack and clocks open, and every other check passes, drc, lvs, ir, routing and
-levels among them. Each open check stands with its figure in `signoff/pending`. `make pictures`
-draws both levels from the placed and the final databases.
+Both levels are **signed off**: `signoff run signoff/pe.toml --record` ends **SIGNOFF PASS** with 28
+checks passed, and `signoff run signoff/cluster.toml --record` ends **SIGNOFF PASS** on the top built
+by `make` from commit f3609df (runs/2026-12-22-top-recovery.rst). The project's own flat timing
+across both levels does not close yet; its rows stand in `signoff/pending`. `make pictures` draws
+both levels from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -34,41 +34,41 @@ grey.
 
 ## Targets and results
 
-Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` (the PE
-built by `make` from commit 07b32cb) and `signoff run signoff/cluster.toml --record` (the top from
-commit 51010a6); stages that later commits left unchanged in behaviour were restamped, not run
-again (runs/2026-12-22-closure-second-pass.rst). `runs/signoff.csv` holds their main figures.
+Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
+`signoff run signoff/cluster.toml --record` on both levels built by `make` on this machine from
+commit f3609df; stages that later commits left unchanged in behaviour were restamped, not run
+again (runs/2026-12-22-top-recovery.rst). `runs/signoff.csv` holds their main figures.
 Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +4.2 ps on the ring outputs in shift | PE sign-off |
-| clock `clk`, top | 1.25 ns (800 MHz) | not met: setup -14.9 ps at SS (33 endpoints, the router's input stages through the switch into the output stages' credit counters), a mesh output -1.2 ps; hold -38.7 ps at SS (a router input register's scan input), -36.0 ps at FF (the N link's inputs, 144 endpoints), -109.4 ps at SS in shift (`ring_rst_n` into its synchroniser) | top sign-off |
-| routing | no violation | PE none after 15 rounds (14.8 min) and in the ECO; top none after 9 rounds (26.2 min) and in the ECO | both sign-off runs |
+| clock `clk`, top | 1.25 ns (800 MHz) | met: setup +8.2 ps at SS (`mesh_n_rx_data[19]` into its N-link input register), hold +1.1 ps at FF (`u_pe_4` into a router input register), +4.5 ps at SS, in every mode | top sign-off |
+| routing | no violation | PE none after the route stage (14.2 min) and in the ECO; top none after the route stage (16.5 min), the ECO and both recovery rounds | both sign-off runs |
 | DRC (ASAP7 deck) | no marker | PE none; top none | both sign-off runs |
 | LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
-| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.48%, VSS 0.46% (review tables DR-30, DR-44) | both sign-off runs |
-| IR drop, both levels added | at most 2% per rail | VDD 0.806%, VSS 0.745% (the top's worst 0.475% and 0.457% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -76.3 ps at SS at `mesh_w_tx_data[19]`; hold -109.7 ps at SS into a router input register's scan input, -98.3 ps at FF into the top's `ring_out_valid_reg`, -180.9 ps at SS in shift; inside the PEs setup +23.2 ps, hold +2.5 ps at FF and -6.5 ps at SS in shift | `make flat-timing` |
-| clock slew | at most 60 ps | PE 54.2 ps at TT; top 61.0 ps at TT on 6 of 3,665 pins | both sign-off runs |
-| top port registers against the mean arrival | within 62.5 ps | up to 74.2 ps (20 of 331 registers, the N link's inputs) | top sign-off |
-| data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 309.4 ps at SS (none over) | both sign-off runs |
+| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.42%, VSS 0.50% (review tables DR-30, DR-44) | both sign-off runs |
+| IR drop, both levels added | at most 2% per rail | VDD 0.753%, VSS 0.788% (the top's worst 0.422% and 0.500% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -93.9 ps at SS at `mesh_w_tx_data[1]` (output budget); hold -127.6 ps at SS and -87.3 ps at FF into a router input register from a PE; inside the PEs setup +23.2 ps, hold +3.3 ps at FF in func and -14.4 ps at FF in shift | `make flat-timing` |
+| clock slew | at most 60 ps | met at both levels | both sign-off runs |
+| top port registers against the mean arrival | within 62.5 ps | met | top sign-off |
+| data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 318.8 ps at SS (none over) | both sign-off runs |
 | RTL comparison | every register proved | passes at both levels; on the placed PE 6,192 of 6,199 registers were proved and the write buffer's seven diagonal age bits decided by random runs, with 600 of 600 bank inputs | both sign-off runs, runs/2026-12-21-pe-rtl-comparison.rst |
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
 | scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, first-pass netlists) | `make scan-capture-sim` |
 | MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring (the sign-off's final netlists) | `make mbist-netlist-sim` |
 | MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (the sign-off's final netlists of this pass) | `make mbist-fault-sim` |
 | status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
-| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +510.9 ps (westward, 50 ps between neighbours), hold worst +7.1 ps at FF (southward, the south cluster's clock 50 ps late) | `make hop-timing` |
-| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,307 shape pairs at the kit's spacing | `make abutment` |
+| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +465.6 ps (northward, 50 ps between neighbours), hold worst +53.1 ps at FF (eastward, 50 ps) | `make hop-timing` |
+| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,199 shape pairs at the kit's spacing | `make abutment` |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload`, both sign-off runs |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
-| PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.2% final | PE stage reports, `make layout-targets` |
+| PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.15% final | PE stage reports, `make layout-targets` |
 | outline | PE at most 21,500 um2, cluster at most 166,000 um2, about 3:2 | PE 155.52 x 138.24 um (21,499 um2); cluster 493.344 x 329.4 um (162,508 um2, 1.498:1) | both sign-off runs (goals) |
 | channels between partitions | at most 12 um | 11.664 um between PEs | `make layout-targets` |
-| SLVT share | at most 28% of cells | 0%: synthesis and repair use LVT and RVT only | `make layout-targets` |
+| SLVT share | at most 28% of cells | 0.04% of the cluster (126 of the top's 27,685 cells, none in the PE) | `make layout-targets` |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | 10, longest 389 | flow/cluster/scan_chains.map |
 | line and branch coverage | at least 90% | 100% at both levels, five points left out with reasons | both sign-off runs, and CI |
@@ -134,23 +134,16 @@ it installs when missing.
 
 Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
 
-- Top timing (review table DR-27). Setup misses by 14.9 ps at SS on 33 endpoints, from the router's
-  input stages through the switch into the output stages' credit counters, every RVT cell on
-  them already swapped to LVT; one mesh output by 1.2 ps. Hold misses by 38.7 ps at SS, by
-  36.0 ps at FF on the N link's input registers, whose clock leaf sees the edge 84 ps after its
-  parent, and by 109.4 ps in shift at `ring_rst_n`. Hold repair in the ECO rerouted 1,021 nets
-  and stopped on a pin without access point, so the top's ECO makes only flavour swaps and
-  targeted edits.
-- Top clocks (DR-27). The N link's input registers lie 74.2 ps from the mean arrival (20 of 331
-  port registers over 62.5 ps), and six ring output registers see 61.0 ps of clock slew at TT
-  behind a repeater on the ring_clk wire. A second driver for that net put their edge 164 ps late
-  and was taken back.
+- The top closes with little margin (setup +8.2 ps, hold +1.1 ps at FF) after a recovery stage
+  that mends, on the extracted database, what the ECO's hold repair broke while it timed its new
+  nets without parasitics (DR-27). The recovery keeps 24 ps of hold behind the mesh and scan
+  inputs and `rst_n` in the flow, since the sign-off's shift mode times them from the mean of both
+  trees and read up to 20.2 ps less than the flow there.
 - The ring's words run up to 400 um from one PE to the next (`u_pe_2` to `u_pe_3`) without a
   repeater. The sign-off does not judge a block's input pins, and a buffer beside `u_pe_3` read
   1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
 - Flat timing and the skew between the levels (rows `flat_timing` and `skew_insertion` in
-  `signoff/pending`) with the figures above; `ring_clk` reaches the top's ring registers 150 to
-  290 ps after the PEs'.
+  `signoff/pending`) with the figures above.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
@@ -167,11 +160,8 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
   check is N/A for the kit.
-- The third pass's flow changes for the top (registers kept by the spine, `ring_clk` tapped like
-  `clk`, the reset inputs' shift hold in repair, SLVT on the last setup misses, hold repair in the
-  ECO with a retry on a pin without access point) are committed but have not yet run past
-  placement; the figures above are the second pass's (runs/2026-12-22-third-pass-flow.rst).
 - The PE's timing view carries its clock pins as lumped loads, so the top's timing puts the PEs'
   registers 65 to 90 ps later than flat timing does; a PE-to-top path can pass hold in the
   sign-off and miss it flat (runs/2026-12-22-third-pass-flow.rst).
-- Release 1.0 waits for the top's sign-off.
+- Release 1.0 (`signoff run --release` on both levels from a clean checkout, release notes) is not
+  yet made.
