@@ -142,6 +142,7 @@ Own checks on this build
    scan-shift-sim        PASS: 106 chains flushed over 882 shifts
    mbist-netlist-sim     PASS: 48 banks pass March C- in 2,566 cycles
    mbist-fault-sim       PASS: the ring reports PE 4 bank 2 alone
+   scan-capture-sim      PASS: 8 patterns on 106 chains, 0 of 332,992 bits differ from the placed netlists
    flat-timing           FAIL: setup -93.9 ps at SS at mesh_w_tx_data[1], hold -127.6 ps at SS and
                          -87.3 ps at FF into u_router.g_input[9].u_input.in_flit[2]_reg
 

@@ -56,7 +56,7 @@ typical-only bank macro.
 | data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 318.8 ps at SS (none over) | both sign-off runs |
 | RTL comparison | every register proved | passes at both levels; on the placed PE 6,192 of 6,199 registers were proved and the write buffer's seven diagonal age bits decided by random runs, with 600 of 600 bank inputs | both sign-off runs, runs/2026-12-21-pe-rtl-comparison.rst |
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
-| scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, first-pass netlists) | `make scan-capture-sim` |
+| scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, the sign-off's final netlists of this build against its placed netlists) | `make scan-capture-sim` |
 | MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring (the sign-off's final netlists) | `make mbist-netlist-sim` |
 | MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (the sign-off's final netlists of this pass) | `make mbist-fault-sim` |
 | status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
@@ -154,7 +154,6 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - No sign-off mode times scan capture (DR-40); the capture comparison runs at zero delay.
 - The mesh budget of the specification does not predict the hop between clusters, and no skew
   limit between neighbours' clocks is stated (DR-39).
-- The scan capture figure is from the first pass's netlists.
 - The sign-off's DRC runs on a random share of the windows.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
