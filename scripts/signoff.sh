@@ -28,9 +28,11 @@ verdict() {
 }
 
 # SIGN-OFF COMMAND
-# The top's check 'levels' reads the PE's run, so the PE goes first.
-run signoff-pe verdict build/signoff-log/signoff-pe.out signoff/pe.toml ${RECORD:+--record}
-run signoff-cluster verdict build/signoff-log/signoff-cluster.out signoff/cluster.toml ${RECORD:+--record}
+# The top's check 'levels' reads the PE's run, so the PE goes first. RECORD=1 renews
+# runs/signoff.csv; RELEASE=1 runs the release bars, under which nothing may be open.
+flags=(${RECORD:+--record} ${RELEASE:+--release})
+run signoff-pe verdict build/signoff-log/signoff-pe.out signoff/pe.toml "${flags[@]}"
+run signoff-cluster verdict build/signoff-log/signoff-cluster.out signoff/cluster.toml "${flags[@]}"
 
 # OWN CHECKS
 for target in flat-timing scan-shift-sim mbist-netlist-sim layout-targets ir-sum four-state; do
