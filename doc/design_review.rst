@@ -428,3 +428,14 @@ its result.
        the top's M8 pairs repeat every 5.5 um (M9 every 10 um). The routed top redrawn so read
        0.42% and 0.44%.
      - ``runs/2026-12-22-closure-second-pass.rst``; top sign-off (ir)
+   * - DR-45
+     - The project's flat timing read the top's SPEF and each PE's SPEF on their own. The timer
+       keeps one network per flat net, found from the top's side, so the 911 nets across a PE's
+       edge had no wire beyond the PE's pin: the edge reached ``u_pe_5``'s first clock buffer when
+       it left the tap buffer, 63 ps early, and the check let such loads pass.
+     - high
+     - Fixed in the check: the networks are joined into one per net (``scripts/spef_stitch.py``),
+       and a load left without a wire fails it. On the build from commit f3609df the worst flat
+       setup went from -93.9 to -49.5 ps and hold from -127.6 to -25.4 ps; what is left comes
+       from the clock balance between the levels (rows ``flat_timing`` and ``skew_insertion``).
+     - ``runs/2026-12-22-flat-timing-joined.rst``

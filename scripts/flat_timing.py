@@ -75,6 +75,20 @@ def worst_endpoint(figures, check):
     return figures[f"{check}_{level}_endpoint"]
 
 
+def joined_nets(out, corner):
+    """The count of nets joined across a PE's edge, from the joining script's log."""
+    path = os.path.join(out, f"joined_{corner}.log")
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if line.startswith("spef_stitch:") and len(words) > 5 and words[2:5] == ["nets", "joined", "with"]:
+                    return f"{words[1]} nets joined across a PE edge"
+    except OSError:
+        pass
+    return "no joined parasitics"
+
+
 def close_report(name, folder, lines, failures, say):
     """Ends the report with its failures and verdict, writes it as summary.rpt and gives the exit status."""
     say()
@@ -149,8 +163,8 @@ def main():
                 f"| {slack_ps(levels['PE'], 'setup', mode, corner)} / {slack_ps(levels['PE'], 'hold', mode, corner)} "
                 f"| {figures.get('setup_top_ps', '-')} / {figures.get('hold_top_ps', '-')} "
                 f"| {slack_ps(levels['top'], 'setup', mode, corner)} / {slack_ps(levels['top'], 'hold', mode, corner)} |")
-            notes.append(f"{label}: libraries {figures.get('vts', '-')}, {figures.get('crossing_drivers', '-')} drivers "
-                         f"on nets across a PE edge, {figures.get('unannotated', '-')} drivers without parasitics, "
+            notes.append(f"{label}: libraries {figures.get('vts', '-')}, {joined_nets(options.out, corner)}, "
+                         f"{figures.get('unannotated', '-')} drivers without parasitics, "
                          f"{figures.get('floating_drivers', '-')} drivers without a load, "
                          f"{figures.get('unclocked', '-')} clock pins without a clock")
             for check in ("setup", "hold"):

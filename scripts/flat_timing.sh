@@ -18,10 +18,14 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 
+# JOINED PARASITICS
+source scripts/join_parasitics.sh
+join_parasitics "$cluster_out" "$pe_out" "$out" $corners || exit 1
+
 session() {
     local folder=$out/$1_$2
     mkdir -p "$folder"
-    MODE=$1 CORNER=$2 PE_OUT=$pe_out CLUSTER_OUT=$cluster_out OUT=$folder \
+    MODE=$1 CORNER=$2 PE_OUT=$pe_out CLUSTER_OUT=$cluster_out OUT=$folder JOINED=$out/joined_$2.spef \
         sta -no_init -exit -threads 1 scripts/flat_timing.tcl > "$folder/sta.log" 2>&1
     echo $? > "$folder/status"
     grep "^FAIL" "$folder/sta.log" | sed "s|^|$1 $2: |"

@@ -25,23 +25,26 @@ proc run_session {} {
   dict set results vts $vts
 
   # PARASITICS
+  # Each PE's own networks under its instance, then the top's SPEF with every net across a PE's
+  # edge joined to the PE's network on that port: the timer keeps one network for a net, found
+  # from the top's side, and that one must reach the loads inside the PE.
   step parasitics
-  set top_spef $cluster_out/parasitics/$corner.spef
+  set joined_spef $::env(JOINED)
   set pe_spef $pe_out/parasitics/$corner.spef
   set complete 1
-  foreach spef [list $top_spef $pe_spef] {
+  foreach spef [list $joined_spef $pe_spef] {
     if {![file exists $spef]} {
       fail "no parasitics $spef"
       set complete 0
     }
   }
-  if {[file exists $top_spef]} {
-    read_parasitics $top_spef
-  }
   if {[file exists $pe_spef]} {
     foreach name $partitions {
       read_parasitics $pe_spef $name
     }
+  }
+  if {[file exists $joined_spef]} {
+    read_parasitics $joined_spef
   }
 
   # CONSTRAINTS
@@ -57,13 +60,14 @@ proc run_session {} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$::kit_sram]
 
   # The SDC's port loads are timed wrongly until the top's parasitics are read again.
-  if {[file exists $top_spef]} {
-    read_parasitics $top_spef
+  if {[file exists $joined_spef]} {
+    read_parasitics $joined_spef
   }
 
   # ANNOTATION
+  # With the networks joined, a driver whose loads across a PE's edge have no wire fails too.
   step annotation
-  set results [dict merge $results [check_annotation $out/annotation.rpt $partitions $complete]]
+  set results [dict merge $results [check_annotation $out/annotation.rpt $partitions $complete 1]]
 
   # SLACK
   step slack

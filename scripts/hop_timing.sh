@@ -30,6 +30,13 @@ for pair in $pairs; do
     fi
 done
 
+# JOINED PARASITICS
+# Each copy's nets across its PEs' edges carry the PEs' networks. The links between the two copies
+# are not joined: a link's network is the sending copy's or the receiving copy's, whichever the
+# timer keeps, and the other copy's wire on it is left out.
+source scripts/join_parasitics.sh
+join_parasitics "$cluster_out" "$pe_out" "$out" $corners || exit 1
+
 # VIEWS
 # The compressed Liberty files are unpacked once here, not by two sessions at the same time.
 if ! UNPACK="$corners" sta -no_init -exit -threads 1 scripts/flat_timing.tcl > "$out/unpack.log" 2>&1; then
@@ -43,7 +50,7 @@ session() {
     [[ $2 == SS ]] && checks="setup hold"
     mkdir -p "$folder"
     PAIR=$1 CORNER=$2 CHECKS=$checks SKEWS=$skews PE_OUT=$pe_out CLUSTER_OUT=$cluster_out \
-        NETLIST=$out/hop_$1.v OUT=$folder \
+        NETLIST=$out/hop_$1.v OUT=$folder JOINED=$out/joined_$2.spef \
         sta -no_init -exit -threads 1 scripts/hop_timing.tcl > "$folder/sta.log" 2>&1
     echo $? > "$folder/status"
     grep "^FAIL" "$folder/sta.log" | sed "s|^|$1 $2: |"

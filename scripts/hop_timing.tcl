@@ -102,7 +102,7 @@ proc run_session {} {
 
   # PARASITICS PRESENT
   # Checked before the views are read, since a session takes minutes.
-  set top_spef $cluster_out/parasitics/$corner.spef
+  set top_spef $::env(JOINED)
   set pe_spef $pe_out/parasitics/$corner.spef
   foreach spef [list $top_spef $pe_spef] {
     if {![file exists $spef]} {
@@ -138,9 +138,10 @@ proc run_session {} {
   }
 
   # PARASITICS
-  # Every copy of either level gets its own extracted network.
+  # Every copy of either level gets its own extracted network: the PEs' first, then each cluster's
+  # with its nets across the PEs' edges joined to the PEs' networks.
   step parasitics
-  foreach instance $instances {
+  foreach instance [lsort -command {apply {{a b} {expr {[string match */* $b] - [string match */* $a]}}}} $instances] {
     if {[string match */* $instance]} {
       read_parasitics $pe_spef $instance
     } else {

@@ -94,7 +94,9 @@ proc level_of {name instances} {
 # A net that crosses an instance's edge has a network on each side, which the delay calculator
 # joins, but the report counts its driver as partly annotated. Only loads on the driver's side of
 # the edge count here. The other side is held by that level's own parasitics check.
-proc check_annotation {report instances complete} {
+# With joined set, the networks of nets across an instance's edge were joined into one, so a
+# driver with any load left out fails; without it, loads across an edge may lack a wire.
+proc check_annotation {report instances complete {joined 0}} {
   if {$complete} {
     report_parasitic_annotation -report_unannotated > $report
   } else {
@@ -117,7 +119,7 @@ proc check_annotation {report instances complete} {
       set section part
       dict set counted part $count
     } elseif {[regexp {^  (\S+)} $line -> load]} {
-      if {$section eq "part" && [level_of $load $instances] eq [level_of $driver $instances]} {
+      if {$section eq "part" && ($joined || [level_of $load $instances] eq [level_of $driver $instances])} {
         dict set partial $driver 1
       }
     } elseif {[regexp {^ (\S+)} $line -> pin]} {
@@ -158,7 +160,9 @@ proc check_annotation {report instances complete} {
     if {[llength $loaded]} {
       fail "[llength $loaded] drivers have no parasitics, such as [lindex $loaded 0] (list in $report)"
     }
-    if {[dict size $partial]} {
+    if {[dict size $partial] && $joined} {
+      fail "[dict size $partial] drivers have loads without parasitics, such as [lindex [dict keys $partial] 0] (list in $report)"
+    } elseif {[dict size $partial]} {
       fail "[dict size $partial] drivers have loads without parasitics on their own side of an instance edge, such as [lindex [dict keys $partial] 0] (list in $report)"
     }
   }

@@ -1,18 +1,7 @@
 # expect: drivers have no parasitics
 # The PE's slow-corner parasitics without the section of the first net that has a driver and a load.
 set -eu
-test -f "$PE_OUT/parasitics/SS.spef"
-mkdir -p "$CASE_DIR/pe/parasitics" "$CASE_DIR/cluster"
-for entry in "$CLUSTER_OUT"/*; do
-    ln -s "$(realpath "$entry")" "$CASE_DIR/cluster/"
-done
-for entry in "$PE_OUT"/*; do
-    [[ $(basename "$entry") == parasitics ]] || ln -s "$(realpath "$entry")" "$CASE_DIR/pe/"
-done
-for spef in "$PE_OUT"/parasitics/*.spef; do
-    ln -s "$(realpath "$spef")" "$CASE_DIR/pe/parasitics/"
-done
-rm "$CASE_DIR/pe/parasitics/SS.spef"
+source tests/cases/flat_case_links.sh
 awk '
     /^\*D_NET/ { inside = 1; section = ""; driven = 0; loaded = 0 }
     inside {

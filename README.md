@@ -50,7 +50,7 @@ typical-only bank macro.
 | LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
 | static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.42%, VSS 0.50% (review tables DR-30, DR-44) | both sign-off runs |
 | IR drop, both levels added | at most 2% per rail | VDD 0.753%, VSS 0.788% (the top's worst 0.422% and 0.500% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -93.9 ps at SS at `mesh_w_tx_data[1]` (output budget); hold -127.6 ps at SS and -87.3 ps at FF into a router input register from a PE; inside the PEs setup +23.2 ps, hold +3.3 ps at FF in func and -14.4 ps at FF in shift | `make flat-timing` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -49.5 ps at SS at `mesh_w_tx_data[1]` (output budget, counted from the mean arrival over both levels); hold -25.4 ps at SS (-36.6 ps in shift) into a W-link input register, -6.1 ps at FF into a router input register from a PE; inside the PEs setup +20.5 ps, hold -1.3 ps at FF (runs/2026-12-22-flat-timing-joined.rst) | `make flat-timing` |
 | clock slew | at most 60 ps | met at both levels | both sign-off runs |
 | top port registers against the mean arrival | within 62.5 ps | met | top sign-off |
 | data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 318.8 ps at SS (none over) | both sign-off runs |
@@ -159,8 +159,11 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
   `runs/2026-12-20-mutants.rst`.
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
   check is N/A for the kit.
-- The PE's timing view carries its clock pins as lumped loads, so the top's timing puts the PEs'
-  registers 65 to 90 ps later than flat timing does; a PE-to-top path can pass hold in the
-  sign-off and miss it flat (runs/2026-12-22-third-pass-flow.rst).
+- Flat timing read the top's and the PEs' SPEF on their own, so a net across a PE's edge had no
+  wire beyond the PE's pin; it now joins them (`scripts/spef_stitch.py`, review table DR-45). What
+  it still finds: the levels are balanced before routing, the top's registers see the edge 36 to
+  97 ps after the PEs' once routed, and the PE's view gives its insertion for a sharp edge at its
+  pin, 28 to 47 ps less than behind the slow edges of the top's tap wires
+  (runs/2026-12-22-flat-timing-joined.rst).
 - Release 1.0 (`signoff run --release` on both levels from a clean checkout, release notes) is not
   yet made.
