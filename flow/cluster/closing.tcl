@@ -82,6 +82,15 @@ set displacement {-max_displacement {80 80}}
 # CLOCK BALANCE REPORT
 source [file dirname [info script]]/balance.tcl
 
+# CLOCK EDGES AT THE PEs' PINS AND THE REGISTER TREE'S DELAY (flow/stages/balance.tcl, recover.tcl)
+# A stage between the ECO and the recovery puts a repeater beside each PE clock pin whose edge is
+# slower than 58 ps at SS (the sign-off's 60 ps at TT, with the margin of recover_clock_slew), and
+# the first recovery round takes out the delay chain's buffers of both clocks while the top's
+# registers see the edge more than half a buffer after the PEs' registers.
+set balance_pin_slew 58.0
+set recover_source balance
+set recover_register_tree {clk ring_clk}
+
 # SETUP RECOVERY AND SHIFT INPUT HOLD (flow/stages/recover.tcl)
 # Setup is recovered to 10 ps over the flow's own figure: on the third pass's top the sign-off read
 # 4.7 ps less at a mesh output. Hold is mended to 4 ps, where the flow and the sign-off agreed

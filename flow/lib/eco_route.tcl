@@ -3,6 +3,35 @@
 # placed ones; the edits follow; eco_finish lets only new and resized cells move, takes the wires
 # off every net whose pins changed or moved, and lets the router patch them in, then fills,
 # writes the stage's database and extracts it.
+# THE ROUTED DATABASE
+# A stage after the ECO reads the ECO's views of the blocks (eco_slow and eco_fast, or the tree's),
+# the SLVT views with them where the level reads them (read after the database, they stopped a
+# stage on an assertion in the timing graph), then a routed stage's database and its SPEF.
+proc read_routed_stage {stage} {
+  global eco_slow eco_fast extra_slow extra_fast route_end_iter eco_end_iter build repair_sdc vts \
+    signal_layers clock_layers route_adjustment
+  if {![info exists eco_slow]} {
+    set eco_slow $extra_slow
+    set eco_fast $extra_fast
+  }
+  if {![info exists route_end_iter]} {
+    set route_end_iter 64
+  }
+  if {![info exists eco_end_iter]} {
+    set eco_end_iter $route_end_iter
+  }
+  set slow $eco_slow
+  set fast $eco_fast
+  if {[llength [info procs read_slvt_views]]} {
+    set slow [concat $slow [kit_cell_libs SS SLVT]]
+    set fast [concat $fast [kit_cell_libs FF SLVT]]
+  }
+  read_clocked_stage $build/$stage.odb $repair_sdc $vts $slow $fast
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  read_spef $build/$stage.spef
+}
+
 proc eco_begin {} {
   remove_fillers
   set block [ord::get_db_block]

@@ -39,36 +39,117 @@ if {![info exists recover_port_hold]} {
 if {![info exists recover_clk_inputs]} {
   set recover_clk_inputs {}
 }
-if {![info exists eco_slow]} {
-  set eco_slow $extra_slow
-  set eco_fast $extra_fast
-}
-if {![info exists route_end_iter]} {
-  set route_end_iter 64
-}
-if {![info exists eco_end_iter]} {
-  set eco_end_iter $route_end_iter
-}
-# A level whose ECO puts cells into SLVT (read_slvt_views) reads their views with the others, before
-# the database: read after it, they stopped this stage on an assertion in the timing graph.
-if {[llength [info procs read_slvt_views]]} {
-  set eco_slow [concat $eco_slow [kit_cell_libs SS SLVT]]
-  set eco_fast [concat $eco_fast [kit_cell_libs FF SLVT]]
-}
 # A second round reads the first's database (RECOVER_FROM) and writes its own (RECOVER_TO): the
 # first round's new nets had no parasitics while it chose its edits. On the third pass's top a clock
 # repeater put six ring output registers' edge 21 ps later, for -14.7 ps of hold once extracted,
 # and two delay buffers behind a 34 fF N-link wire took its setup to -15.9 ps.
-set from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : "eco"}]
+# A level may run a stage between the ECO and the first round (recover_source).
+if {![info exists recover_source]} {
+  set recover_source eco
+}
+set from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : $recover_source}]
 set to [expr {[info exists ::env(RECOVER_TO)] ? $::env(RECOVER_TO) : "recover"}]
-read_clocked_stage $build/$from.odb $repair_sdc $vts $eco_slow $eco_fast
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-read_spef $build/$from.spef
+read_routed_stage $from
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "recover: %s setup %.1f ps, hold %.1f ps" $from $setup_before $hold_before]
+
+# REGISTER TREE DELAY
+# The tree stage puts delay buffers between a clock's root and the top's register tree until the
+# top's registers see the edge within 20 ps of the latest PE's (delay_register_tree in
+# flow/cluster/balance.tcl), on placement parasitics and the PE's views from its clock tree. On the
+# build from commit f3609df the top's registers then saw clk 608.1 ps after the edge at SS and the
+# PEs' 511.0 to 572.5 ps in flat timing, and the output budgets, which count from the mean arrival
+# over both levels there, read -49.5 ps. A level that names clocks in recover_register_tree gets
+# the chain's buffers taken out here, on the routed and extracted database, while the top's mean
+# arrival stands more than half a buffer's delay after the PEs' mean (each PE's pin arrival plus the
+# insertion of its final view, eco_pe_latency). Only a buffer whose output drives one other buffer
+# of the chain alone is taken out: the chain's last buffer keeps the tree's root.
+proc chain_buffers {clock} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^clock_delay_${clock}_(\\d+)\$" [$inst getName] -> index]} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1 || ![string match clock_delay_${clock}_* [[[lindex $sinks 0] getInst] getName]]} continue
+    set name [$inst getName]
+    set delay {}
+    foreach pin {A Y} {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/$pin] vertices] 0] rise]
+      lappend delay [sta::time_sta_ui [dict get $arrivals $clock slow]]
+    }
+    lappend chain [list $index $name [expr {[lindex $delay 1] - [lindex $delay 0]}]]
+  }
+  return [lsort -integer -index 0 $chain]
+}
+
+proc remove_chain_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $sinks {
+    $iterm connect $input
+  }
+  # The net now ends at the next buffer of the chain and is routed again.
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+set chain_removals {}
+if {[info exists recover_register_tree]} {
+  set handle [open $eco_pe_latency]
+  set inside [read $handle]
+  close $handle
+  foreach clock $recover_register_tree {
+    set top [mean_clock_arrival $clock slow]
+    set blocks {}
+    foreach {index name} [pe_instances] {
+      set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/$clock] vertices] 0] rise]
+      lappend blocks [expr {[sta::time_sta_ui [dict get $arrivals $clock slow]] + [dict get $inside $clock]}]
+    }
+    set pe_mean [expr {[tcl::mathop::+ {*}$blocks] / [llength $blocks]}]
+    set late [expr {$top - $pe_mean}]
+    set taken 0.0
+    set names {}
+    foreach entry [chain_buffers $clock] {
+      lassign $entry index name delay
+      if {$late - $taken <= $delay / 2.0} break
+      lappend names $name
+      set taken [expr {$taken + $delay}]
+    }
+    puts [format "recover: %s top registers %.1f ps, PEs' registers %.1f ps (mean), %d chain buffers out (%.1f ps)" \
+      $clock $top $pe_mean [llength $names] $taken]
+    lappend chain_removals {*}$names
+  }
+}
+# The removals come first, so that the paths and hold below are read with them.
+if {[llength $chain_removals]} {
+  eco_begin
+  foreach name $chain_removals {
+    remove_chain_buffer $name
+  }
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "recover: %d chain buffers out, setup %.1f ps, hold %.1f ps" [llength $chain_removals] \
+    $setup_before $hold_before]
+}
 
 # CLOCK SLEW
 # A clock net whose register pins see more than recover_clock_slew ps at SS gets a repeater of its
@@ -110,11 +191,14 @@ if {$setup_before < $recover_margin} {
 }
 
 set db [ord::get_db]
-set kept 0
+set kept [llength $chain_removals]
 set hold_target [expr {max($recover_hold, $recover_port_hold)}]
-if {[dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_target} {
-  eco_begin
+if {[llength $chain_removals] || [dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_target} {
+  if {![llength $chain_removals]} {
+    eco_begin
+  }
   set block [ord::get_db_block]
+
   set repeaters 0
   dict for {name net} $slow_clocks {
     set driver [[sta::sta_to_db_net $net] getFirstOutput]
