@@ -439,3 +439,15 @@ its result.
        setup went from -93.9 to -49.5 ps and hold from -127.6 to -25.4 ps; what is left comes
        from the clock balance between the levels (rows ``flat_timing`` and ``skew_insertion``).
      - ``runs/2026-12-22-flat-timing-joined.rst``
+   * - DR-46
+     - The levels were balanced before routing. Once routed, flat timing found the top's registers
+       seeing ``clk`` 36 to 97 ps after the PEs' (means 608.1 ps against 511.0 to 572.5 ps at SS),
+       the edges at the PEs' clock pins at 42 to 174 ps of slew, and the PE's view, whose insertion
+       holds for a sharp edge at its pin, 28 to 47 ps short behind them.
+     - high
+     - Fixed in the flow: repeaters beside the PEs' slow clock pins on the routed top
+       (``flow/stages/balance.tcl``), and the register tree's delay buffers taken out on the
+       extracted database until the levels meet. Flat timing then read the levels at 555.9 and
+       563.7 ps, setup +9.3 ps and hold +11.2 ps at SS; hold at FF still misses by 3.7 ps at a ring
+       output register and by 10.5 ps in ``shift`` inside ``u_pe_5`` (row ``flat_timing``).
+     - ``runs/2026-12-23-top-clock-balance.rst``

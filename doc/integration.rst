@@ -154,19 +154,20 @@ checked against it.
 
 The PE's LEF gives each of its M5 supply straps in abutting pieces of about 5 um, so that a drop
 analysis at the chip spreads each PE's 38.9 mW along its straps; with one shape per strap the
-analysis draws a block's current from the middle of each shape. With this model the rebuilt top
-drops 0.48% on VDD and 0.46% on VSS at SS, and the PE 0.33% and 0.29% inside. Added, the two
-levels come to VDD 0.806% and VSS 0.745%, against 2% (``signoff run --record`` on both levels and
-``make ir-sum``, run record *Closure, second pass*).
+analysis draws a block's current from the middle of each shape. With this model the release's top
+drops 0.40% on VDD and 0.48% on VSS at SS, and the PE 0.33% and 0.29% inside. Added, the two
+levels come to VDD 0.735% and VSS 0.772%, against 2% (the release's sign-off runs and
+``make ir-sum``, run record *Top clock balance on the routed database*).
 
 Clocks
 ------
 
 ``clk`` (1.25 ns), ``ring_clk`` (10 ns, asynchronous to ``clk``) and ``scan_clk`` (10 ns) enter as
 M7 area pins at the spine's centre. The cluster's clock muxes pass ``scan_clk`` to both trees when
-``scan_mode`` is 1. The six PEs' ``clk`` pins are fed from the root after the top's tree, each by a
-tap buffer of its own with repeaters, and the top's tree is delayed only until the latest PE meets
-it.
+``scan_mode`` is 1. The six PEs' ``clk`` and ``ring_clk`` pins are fed from the root after the top's
+tree, each by a tap buffer of its own, with a repeater beside each pin whose edge was slower than
+58 ps at SS. The top's register tree sits behind a chain of delay buffers, which the flow shortens
+on the routed database until the top's registers and the PEs' see the edge together.
 
 The mesh links are timed as one-cycle paths from one cluster's router to the next, with 435 ps of
 each cycle inside each cluster. The skew between the ``clk`` pins of two neighbours therefore comes
@@ -177,13 +178,15 @@ The insertion delay of the rebuilt top's timing views (``make integration-tables
 
 .. include:: integration_clocks.rst
 
-The views were written in functional mode, so ``scan_clk`` has none. At every corner their
-``min_clock_tree_path`` for ``clk`` lies above the ``max_clock_tree_path``, which a tree cannot give,
-so the figures of the flat run are the ones to plan with. On the rebuilt levels at SS in ``func``,
-``clk`` reaches the top's registers 570.6 to 690.8 ps after the pin and the PEs' registers 488.2 to
-710.7 ps after it. ``ring_clk`` reaches the top's ring registers 587.0 to 722.1 ps after the pin and
-the PEs' 437.6 to 482.3 ps, so it is not balanced (``scripts/flat_timing.sh`` on the sign-off
-folders of both levels, run record *Closure pass: floorplans, repair and clocks of both levels*).
+The views were written in functional mode, so ``scan_clk`` has none. At FF their
+``min_clock_tree_path`` for ``clk`` lies above the ``max_clock_tree_path`` (250.7 against 157.6 ps
+on the rising edge), which a tree cannot give, so the figures of the flat run are the ones to plan
+with. On the release's levels at SS in ``func``,
+``clk`` reaches the top's registers 516.4 to 591.5 ps after the pin (mean 555.9 ps) and the PEs'
+registers 503.6 to 624.0 ps after it (mean 563.7 ps). ``ring_clk`` reaches the top's ring registers
+438.4 to 615.3 ps after the pin (mean 460.0 ps; the ring output registers are the late ones) and
+the PEs' 442.4 to 491.9 ps (``scripts/flat_timing.sh`` on the sign-off folders of both levels, run
+record *Top clock balance on the routed database*).
 
 Resets and modes
 ----------------
@@ -320,10 +323,9 @@ MBIST and scan ports on ``clk`` and 5,000 ps at its ring ports on ``ring_clk``.
 Known limits
 ------------
 
-The PE's sign-off run ends SIGNOFF PASS and the top's SIGNOFF OPEN. The figures are those of
-``signoff run signoff/pe.toml --record`` and ``signoff run signoff/cluster.toml --record`` and of
-the project's own checks on the same databases (run record *Closure, second pass*). The ECOs make
-flavour swaps and targeted edits only; hold at the top is not repaired after routing.
+Both sign-off runs end SIGNOFF PASS with the release bars (release notes, ``doc/release-1.0.rst``).
+The figures are those of the release run and of the project's own checks on the same databases
+(run record *Top clock balance on the routed database*).
 
 .. list-table::
    :header-rows: 1
@@ -333,30 +335,31 @@ flavour swaps and targeted edits only; hold at the top is not repaired after rou
      - top
    * - setup at SS
      - +23.2 ps
-     - -14.9 ps (33 endpoints), one mesh output -1.2 ps against the 815 ps budget
+     - +9.8 ps (``mesh_w_tx_data[1]`` against its 815 ps budget)
    * - hold
-     - +4.9 ps at FF
-     - -38.7 ps at SS, -36.0 ps at FF (the N link's inputs), -109.4 ps at SS in ``shift``
+     - +4.9 ps at FF, +4.2 ps on the ring outputs in ``shift``
+     - +3.7 ps at FF (``u_pe_5`` into a ring output register), +18.6 ps at SS
    * - routing, LVS, DRC
      - pass
      - pass
    * - static IR drop
      - VDD 0.33%, VSS 0.29%
-     - VDD 0.48%, VSS 0.46%
+     - VDD 0.40%, VSS 0.48%
    * - clocks
-     - pass (clock slew 54.2 ps)
-     - port registers up to 74.2 ps from the mean arrival against 62.5 ps, clock slew 61.0 ps
-       against 60 ps
+     - pass
+     - pass: port registers within 24.2 ps of the mean arrival on ``clk``, clock slew 54.1 ps at TT
 
-- Flat timing across both levels (``make flat-timing``) misses setup by 76.3 ps at SS (a mesh
-  output against its budget) and hold by 109.7 ps at SS, 98.3 ps at FF and 180.9 ps in ``shift``.
-- The IR drop of both levels added (``make ir-sum``) is VDD 0.806% and VSS 0.745%, within 2%.
-- Between abutted clusters (``make hop-timing``) setup closes with the worst hop at +510.9 ps, and
-  hold at FF with 7.1 ps to spare when the south cluster's clock is 50 ps late. The specification
+- Flat timing across both levels (``make flat-timing``) closes setup (+9.3 ps at SS) and misses
+  hold by 3.7 ps at FF at ``ring_out_data[10]_reg``, whose clock leaf carries two clock repeaters
+  of the recovery rounds, and by 10.5 ps at FF in ``shift`` inside ``u_pe_5``, from a ``ring_clk``
+  register into a ``clk`` register: under ``scan_clk`` both PE trees carry one clock, and the top
+  delivers that PE's ``clk`` pin about 27 ps after its ``ring_clk`` pin.
+- The IR drop of both levels added (``make ir-sum``) is VDD 0.735% and VSS 0.772%, within 2%.
+- Between abutted clusters (``make hop-timing``) setup closes with the worst hop at +487.5 ps, and
+  hold at FF with 50.3 ps to spare when the east cluster's clock is 50 ps late. The specification
   gives no skew limit between neighbours.
 - The ring's words from one PE to the next run up to 400 um without a repeater; the PE's input
   sees a slow edge there, which the sign-off does not judge on a block's pin.
-- ``ring_clk`` is not balanced between the top and the PEs (section "Clocks").
 - The top's abstract has no ``scan_clk`` arc.
 - No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS

@@ -67,3 +67,38 @@ passed (the PE's run of the build from commit f3609df stands, its layout unchang
    clk port registers, SS      -                       24.2 ps from the mean (at most 62.5)
    data slew, SS               318.8 ps                305.8 ps (at most 320)
    IR drop, top                VDD 0.42%, VSS 0.50%    VDD 0.40%, VSS 0.48%
+
+Release run and own checks
+--------------------------
+
+``make signoff RELEASE=1`` in a clean clone of commit da10171, whose build folder held this build,
+found every stage up to date and ran (3,759 s): ``signoff run signoff/pe.toml --release`` SIGNOFF
+PASS (29 passed), ``signoff run signoff/cluster.toml --release`` SIGNOFF PASS (31 passed, figures
+as above), then the own checks:
+
+.. code-block:: text
+
+   flat-timing          FAILED   setup +9.3 ps at SS; hold -3.7 ps at FF at ring_out_data[10]_reg
+                                 (func, mbist), -10.5 ps at FF in shift at u_pe_5/cfg_addr[3]_reg
+   scan-shift-sim       passed   106 chains over 882 shifts
+   mbist-netlist-sim    passed   48 banks, 2,566 cycles
+   layout-targets       passed   SLVT 126 of 301,259 cells (0.04%)
+   ir-sum               passed   VDD 0.735%, VSS 0.772%
+   four-state           passed
+
+On the same databases, outside the release run: ``make scan-capture-sim`` 0 of 332,992 bits differ
+over 8 patterns; ``make mbist-fault-sim`` PE 4 bank 2 fails alone; ``make abutment`` 568 of 568
+pins paired, 440 strap ends meet; ``make hop-timing`` setup +487.5 ps, hold +50.3 ps at FF.
+
+Flat timing, at SS in func: ``clk`` at the top's registers 516.4 to 591.5 ps (mean 555.9), at the
+PEs' 503.6 to 624.0 ps (mean 563.7), against 608.1 and 541.4 ps before. The two hold misses left:
+
+- ``ring_out_data[10]_reg`` takes its clock through both clock repeaters that the recovery rounds
+  put on the ring route table's leaf (``recover_clock_*``), and two wire repeaters after them, at
+  364.6 ps at FF against 238.2 ps at ``u_pe_5``'s launching register. The top's own timing, with
+  the PE's view, reads +3.7 ps on that path.
+- In ``shift``, ``scan_clk`` runs on both of ``u_pe_5``'s trees. The top's ``clk`` tap for that PE
+  drives 150 um of wire into the repeater beside the pin (93 ps at FF), and its ``ring_clk`` pin
+  gets the edge about 27 ps sooner, so the PE's path from ``u_ring.cross_addr[3]_reg`` into
+  ``cfg_addr[3]_reg`` reads -10.5 ps at FF. The PE alone reads +4.2 ps in shift; the top's timing
+  does not see inside the PE.

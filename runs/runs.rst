@@ -696,6 +696,28 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - see record
      - not reported
      - :doc:`2026-12-22-top-recovery`
+   * - release build, balance stage (repeaters beside 10 PE clock pins)
+     - top
+     - balance (fill, extraction)
+     - -108.7
+     - -297.2
+     - +1.4
+     - 0
+     - 0 markers
+     - 146,521 with fill
+     - not reported
+     - :doc:`2026-12-23-top-clock-balance`
+   * - the same, recovery rounds one to three (3 chain buffers out)
+     - top
+     - recovery (fill, extraction)
+     - +11.2
+     - 0.0
+     - +4.2
+     - 0
+     - 0 markers
+     - 146,837 with fill
+     - not reported
+     - :doc:`2026-12-23-top-clock-balance`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

@@ -15,11 +15,13 @@ datapath lanes in green, the ingress in blue, the egress in purple and the ring 
 cells whose names synthesis did not keep are grey. The placed top, with the router in red in the
 middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 
-Both levels are **signed off**: `signoff run signoff/pe.toml --record` ends **SIGNOFF PASS** with 28
-checks passed, and `signoff run signoff/cluster.toml --record` ends **SIGNOFF PASS** on the top built
-by `make` from commit f3609df (runs/2026-12-22-top-recovery.rst). The project's own flat timing
-across both levels does not close yet; its rows stand in `signoff/pending`. `make pictures` draws
-both levels from the placed and the final databases.
+**Release 1.0** is commit da10171 (doc/release-1.0.rst). Both levels are **signed off** with the
+release bars: `signoff run signoff/pe.toml --release` ends **SIGNOFF PASS** with 29 checks passed
+and `signoff run signoff/cluster.toml --release` ends **SIGNOFF PASS** with 31 checks passed, from
+a clean clone of the release commit (`make signoff RELEASE=1`). The project's own flat timing across
+both levels closes setup and misses hold by 3.7 ps at a ring output register and by 10.5 ps inside
+one PE in shift; its rows stand in `signoff/pending`. `make pictures` draws both levels from the
+placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -34,41 +36,46 @@ grey.
 
 ## Targets and results
 
-Figures from the full sign-off runs are those of `signoff run signoff/pe.toml --record` and
-`signoff run signoff/cluster.toml --record` on both levels built by `make` on this machine from
-commit f3609df; stages that later commits left unchanged in behaviour were restamped, not run
-again (runs/2026-12-22-top-recovery.rst). `runs/signoff.csv` holds their main figures.
+Figures from the full sign-off runs are those of the release run, `make signoff RELEASE=1` in a
+clean clone of commit da10171 whose build folder held this machine's build of that commit: the PE
+and the top through its ECO as built by `make` from commit f3609df (runs/2026-12-22-top-recovery.rst),
+the top's later stages as built from da10171 (runs/2026-12-23-top-clock-balance.rst); stages that
+later commits left unchanged in behaviour were restamped, not run again. `runs/signoff.csv` holds
+their main figures. `make signoff RELEASE=1` took 3,759 s (1 h 3 min), and ended with status 2 because flat timing fails (row `flat_timing`) there; from an empty build folder it took
+9,607 s (2 h 40 min) on this machine, in a clean clone of commit f67395d brought to b5556e8 (timing
+scripts only) before its own checks ran, whose flow lacks the top's balance stage and
+third recovery round (573 s and 1,124 s in this build).
 Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +4.2 ps on the ring outputs in shift | PE sign-off |
-| clock `clk`, top | 1.25 ns (800 MHz) | met: setup +8.2 ps at SS (`mesh_n_rx_data[19]` into its N-link input register), hold +1.1 ps at FF (`u_pe_4` into a router input register), +4.5 ps at SS, in every mode | top sign-off |
-| routing | no violation | PE none after the route stage (14.2 min) and in the ECO; top none after the route stage (16.5 min), the ECO and both recovery rounds | both sign-off runs |
+| clock `clk`, top | 1.25 ns (800 MHz) | met: setup +9.8 ps at SS (`mesh_w_tx_data[1]`, output budget), hold +3.7 ps at FF (`u_pe_5` into a ring output register), +18.6 ps at SS, in every mode | top sign-off |
+| routing | no violation | PE none after the route stage (14.2 min) and in the ECO; top none after the route stage (16.5 min), the ECO, the balance stage and three recovery rounds | both sign-off runs |
 | DRC (ASAP7 deck) | no marker | PE none; top none | both sign-off runs |
 | LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
-| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.42%, VSS 0.50% (review tables DR-30, DR-44) | both sign-off runs |
-| IR drop, both levels added | at most 2% per rail | VDD 0.753%, VSS 0.788% (the top's worst 0.422% and 0.500% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | not met: setup -49.5 ps at SS at `mesh_w_tx_data[1]` (output budget, counted from the mean arrival over both levels); hold -25.4 ps at SS (-36.6 ps in shift) into a W-link input register, -6.1 ps at FF into a router input register from a PE; inside the PEs setup +20.5 ps, hold -1.3 ps at FF (runs/2026-12-22-flat-timing-joined.rst) | `make flat-timing` |
-| clock slew | at most 60 ps | met at both levels | both sign-off runs |
-| top port registers against the mean arrival | within 62.5 ps | met | top sign-off |
-| data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 318.8 ps at SS (none over) | both sign-off runs |
+| static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.40%, VSS 0.48% (review tables DR-30, DR-44) | both sign-off runs |
+| IR drop, both levels added | at most 2% per rail | VDD 0.735%, VSS 0.772% (the top's worst 0.404% and 0.484% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | setup met (+9.3 ps at SS); hold not met: -3.7 ps at FF into `ring_out_data[10]_reg` from `u_pe_5` in func and mbist, -10.5 ps at FF in shift inside `u_pe_5` (a `ring_clk` register into a `clk` register); +11.2 ps at SS (runs/2026-12-23-top-clock-balance.rst) | `make flat-timing` |
+| clock slew | at most 60 ps | met at both levels (top 54.1 ps at TT) | both sign-off runs |
+| top port registers against the mean arrival | within 62.5 ps | met: 24.2 ps on `clk` at SS | top sign-off |
+| data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 305.8 ps at SS (none over) | both sign-off runs |
 | RTL comparison | every register proved | passes at both levels; on the placed PE 6,192 of 6,199 registers were proved and the write buffer's seven diagonal age bits decided by random runs, with 600 of 600 bank inputs | both sign-off runs, runs/2026-12-21-pe-rtl-comparison.rst |
 | scan shift through every chain, final netlists | all 106 chains | 106 of 106 chains flushed over 882 shifts (Icarus, the sign-off's final netlists) | `make scan-shift-sim` |
-| scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, the sign-off's final netlists of this build against its placed netlists) | `make scan-capture-sim` |
+| scan capture against the placed netlists | all 106 chains | 0 of 332,992 bits differ over 8 random patterns (Icarus, zero delay, the release's final netlists against its placed netlists) | `make scan-capture-sim` |
 | MBIST on the final netlists, read over the ring | all 48 macros | 48 of 48 banks pass March C- in 2,566 cycles, each read over the ring (the sign-off's final netlists) | `make mbist-netlist-sim` |
-| MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (the sign-off's final netlists of this pass) | `make mbist-fault-sim` |
+| MBIST with one stuck macro | that macro alone fails | PE 4 bank 2 (bit 12 stuck at 0) fails alone, 47 pass (the release's final netlists) | `make mbist-fault-sim` |
 | status snapshot held still through its handshake | proved | proved by k-induction with both clocks free; fails on the mutants at lines 327 and 363 | `make formal` |
-| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +465.6 ps (northward, 50 ps between neighbours), hold worst +53.1 ps at FF (eastward, 50 ps) | `make hop-timing` |
-| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the final top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,199 shape pairs at the kit's spacing | `make abutment` |
+| mesh hop between abutted clusters | one cycle at SS, hold at SS and FF, 0 and ±50 ps between neighbours | closes: setup worst +487.5 ps (westward, 50 ps between neighbours), hold worst +50.3 ps at FF (eastward, 50 ps) | `make hop-timing` |
+| abutment with copies on all sides | pins paired, straps meet, kit spacing | passes on the release's top: 568 of 568 pins paired, 440 strap ends meet their copies, 174,199 shape pairs at the kit's spacing | `make abutment` |
 | weights per cycle, six PEs, conflict-free workload | at least 5.7 | 5.869 | bench `+test=workload`, both sign-off runs |
 | mesh pin to multiply stage | at most 10 cycles | 9 | bench `+test=latency` |
 | full MBIST run, 48 macros | at most 25,000 cycles | 2,566 | bench `+test=mbist` |
 | PE utilisation | 53% at placement | 52.9% placed (39,516 cells), 56.15% final | PE stage reports, `make layout-targets` |
 | outline | PE at most 21,500 um2, cluster at most 166,000 um2, about 3:2 | PE 155.52 x 138.24 um (21,499 um2); cluster 493.344 x 329.4 um (162,508 um2, 1.498:1) | both sign-off runs (goals) |
 | channels between partitions | at most 12 um | 11.664 um between PEs | `make layout-targets` |
-| SLVT share | at most 28% of cells | 0.04% of the cluster (126 of the top's 27,685 cells, none in the PE) | `make layout-targets` |
+| SLVT share | at most 28% of cells | 0.04% of the cluster (126 of the top's 27,671 cells, none in the PE) | `make layout-targets` |
 | PE scan chains | 16, at most 400 flops | 16, longest 391 (6,175 flops) | flow/pe/scan_chains.map |
 | top scan chains | 10, at most 400 flops | 10, longest 389 | flow/cluster/scan_chains.map |
 | line and branch coverage | at least 90% | 100% at both levels, five points left out with reasons | both sign-off runs, and CI |
@@ -117,7 +124,7 @@ it installs when missing.
 |---|---|
 | `make test` | the CI run: bench, mutants and coverage at both levels, the PE and the top through placement, early sign-off at both levels, the floorplan check, the four-state reset simulation, the formal proof of the ring slice and the cheap bad cases of the own checks; ends with `N passed, N failed` |
 | `make pe-place`, `make cluster-place` | synthesis, scan, floorplan and placement of one level, under `build/` |
-| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster` | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
+| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster`, whose `cluster-balance` and `cluster-recover` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` on the PE and then the top, then the own checks; `RELEASE=1` runs the release bars, `RECORD=1` renews runs/signoff.csv |
 | `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode, scan and MBIST maps) |
 | `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing` | the own checks, each with a `-cases` target that must see its bad inputs fail |
@@ -134,11 +141,12 @@ it installs when missing.
 
 Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
 
-- The top closes with little margin (setup +8.2 ps, hold +1.1 ps at FF) after a recovery stage
-  that mends, on the extracted database, what the ECO's hold repair broke while it timed its new
-  nets without parasitics (DR-27). The recovery keeps 24 ps of hold behind the mesh and scan
-  inputs and `rst_n` in the flow, since the sign-off's shift mode times them from the mean of both
-  trees and read up to 20.2 ps less than the flow there.
+- The top closes with little margin (setup +9.8 ps, hold +3.7 ps at FF) after a balance stage and
+  three recovery rounds that mend, on the extracted database, what the ECO's hold repair broke while
+  it timed its new nets without parasitics (DR-27) and what each round's clock repeaters moved. The
+  recovery keeps 24 ps of hold behind the mesh and scan inputs and `rst_n` in the flow, since the
+  sign-off's shift mode times them from the mean of both trees and read up to 20.2 ps less than the
+  flow there.
 - The ring's words run up to 400 um from one PE to the next (`u_pe_2` to `u_pe_3`) without a
   repeater. The sign-off does not judge a block's input pins, and a buffer beside `u_pe_3` read
   1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
@@ -160,10 +168,8 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - ASAP7's LEFs carry no antenna rules, so the flow repairs no antennas; the sign-off's antenna
   check is N/A for the kit.
 - Flat timing read the top's and the PEs' SPEF on their own, so a net across a PE's edge had no
-  wire beyond the PE's pin; it now joins them (`scripts/spef_stitch.py`, review table DR-45). What
-  it still finds: the levels are balanced before routing, the top's registers see the edge 36 to
-  97 ps after the PEs' once routed, and the PE's view gives its insertion for a sharp edge at its
-  pin, 28 to 47 ps less than behind the slow edges of the top's tap wires
-  (runs/2026-12-22-flat-timing-joined.rst).
-- Release 1.0 (`signoff run --release` on both levels from a clean checkout, release notes) is not
-  yet made.
+  wire beyond the PE's pin; it now joins them (`scripts/spef_stitch.py`, review table DR-45). The
+  top now puts repeaters beside the PEs' slow clock pins and takes its register tree's delay back
+  on the routed database (DR-46). What flat timing still finds: a ring output register behind two
+  clock repeaters of the recovery rounds (-3.7 ps at FF), and, in shift, the skew between
+  `u_pe_5`'s `clk` and `ring_clk` pins, which neither level times (-10.5 ps at FF).
