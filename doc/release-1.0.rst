@@ -29,8 +29,8 @@ The clone's build folder held this machine's build of the same commit, so ``make
 stage up to date and ran the two sign-off runs and the project's own checks; that took
 3,759 s (1 h 3 min); ``make`` ended with status 2 because the flat timing check fails
 (below). From an empty build folder, ``make signoff RELEASE=1`` took 9,607 s (2 h 40 min)
-on this machine, in a clean clone of commit f67395d brought to b5556e8 (the flat and hop timing
-scripts only) before its own checks ran; that flow lacks the two routed stages that the release
+on this machine, in a clean clone of commit f67395d brought to b5556e8 (timing scripts, a test
+case and documents only) before its own checks ran; that flow lacks the two routed stages that the release
 adds to the top (``balance``, 573 s, and a third recovery round, 1,124 s, in this build).
 
 The layouts are deterministic: the PE of the release is, figure for figure, the PE built and signed

@@ -43,7 +43,7 @@ the top's later stages as built from da10171 (runs/2026-12-23-top-clock-balance.
 later commits left unchanged in behaviour were restamped, not run again. `runs/signoff.csv` holds
 their main figures. `make signoff RELEASE=1` took 3,759 s (1 h 3 min), and ended with status 2 because flat timing fails (row `flat_timing`) there; from an empty build folder it took
 9,607 s (2 h 40 min) on this machine, in a clean clone of commit f67395d brought to b5556e8 (timing
-scripts only) before its own checks ran, whose flow lacks the top's balance stage and
+scripts, a test case and documents only) before its own checks ran, whose flow lacks the top's balance stage and
 third recovery round (573 s and 1,124 s in this build).
 Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
