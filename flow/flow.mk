@@ -37,7 +37,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-final cluster-cts cluster-grt \
-  cluster-route cluster-eco cluster-balance cluster-recover cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
+  cluster-route cluster-eco cluster-balance cluster-recover cluster-align cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
   check-floorplan check-floorplan-cases scan-maps scan-maps-placement power-sources
 FORCE:
 
@@ -173,46 +173,52 @@ $(CLUSTER)/balance.sha: $(CLUSTER)/eco.odb FORCE
 	  $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl \
 	  flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/balance.tcl $(CLUSTER_REPAIR_SDC),$(VTS))
 
-# The top's setup recovery and hold stage after its ECO (flow/stages/recover.tcl), in two rounds;
-# the first takes out the register tree's delay buffers that the PEs' arrivals leave too many.
-$(CLUSTER)/recover.sha: $(CLUSTER)/balance.odb FORCE
-	$(call stamp,$(CLUSTER)/balance.odb $(CLUSTER)/balance.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+# The top's setup recovery and hold stage after its ECO (flow/stages/recover.tcl), in rounds, each
+# on the database and extracted parasitics of the stage before it.
+# $(call recover_round,ROUND,FROM)
+define recover_round
+$(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
+	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
 	  $(CLUSTER_REPAIR_SDC),$(VTS))
 
-# A second round on the first's database, with the first round's new nets extracted.
-$(CLUSTER)/recover2.sha: $(CLUSTER)/recover.odb FORCE
-	$(call stamp,$(CLUSTER)/recover.odb $(CLUSTER)/recover.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
-	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
-	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
-	  $(CLUSTER_REPAIR_SDC),$(VTS))
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha
+	LEVEL=cluster RECOVER_FROM=$(2) RECOVER_TO=$(1) $$(call openroad,flow/stages/recover.tcl,$(CLUSTER)/$(1).log)
+	@cat $(CLUSTER)/$(1).rpt
+endef
 
-$(CLUSTER)/recover2.odb: $(CLUSTER)/recover2.sha
-	LEVEL=cluster RECOVER_FROM=recover RECOVER_TO=recover2 $(call openroad,flow/stages/recover.tcl,$(CLUSTER)/recover2.log)
-	@cat $(CLUSTER)/recover2.rpt
+# The first round takes out the register tree's delay buffers that the PEs' arrivals leave too
+# many. The second reads the first's new nets extracted. A third: the second round's clock repeater
+# on the ring route table's leaf put those registers' edge 18 ps later, for -6.2 ps of hold once
+# extracted.
+$(eval $(call recover_round,recover,balance))
+$(eval $(call recover_round,recover2,recover))
+$(eval $(call recover_round,recover3,recover2))
 
-# A third round: the second round's clock repeater on the ring route table's leaf put those
-# registers' edge 18 ps later, for -6.2 ps of hold once extracted.
-$(CLUSTER)/recover3.sha: $(CLUSTER)/recover2.odb FORCE
-	$(call stamp,$(CLUSTER)/recover2.odb $(CLUSTER)/recover2.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
-	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
-	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
-	  $(CLUSTER_REPAIR_SDC),$(VTS))
+# Delay buffers ahead of a PE's ring_clk pin where its clk pin sees the shift clock later
+# (flow/stages/align.tcl), and a fourth recovery round on the extracted result.
+$(CLUSTER)/align.sha: $(CLUSTER)/recover3.odb FORCE
+	$(call stamp,$(CLUSTER)/recover3.odb $(CLUSTER)/recover3.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+	  $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl \
+	  flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/align.tcl $(CLUSTER_REPAIR_SDC),$(VTS))
 
-$(CLUSTER)/recover3.odb: $(CLUSTER)/recover3.sha
-	LEVEL=cluster RECOVER_FROM=recover2 RECOVER_TO=recover3 $(call openroad,flow/stages/recover.tcl,$(CLUSTER)/recover3.log)
-	@cat $(CLUSTER)/recover3.rpt
+$(CLUSTER)/align.odb: $(CLUSTER)/align.sha
+	LEVEL=cluster ALIGN_FROM=recover3 $(call openroad,flow/stages/align.tcl,$(CLUSTER)/align.log)
+	@cat $(CLUSTER)/align.rpt
+
+$(eval $(call recover_round,recover4,align))
 
 cluster-balance: $(CLUSTER)/balance.odb
 cluster-recover: $(CLUSTER)/recover3.odb
+cluster-align: $(CLUSTER)/recover4.odb
 
-$(CLUSTER)/final.sha: $(CLUSTER)/recover3.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/recover3.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+$(CLUSTER)/final.sha: $(CLUSTER)/recover4.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/recover4.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster SOURCE=recover3 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=recover4 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 
