@@ -449,5 +449,19 @@ its result.
        (``flow/stages/balance.tcl``), and the register tree's delay buffers taken out on the
        extracted database until the levels meet. Flat timing then read the levels at 555.9 and
        563.7 ps, setup +9.3 ps and hold +11.2 ps at SS; hold at FF still misses by 3.7 ps at a ring
-       output register and by 10.5 ps in ``shift`` inside ``u_pe_5`` (row ``flat_timing``).
+       output register and by 10.5 ps in ``shift`` inside ``u_pe_5``, mended by DR-47.
      - ``runs/2026-12-23-top-clock-balance.rst``
+   * - DR-47
+     - In ``shift`` one ``scan_clk`` drives both of a PE's clock pins, and the PE times its paths
+       from the ring slice's ``ring_clk`` registers into its ``clk`` registers with the two pins at
+       one edge. The top delivered ``u_pe_5``'s ``clk`` pin 19.0 ps after its ``ring_clk`` pin at FF
+       (late against early, in flat timing), behind 150 um of tap wire that is slow at FF against
+       the cells that the tree balances at SS; neither level timed that difference. Flat hold read
+       -10.5 ps in ``shift`` inside ``u_pe_5`` and -3.7 ps at a ring output register.
+     - high
+     - Fixed in the flow: a stage on the routed top (``flow/stages/align.tcl``) times the top in
+       shift at FF and puts delay buffers ahead of a PE's ``ring_clk`` pin where its ``clk`` pin is
+       later (2 on ``u_pe_5``, 1 each on ``u_pe_3`` and ``u_pe_4``), and a fourth recovery round
+       follows. Flat timing on the flow's views then read hold +4.7 ps at FF in ``func`` and
+       +2.8 ps in ``shift``.
+     - ``runs/2026-12-23-shift-pin-skew.rst``

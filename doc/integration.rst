@@ -167,7 +167,10 @@ M7 area pins at the spine's centre. The cluster's clock muxes pass ``scan_clk`` 
 ``scan_mode`` is 1. The six PEs' ``clk`` and ``ring_clk`` pins are fed from the root after the top's
 tree, each by a tap buffer of its own, with a repeater beside each pin whose edge was slower than
 58 ps at SS. The top's register tree sits behind a chain of delay buffers, which the flow shortens
-on the routed database until the top's registers and the PEs' see the edge together.
+on the routed database until the top's registers and the PEs' see the edge together. In ``shift``
+the PE times its paths between its two trees with both pins at one edge, so the flow delays a PE's
+``ring_clk`` pin where its ``clk`` pin would see ``scan_clk`` later at FF: ``u_pe_5``'s ``ring_clk``
+pin is behind two delay buffers, ``u_pe_3``'s and ``u_pe_4``'s behind one.
 
 The mesh links are timed as one-cycle paths from one cluster's router to the next, with 435 ps of
 each cycle inside each cluster. The skew between the ``clk`` pins of two neighbours therefore comes
@@ -185,8 +188,9 @@ with. On the release's levels at SS in ``func``,
 ``clk`` reaches the top's registers 516.4 to 591.5 ps after the pin (mean 555.9 ps) and the PEs'
 registers 503.6 to 624.0 ps after it (mean 563.7 ps). ``ring_clk`` reaches the top's ring registers
 438.4 to 615.3 ps after the pin (mean 460.0 ps; the ring output registers are the late ones) and
-the PEs' 442.4 to 491.9 ps (``scripts/flat_timing.sh`` on the sign-off folders of both levels, run
-record *Top clock balance on the routed database*).
+the PEs' 442.4 to 544.2 ps (mean 490.6 ps; ``u_pe_3`` to ``u_pe_5``, behind the delay buffers, from
+495.8 ps) (``scripts/flat_timing.sh`` on the sign-off folders of both levels in the release run,
+run record *A PE's two clock pins in shift*).
 
 Resets and modes
 ----------------
@@ -323,9 +327,9 @@ MBIST and scan ports on ``clk`` and 5,000 ps at its ring ports on ``ring_clk``.
 Known limits
 ------------
 
-Both sign-off runs end SIGNOFF PASS with the release bars (release notes, ``doc/release-1.0.rst``).
+Both sign-off runs end SIGNOFF PASS with the release bars (release notes, ``doc/release-1.0.1.rst``).
 The figures are those of the release run and of the project's own checks on the same databases
-(run record *Top clock balance on the routed database*).
+(run record *A PE's two clock pins in shift*).
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +342,7 @@ The figures are those of the release run and of the project's own checks on the 
      - +9.8 ps (``mesh_w_tx_data[1]`` against its 815 ps budget)
    * - hold
      - +4.9 ps at FF, +4.2 ps on the ring outputs in ``shift``
-     - +3.7 ps at FF (``u_pe_5`` into a ring output register), +18.6 ps at SS
+     - +4.7 ps at FF (a router input's scan path), +18.6 ps at SS
    * - routing, LVS, DRC
      - pass
      - pass
@@ -349,11 +353,9 @@ The figures are those of the release run and of the project's own checks on the 
      - pass
      - pass: port registers within 24.2 ps of the mean arrival on ``clk``, clock slew 54.1 ps at TT
 
-- Flat timing across both levels (``make flat-timing``) closes setup (+9.3 ps at SS) and misses
-  hold by 3.7 ps at FF at ``ring_out_data[10]_reg``, whose clock leaf carries two clock repeaters
-  of the recovery rounds, and by 10.5 ps at FF in ``shift`` inside ``u_pe_5``, from a ``ring_clk``
-  register into a ``clk`` register: under ``scan_clk`` both PE trees carry one clock, and the top
-  delivers that PE's ``clk`` pin about 27 ps after its ``ring_clk`` pin.
+- Flat timing across both levels (``make flat-timing``) closes in every mode: setup +9.2 ps at SS,
+  hold +4.7 ps at FF in ``func`` and ``mbist`` and +2.8 ps at FF in ``shift``, inside ``u_pe_3``
+  from a ``clk`` register into a ``ring_clk`` register.
 - The IR drop of both levels added (``make ir-sum``) is VDD 0.735% and VSS 0.772%, within 2%.
 - Between abutted clusters (``make hop-timing``) setup closes with the worst hop at +487.5 ps, and
   hold at FF with 50.3 ps to spare when the east cluster's clock is 50 ps late. The specification

@@ -718,6 +718,17 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 146,837 with fill
      - not reported
      - :doc:`2026-12-23-top-clock-balance`
+   * - release 1.0's top, align stage (delay buffers ahead of 3 PEs' ring_clk pins) and a fourth recovery round
+     - top
+     - recovery (fill, extraction)
+     - +11.2
+     - 0.0
+     - +4.2
+     - 0
+     - 0 markers
+     - 146,845 with fill
+     - 28,597.0
+     - :doc:`2026-12-23-shift-pin-skew`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

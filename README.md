@@ -15,13 +15,14 @@ datapath lanes in green, the ingress in blue, the egress in purple and the ring 
 cells whose names synthesis did not keep are grey. The placed top, with the router in red in the
 middle of the 43.2 um spine, is in `runs/cluster_place.png`.
 
-**Release 1.0** is commit da10171 (doc/release-1.0.rst). Both levels are **signed off** with the
-release bars: `signoff run signoff/pe.toml --release` ends **SIGNOFF PASS** with 29 checks passed
-and `signoff run signoff/cluster.toml --release` ends **SIGNOFF PASS** with 31 checks passed, from
-a clean clone of the release commit (`make signoff RELEASE=1`). The project's own flat timing across
-both levels closes setup and misses hold by 3.7 ps at a ring output register and by 10.5 ps inside
-one PE in shift; its rows stand in `signoff/pending`. `make pictures` draws both levels from the
-placed and the final databases.
+**Release 1.0.1** is commit 6279a9a (doc/release-1.0.1.rst); release 1.0 was commit da10171
+(doc/release-1.0.rst). Both levels are **signed off** with the release bars:
+`signoff run signoff/pe.toml --release` ends **SIGNOFF PASS** with 29 checks passed and
+`signoff run signoff/cluster.toml --release` ends **SIGNOFF PASS** with 31 checks passed, from a
+clean clone of the release commit (`make signoff RELEASE=1`). The project's own flat timing across
+both levels closes in `func`, `mbist` and `shift` at SS and FF (setup +9.2 ps at SS, hold +2.8 ps
+at FF in shift), as do the project's other checks in that run. `make pictures` draws both levels
+from the placed and the final databases.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -37,27 +38,33 @@ grey.
 ## Targets and results
 
 Figures from the full sign-off runs are those of the release run, `make signoff RELEASE=1` in a
-clean clone of commit da10171 whose build folder held this machine's build of that commit: the PE
+clean clone of commit 6279a9a whose build folder held this machine's build of that commit: the PE
 and the top through its ECO as built by `make` from commit f3609df (runs/2026-12-22-top-recovery.rst),
-the top's later stages as built from da10171 (runs/2026-12-23-top-clock-balance.rst); stages that
-later commits left unchanged in behaviour were restamped, not run again. `runs/signoff.csv` holds
-their main figures. `make signoff RELEASE=1` took 3,759 s (1 h 3 min), and ended with status 2 because flat timing fails (row `flat_timing`) there; from an empty build folder it took
-9,607 s (2 h 40 min) on this machine, in a clean clone of commit f67395d brought to b5556e8 (timing
-scripts, a test case and documents only) before its own checks ran, whose flow lacks the top's balance stage and
-third recovery round (573 s and 1,124 s in this build).
+the top's balance stage and three recovery rounds as built from da10171
+(runs/2026-12-23-top-clock-balance.rst), and its align stage and fourth recovery round as built from
+6279a9a (runs/2026-12-23-shift-pin-skew.rst); stages that later commits left unchanged in behaviour
+were restamped, not run again. `runs/signoff.csv` holds the main figures of this build: the top's
+recorded by `signoff run signoff/cluster.toml --record` after the release run (SIGNOFF PASS, 30
+passed), the PE's as recorded at commit da10171, its layout unchanged since; the release run's
+record check had found its figures within 2% of the earlier record. `make signoff RELEASE=1`
+took 3,506 s (58 min) and ended with status 0: both sign-off runs and every own check in it passed.
+From an empty build folder, release 1.0's `make signoff RELEASE=1` took 9,607 s (2 h 40 min) on
+this machine, in a clean clone of commit f67395d brought to b5556e8 (timing scripts, a test case and
+documents only) before its own checks ran; that flow lacks the top's balance, align and last two
+recovery stages (573 s, 363 s, 1,124 s and 353 s in this build).
 Setup is at SS and hold at every corner, with 5% OCV on cells and nets and 10% on the
 typical-only bank macro.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock `clk`, PE | 1.25 ns (800 MHz) | met: setup +23.2 ps at SS, hold +4.9 ps at FF, +4.2 ps on the ring outputs in shift | PE sign-off |
-| clock `clk`, top | 1.25 ns (800 MHz) | met: setup +9.8 ps at SS (`mesh_w_tx_data[1]`, output budget), hold +3.7 ps at FF (`u_pe_5` into a ring output register), +18.6 ps at SS, in every mode | top sign-off |
-| routing | no violation | PE none after the route stage (14.2 min) and in the ECO; top none after the route stage (16.5 min), the ECO, the balance stage and three recovery rounds | both sign-off runs |
+| clock `clk`, top | 1.25 ns (800 MHz) | met: setup +9.8 ps at SS (`mesh_w_tx_data[1]`, output budget), hold +4.7 ps at FF (a router input's scan path), +18.6 ps at SS, in every mode | top sign-off |
+| routing | no violation | PE none after the route stage (14.2 min) and in the ECO; top none after the route stage (16.5 min), the ECO, the balance stage, three recovery rounds, the align stage and a fourth recovery round | both sign-off runs |
 | DRC (ASAP7 deck) | no marker | PE none; top none | both sign-off runs |
 | LVS (metal traced to pins) | no short or open | PE none; top none | both sign-off runs |
 | static IR drop | 2% per rail (0.6% PE, 1.4% top) | PE VDD 0.33%, VSS 0.29%; top VDD 0.40%, VSS 0.48% (review tables DR-30, DR-44) | both sign-off runs |
 | IR drop, both levels added | at most 2% per rail | VDD 0.735%, VSS 0.772% (the top's worst 0.404% and 0.484% plus the PE's 0.331% and 0.288%) | `make ir-sum` |
-| flat timing, both levels with parasitics, all modes, SS and FF | closes | setup met (+9.3 ps at SS); hold not met: -3.7 ps at FF into `ring_out_data[10]_reg` from `u_pe_5` in func and mbist, -10.5 ps at FF in shift inside `u_pe_5` (a `ring_clk` register into a `clk` register); +11.2 ps at SS (runs/2026-12-23-top-clock-balance.rst) | `make flat-timing` |
+| flat timing, both levels with parasitics, all modes, SS and FF | closes | closes: setup +9.2 ps at SS; hold +4.7 ps at FF in func and mbist, +2.8 ps at FF in shift (`u_pe_3`'s ring slice), +11.2 ps at SS (release 1.0.1 run, runs/2026-12-23-shift-pin-skew.rst; release 1.0 missed hold by 3.7 and 10.5 ps) | `make flat-timing` |
 | clock slew | at most 60 ps | met at both levels (top 54.1 ps at TT) | both sign-off runs |
 | top port registers against the mean arrival | within 62.5 ps | met: 24.2 ps on `clk` at SS | top sign-off |
 | data slew | at most 320 ps | PE 287.2 ps at SS (none over); top 305.8 ps at SS (none over) | both sign-off runs |
@@ -124,7 +131,7 @@ it installs when missing.
 |---|---|
 | `make test` | the CI run: bench, mutants and coverage at both levels, the PE and the top through placement, early sign-off at both levels, the floorplan check, the four-state reset simulation, the formal proof of the ring slice and the cheap bad cases of the own checks; ends with `N passed, N failed` |
 | `make pe-place`, `make cluster-place` | synthesis, scan, floorplan and placement of one level, under `build/` |
-| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster`, whose `cluster-balance` and `cluster-recover` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
+| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster`, whose `cluster-balance`, `cluster-recover` and `cluster-align` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` on the PE and then the top, then the own checks; `RELEASE=1` runs the release bars, `RECORD=1` renews runs/signoff.csv |
 | `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode, scan and MBIST maps) |
 | `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing` | the own checks, each with a `-cases` target that must see its bad inputs fail |
@@ -139,10 +146,10 @@ it installs when missing.
 
 ## Open
 
-Each open sign-off check has its row in `signoff/pending`; the project's own rows stand there too.
+`signoff/pending` is empty: no sign-off check and no own check fails. What stays open is below.
 
-- The top closes with little margin (setup +9.8 ps, hold +3.7 ps at FF) after a balance stage and
-  three recovery rounds that mend, on the extracted database, what the ECO's hold repair broke while
+- The top closes with little margin (setup +9.8 ps, hold +4.7 ps at FF) after a balance stage,
+  four recovery rounds and an align stage that mend, on the extracted database, what the ECO's hold repair broke while
   it timed its new nets without parasitics (DR-27) and what each round's clock repeaters moved. The
   recovery keeps 24 ps of hold behind the mesh and scan inputs and `rst_n` in the flow, since the
   sign-off's shift mode times them from the mean of both trees and read up to 20.2 ps less than the
@@ -150,8 +157,6 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - The ring's words run up to 400 um from one PE to the next (`u_pe_2` to `u_pe_3`) without a
   repeater. The sign-off does not judge a block's input pins, and a buffer beside `u_pe_3` read
   1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
-- Flat timing and the skew between the levels (rows `flat_timing` and `skew_insertion` in
-  `signoff/pending`) with the figures above.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
@@ -170,6 +175,7 @@ Each open sign-off check has its row in `signoff/pending`; the project's own row
 - Flat timing read the top's and the PEs' SPEF on their own, so a net across a PE's edge had no
   wire beyond the PE's pin; it now joins them (`scripts/spef_stitch.py`, review table DR-45). The
   top now puts repeaters beside the PEs' slow clock pins and takes its register tree's delay back
-  on the routed database (DR-46). What flat timing still finds: a ring output register behind two
-  clock repeaters of the recovery rounds (-3.7 ps at FF), and, in shift, the skew between
-  `u_pe_5`'s `clk` and `ring_clk` pins, which neither level times (-10.5 ps at FF).
+  on the routed database (DR-46), and delays a PE's `ring_clk` pin where the top delivers its `clk`
+  pin later in shift, a skew that neither level times (DR-47). Flat timing now closes, with 2.8 ps
+  of hold at FF in shift; the skew and insertion of each clock by level stand in its summary
+  (`build/checks/flat_timing/summary.rpt`) and in the integration notes.
