@@ -19,6 +19,27 @@ sdc = ["constraints/pe/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/pe/shift.sdc"]
 
+# Scan capture: scan_clk on both trees with scan_en low. The specification's limits name func,
+# mbist and shift; capture takes the figures of shift (10 ns, 8/38 ps uncertainty, every port
+# half the period outside on scan_clk).
+[[mode]]
+name = "capture"
+sdc = ["constraints/pe/capture.sdc"]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source flow/lib/views.tcl
 
 # VIEWS FOR THE CLUSTER
 # From the placed PE: the LEF, whose outline, pins and blocked layers routing leaves as they are,
@@ -25,6 +26,7 @@ if {$source eq "place"} {
   estimate_parasitics -placement
   write_abstract_lef -bloat_occupied_layers $build/$block.lef
   write_timing_model -library_name ${block}_place_$view -cell_name $block $build/${block}_place_$view.lib
+  limit_view $build/${block}_place_$view.lib $corner $vts
   return
 }
 
@@ -41,6 +43,7 @@ if {$source eq "cts"} {
   read_spef $build/abstract_$view.spef
 }
 write_timing_model -library_name ${block}_$view -cell_name $block $build/${block}_$view.lib
+limit_view $build/${block}_$view.lib $corner $vts
 
 # CLOCK INSERTION
 set handle [open $build/clock_latency_$view.txt w]
