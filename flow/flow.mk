@@ -17,6 +17,7 @@ RTL_FILES = $(RTL_DIR)/pe_pkg.sv $(filter-out $(RTL_DIR)/pe_pkg.sv,$(sort $(wild
 PE_RTL_FILES = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pe.json"))["files"]))'))
 FLOW_COMMON = flow/lib/kit.tcl flow/lib/common.tcl flow/lib/run.tcl flow/scan.tcl
 FLOW_ROUTE = flow/lib/clock.tcl flow/lib/route.tcl
+FLOW_VIEWS = flow/lib/views.tcl flow/lib/view_limits.py
 
 # GDS
 # Standard cells from the kit's GDS in the flavours used; the bank macro has none and stays empty.
@@ -83,7 +84,7 @@ $(PE)/floorplan.odb: $(PE)/floorplan.sha
 pe-floorplan: $(PE)/floorplan.odb
 
 $(PE)/place.sha: $(PE)/floorplan.odb FORCE
-	$(call stamp,$(PE)/floorplan.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/place.tcl $(PE_FLOW_SDC),$(VTS))
+	$(call stamp,$(PE)/floorplan.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/place.tcl flow/lib/spares.tcl $(PE_FLOW_SDC),$(VTS))
 
 $(PE)/place.odb: $(PE)/place.sha
 	$(call openroad,flow/pe/place.tcl,$(PE)/place.log)
@@ -101,7 +102,7 @@ $(PE)/final.gds: $(PE)/final.sha
 pe-final: $(PE)/final.gds
 
 $(PE)/place_views.sha: $(PE)/place.odb FORCE
-	$(call stamp,$(PE)/place.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl flow/pe/supply_pins.py \
+	$(call stamp,$(PE)/place.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl $(FLOW_VIEWS) flow/pe/supply_pins.py \
 	  constraints/pe/abstract.sdc constraints/pe/clocks.sdc,$(VTS))
 
 # The LEF gives each M5 supply strap in pieces. With one shape per 138 um strap the top's drop
@@ -112,7 +113,7 @@ $(PE)/pe.lef: $(PE)/place_views.sha
 	$(PYTHON_EXE) flow/pe/supply_pins.py $@
 
 $(PE)/cts_views.sha: $(PE)/cts.odb FORCE
-	$(call stamp,$(PE)/cts.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
+	$(call stamp,$(PE)/cts.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl $(FLOW_VIEWS) constraints/pe/abstract.sdc \
 	  constraints/pe/clocks.sdc,$(VTS))
 
 $(PE)/pe_cts_slow.lib: $(PE)/cts_views.sha
@@ -120,7 +121,7 @@ $(PE)/pe_cts_slow.lib: $(PE)/cts_views.sha
 	SOURCE=cts CORNER=FF $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_cts_fast.log)
 
 $(PE)/views.sha: $(PE)/final.gds FORCE
-	$(call stamp,$(PE)/final.gds $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl constraints/pe/abstract.sdc \
+	$(call stamp,$(PE)/final.gds $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl $(FLOW_VIEWS) constraints/pe/abstract.sdc \
 	  constraints/pe/clocks.sdc,$(VTS))
 
 $(PE)/pe_slow.lib: $(PE)/views.sha
@@ -159,7 +160,7 @@ cluster-floorplan: $(CLUSTER)/floorplan.odb
 
 $(CLUSTER)/place.sha: $(CLUSTER)/floorplan.odb FORCE
 	$(call stamp,$(CLUSTER)/floorplan.odb $(PE)/pe.lef $(PE)/pe_place_slow.lib $(FLOW_COMMON) flow/cluster/setup.tcl \
-	  flow/cluster/place.tcl $(CLUSTER_FLOW_SDC),$(VTS))
+	  flow/cluster/place.tcl flow/lib/spares.tcl $(CLUSTER_FLOW_SDC),$(VTS))
 
 $(CLUSTER)/place.odb: $(CLUSTER)/place.sha
 	$(call openroad,flow/cluster/place.tcl,$(CLUSTER)/place.log)
@@ -228,7 +229,7 @@ cluster-final: $(CLUSTER)/final.gds
 # database, with the PE's final views inside.
 $(CLUSTER)/views.sha: $(CLUSTER)/final.gds $(PE)/pe_slow.lib FORCE
 	$(call stamp,$(CLUSTER)/final.gds $(PE)/pe_slow.lib $(PE)/pe_typical.lib $(PE)/pe_fast.lib $(FLOW_COMMON) \
-	  flow/cluster/setup.tcl flow/cluster/abstract.tcl constraints/cluster/abstract.sdc constraints/cluster/clocks.sdc,$(VTS))
+	  flow/cluster/setup.tcl flow/cluster/abstract.tcl $(FLOW_VIEWS) constraints/cluster/abstract.sdc constraints/cluster/clocks.sdc,$(VTS))
 
 $(CLUSTER)/cluster_slow.lib: $(CLUSTER)/views.sha
 	CORNER=SS $(call openroad,flow/cluster/abstract.tcl,$(CLUSTER)/abstract_slow.log)

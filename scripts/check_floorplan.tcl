@@ -397,12 +397,19 @@ proc check_chains {block level build} {
     }
   }
 
+  # Spare flops (spare_*) stay off the chains, their pins held by tie cells.
   set flops 0
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
+      incr flops
+    }
   }
   if {$stitched != $flops} { fail "$stitched of $flops scan flops are on the $count chains" }
-  puts "scan: $count chains, $stitched flops"
+  puts "scan: $count chains, $stitched flops, $spares spare flops left out"
 }
 
 if {![info exists ::env(LEVEL)] || $::env(LEVEL) ni {pe cluster}} {

@@ -138,13 +138,19 @@ proc write_maps {folder level chains flops} {
   puts "$level: [dict size $chains] chains, $total flops, longest $longest, of $flops scan flops in the netlist"
 }
 
+# Spare flops (spare_*) stay off the chains, their pins held by tie cells, and are not counted.
 proc scan_flops {block} {
   set count 0
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } else {
       incr count
     }
   }
+  puts "[$block getName]: $spares spare flops left out of the count"
   return $count
 }
 

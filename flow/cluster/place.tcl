@@ -62,6 +62,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
+# SPARE CELLS
+# About 1% of the top's cells, in a line along the spine.
+source flow/lib/spares.tcl
+set die_east [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}]
+place_spares [list [list $pe_margin $spine_low [expr {$die_east - $pe_margin}] $spine_high]] \
+  [spare_group_count 0.01] $pe_halo
+
 # DETAILED PLACEMENT
 # Repair puts buffers on the straight line of long nets, which may cross a PE. The nearest row can
 # then be half a PE away, beyond the placer's default reach.

@@ -25,6 +25,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
+# SPARE CELLS
+# About 1% of the cells, between the bank columns, after repair so that repair sees none of them.
+source flow/lib/spares.tcl
+set spare_west [expr {$sram_x0 + 2 * $sram_width + $sram_channel + $sram_halo}]
+set spare_east [expr {$spare_west + $sram_gap - 2 * $sram_halo}]
+place_spares [list [list $spare_west $core_margin $spare_east [expr {$die_height - $core_margin}]]] \
+  [spare_group_count 0.01] $sram_halo
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
