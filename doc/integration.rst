@@ -49,6 +49,20 @@ when they were built elsewhere.
      - ``mbist_map.csv``
      - ``mbist_map.csv``, the PE's own frame
 
+Each Liberty view is written from the final database with one corner loaded, and holds the arcs of
+every mode at once (``func``, ``mbist``, ``shift`` and capture). The views' constraints define
+``clk``, ``ring_clk`` and, at the cluster, ``scan_clk``, and leave the mode pins free
+(``scan_mode``, ``scan_en`` and ``mbist_mode`` at the cluster, ``scan_en`` and ``mbist_en`` at the
+PE). ``scan_clk`` therefore reaches every register through the clock muxes, and the view has its
+arcs beside those of ``clk`` and ``ring_clk``. At the PE, ``scan_clk`` enters the ``clk`` and
+``ring_clk`` pins, so their arcs serve it. We chose this over one view per mode merged afterwards
+because the timer then takes the worst arc of all modes itself, and no arc is lost in a merge.
+
+A view's area is the footprint that the wafer places, 162,508 um² for the cluster and 21,499 um²
+for the PE, not the sum of its cells. Its inputs carry a ``max_transition`` of 320 ps, and its
+clock pins 60 ps in the typical view. Its outputs carry a ``max_capacitance``, the driving cell's
+limit less the wire inside the block.
+
 ASAP7 has one set of extraction rules, so one SPEF serves all three corners. Each SDC is the mode's
 constraints as the timer reads them on the final database and its SPEF (``scripts/handoff_sdc.tcl``),
 written out whole. Times are in ps and capacitances in fF, the units of the ASAP7 Liberty. The port
@@ -177,20 +191,92 @@ each cycle inside each cluster. The skew between the ``clk`` pins of two neighbo
 out of the 380 ps (1,250 - 2 x 435) that neither cluster's budget uses, and out of the link's hold
 margin, which is 0 ps outside in each cluster's budget.
 
-The insertion delay of the rebuilt top's timing views (``make integration-tables``, section "Pins"):
+The insertion delay of the cluster's timing views (``make integration-tables``, section "Pins"):
 
 .. include:: integration_clocks.rst
 
-The views were written in functional mode, so ``scan_clk`` has none. At FF their
-``min_clock_tree_path`` for ``clk`` lies above the ``max_clock_tree_path`` (250.7 against 157.6 ps
-on the rising edge), which a tree cannot give, so the figures of the flat run are the ones to plan
-with. On the release's levels at SS in ``func``,
-``clk`` reaches the top's registers 516.4 to 591.5 ps after the pin (mean 555.9 ps) and the PEs'
-registers 503.6 to 624.0 ps after it (mean 563.7 ps). ``ring_clk`` reaches the top's ring registers
-438.4 to 615.3 ps after the pin (mean 460.0 ps; the ring output registers are the late ones) and
-the PEs' 442.4 to 544.2 ps (mean 490.6 ps; ``u_pe_3`` to ``u_pe_5``, behind the delay buffers, from
-495.8 ps) (``scripts/flat_timing.sh`` on the sign-off folders of both levels in the release run,
-run record *A PE's two clock pins in shift*).
+``write_timing_model`` alone gave wrong figures here. It picks a clock's earliest and latest sink
+with the PE's own insertion counted, but writes only the arrival at that PE's pin. At FF the latest
+sink of ``clk`` is ``u_pe_3``'s pin at 157.6 ps, with 199.1 ps inside the PE, and the earliest is a
+router register at 250.7 ps, so the view's maximum fell below its minimum. The flow now measures the
+arrival at every register, bank and PE clock pin, adds each PE's insertion from its own view, and
+writes the extremes into the view (``flow/lib/views.tcl``, ``flow/lib/view_limits.py``).
+
+``make view-check`` (``scripts/view_check.sh``) times both levels' final netlists flat, every PE copy
+with its own parasitics, with the views' clocks ideal at the ports and no derate. It compares the
+earliest and latest arrival of each clock with the view's ``min_clock_tree_path`` and
+``max_clock_tree_path``, and fails beyond 8 ps. It also fails when a view lacks the arcs of a mode,
+such as the setup arcs of ``scan_in`` and ``scan_en`` on ``scan_clk``. On release 1.0.1's databases
+the rising edge gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - corner
+     - view, min to max (ps)
+     - flat, min to max (ps)
+   * - cluster
+     - ``clk``
+     - SS
+     - 425.4 to 569.6
+     - 430.4 to 574.8
+   * - cluster
+     - ``ring_clk``
+     - SS
+     - 370.5 to 561.8
+     - 370.4 to 561.8
+   * - cluster
+     - ``scan_clk``
+     - SS
+     - 428.6 to 630.6
+     - 429.7 to 635.8
+   * - cluster
+     - ``clk``
+     - TT
+     - 319.7 to 434.0
+     - 320.2 to 436.3
+   * - cluster
+     - ``ring_clk``
+     - TT
+     - 271.7 to 418.9
+     - 271.6 to 418.9
+   * - cluster
+     - ``scan_clk``
+     - TT
+     - 309.3 to 473.4
+     - 310.1 to 475.8
+   * - cluster
+     - ``clk``
+     - FF
+     - 250.7 to 356.6
+     - 250.7 to 357.9
+   * - cluster
+     - ``ring_clk``
+     - FF
+     - 215.6 to 337.5
+     - 215.7 to 337.5
+   * - cluster
+     - ``scan_clk``
+     - FF
+     - 241.9 to 384.2
+     - 242.6 to 385.4
+   * - PE
+     - ``clk``
+     - SS, TT, FF
+     - 233.2 to 312.6, 176.1 to 240.4, 143.8 to 199.1
+     - the same
+   * - PE
+     - ``ring_clk``
+     - SS, TT, FF
+     - 128.9 to 156.1, 102.5 to 124.0, 87.1 to 104.9
+     - the same
+
+The largest difference is 6.1 ps, on the falling edge of ``clk`` at SS, where the latest sinks are
+inside the PEs. The PE's view is taken with an ideal edge on its pin, while in the cluster the pin
+sees the tap buffer's edge, and a 20 ps edge delays the PE's latest ``clk`` register by 6.1 ps at
+SS. The PE's own views match its flat arrivals to 0.1 ps.
 
 Resets and modes
 ----------------
@@ -362,7 +448,6 @@ The figures are those of the release run and of the project's own checks on the 
   gives no skew limit between neighbours.
 - The ring's words from one PE to the next run up to 400 um without a repeater; the PE's input
   sees a slow edge there, which the sign-off does not judge on a block's pin.
-- The top's abstract has no ``scan_clk`` arc.
 - No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS
   and FF.

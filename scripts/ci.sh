@@ -63,6 +63,8 @@ step four-state make four-state
 step four-state-cases make four-state-cases
 step layout-targets-cases make layout-targets-cases PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb
 step abutment-cases make abutment-cases CLUSTER_DB=build/cluster/place.odb
+step spare-map make spare-map PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb HANDOFF=build/ci/handoff
+step spare-map-cases make spare-map-cases PE_DB=build/pe/place.odb CLUSTER_DB=build/cluster/place.odb
 step ir-sum-cases make ir-sum-cases
 step formal make formal
 step formal-cases make formal-cases

@@ -35,7 +35,8 @@ run signoff-pe verdict build/signoff-log/signoff-pe.out signoff/pe.toml "${flags
 run signoff-cluster verdict build/signoff-log/signoff-cluster.out signoff/cluster.toml "${flags[@]}"
 
 # OWN CHECKS
-for target in flat-timing scan-shift-sim mbist-netlist-sim layout-targets ir-sum four-state; do
+for target in flat-timing hop-timing view-check scan-shift-sim scan-capture-sim mbist-netlist-sim \
+    mbist-fault-sim layout-targets abutment spare-map ir-sum four-state; do
     run "$target" make --no-print-directory "$target"
 done
 

@@ -1,9 +1,11 @@
 source constraints/cluster/clocks.sdc
 
-# MODE
-# The cluster's timing view is written for functional operation and without the environment,
-# which the chain's own constraints supply: a driving cell here would enter every arc.
-set_case_analysis 0 [get_ports scan_mode]   ;# functional clocks and resets
-set_case_analysis 0 [get_ports scan_en]     ;# flops capture D
-set_case_analysis 0 [get_ports scan_clk]    ;# stopped outside shift
-set_case_analysis 0 [get_ports mbist_mode]  ;# banks belong to the datapath
+# SCAN_CLK
+# In shift and capture the clock muxes pass scan_clk to both trees.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# MODES
+# One Liberty view serves every mode, so scan_mode, scan_en and mbist_mode are left free and the
+# view holds the arcs of func, mbist, shift and capture together: scan_clk reaches every register
+# through the muxes beside clk and ring_clk.
+# The environment is left to the chain's own constraints: a driving cell here would enter every arc.

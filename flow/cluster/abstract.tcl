@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source flow/lib/views.tcl
 
 # HAND-OFF VIEWS
 # From the final cluster: the LEF, with every layer that the cluster uses blocked over its
@@ -7,7 +8,9 @@ source [file dirname [info script]]/setup.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set view [dict get {SS slow TT typical FF fast} $corner]
 # The ECO's SLVT cells (flavours.tcl) are read beside the synthesis flavours.
-foreach lib [concat [kit_cell_libs $corner [concat $vts SLVT]] [list $kit_sram_lib build/pe/pe_$view.lib]] {
+set flavours [concat $vts SLVT]
+set pe_view build/pe/pe_$view.lib
+foreach lib [concat [kit_cell_libs $corner $flavours] [list $kit_sram_lib $pe_view]] {
   read_liberty $lib
 }
 read_db $build/final.odb
@@ -24,3 +27,4 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$block.lef
 }
 write_timing_model -library_name ${block}_$view -cell_name $block $build/${block}_$view.lib
+limit_view $build/${block}_$view.lib $corner $flavours [list $pe_view]

@@ -11,26 +11,96 @@ def read_text(path):
         return handle.read()
 
 
+def cell_body(text, cell):
+    start = re.search(r'\n\s*cell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)', text)
+    if not start:
+        return None
+    end = re.search(r"\n  cell\s*\(", text[start.end():])
+    return text[start.start():start.end() + end.start() if end else len(text)]
+
+
+def pin_body(body, pin):
+    match = re.search(r'\n(\s*)pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{(.*?)\n\1\}', body, re.S)
+    return match.group(2) if match else None
+
+
 def driver_limits(kit_libs, wanted):
-    """max_capacitance of each (cell, pin) in wanted, from the kit's Liberty files."""
+    """max_capacitance of each (cell, pin) in wanted, from the kit's Liberty files and block views."""
     limits = {}
     for path in kit_libs:
         text = read_text(path)
         for cell, pin in wanted:
             if (cell, pin) in limits:
                 continue
-            start = text.find(f"cell ({cell})")
-            if start < 0:
+            body = cell_body(text, cell)
+            pin_text = pin_body(body, pin) if body else None
+            if pin_text is None:
                 continue
-            end = text.find("\n  cell (", start + 1)
-            body = text[start:end if end > 0 else len(text)]
-            match = re.search(r"pin \(" + re.escape(pin) + r"\)\s*\{(.*?)\n    \}", body, re.S)
-            if not match:
-                continue
-            limit = re.search(r"max_capacitance\s*:\s*([0-9.]+)", match.group(1))
+            limit = re.search(r"max_capacitance\s*:\s*([0-9.]+)", pin_text)
             if limit:
                 limits[(cell, pin)] = float(limit.group(1))
     return limits
+
+
+def block_insertion(libs):
+    """{(cell, pin, min|max, rise|fall): ps} from the clock_tree_path arcs of block views."""
+    found = {}
+    for path in libs:
+        text = read_text(path)
+        cell = re.search(r'\n\s*cell\s*\(\s*"?([^")]+)"?\s*\)', text)
+        if not cell:
+            continue
+        for pin, body in re.findall(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+            for side, rise, fall in re.findall(
+                    r"timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(\"([-0-9.]+)\"\);"
+                    r"\s*\}\s*cell_fall\(scalar\) \{\s*values\(\"([-0-9.]+)\"\);", body):
+                found[(cell.group(1), pin, side, "rise")] = float(rise)
+                found[(cell.group(1), pin, side, "fall")] = float(fall)
+    return found
+
+
+def clock_insertion(sinks_path, block_libs):
+    """{(clock port, min|max, rise|fall): ps} over the registers and the blocks' own registers."""
+    inside = block_insertion(block_libs)
+    insertion = {}
+
+    def add(port, edge, side, time):
+        key = (port, side, edge)
+        pick = min if side == "min" else max
+        insertion[key] = pick(time, insertion.get(key, time))
+
+    for line in open(sinks_path):
+        fields = line.split()
+        if fields and fields[0] == "sink" and len(fields) == 5:
+            add(fields[1], fields[2], fields[3], float(fields[4]))
+        elif fields and fields[0] == "block" and len(fields) == 8:
+            port, edge, side, time, cell, pin, pin_edge = fields[1:]
+            key = (cell, pin, side, pin_edge)
+            if key not in inside:
+                sys.exit(f"FAIL no {side}_clock_tree_path for {cell}/{pin} in {' '.join(block_libs) or 'any block view'}")
+            add(port, edge, side, float(time) + inside[key])
+        else:
+            sys.exit(f"FAIL unparsed line in {sinks_path}: {line.strip()}")
+    return insertion
+
+
+def write_insertion(text, insertion):
+    """The clock_tree_path values of each clock pin set from insertion."""
+    for (port, side, edge), time in insertion.items():
+        pin = re.search(r'\n(    )pin\("' + re.escape(port) + r'"\) \{.*?\n\1\}', text, re.S)
+        if not pin:
+            sys.exit(f"FAIL no clock pin {port} in the view")
+        body = pin.group(0)
+        pattern = (r'(timing_type : ' + side + r'_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.]+)'
+                   r'("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([-0-9.]+)(")')
+        match = re.search(pattern, body)
+        if not match:
+            sys.exit(f"FAIL no {side}_clock_tree_path for clock pin {port}")
+        parts = list(match.groups())
+        parts[1 if edge == "rise" else 3] = f"{time:.5f}"
+        body = body[:match.start()] + "".join(parts) + body[match.end():]
+        text = text[:pin.start()] + body + text[pin.end():]
+    return text
 
 
 def main():
@@ -39,6 +109,8 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--kit-libs", nargs="+", required=True)
     parser.add_argument("--area", type=float, required=True)
+    parser.add_argument("--sinks")
+    parser.add_argument("--block-libs", nargs="*", default=[])
     args = parser.parse_args()
 
     inputs, outputs = {}, {}
@@ -51,7 +123,7 @@ def main():
         else:
             sys.exit(f"FAIL unparsed line in {args.pins}: {line.strip()}")
 
-    limits = driver_limits(args.kit_libs, {(cell, pin) for cell, pin, _ in outputs.values()})
+    limits = driver_limits(args.kit_libs + args.block_libs, {(cell, pin) for cell, pin, _ in outputs.values()})
     missing = sorted({cell + "/" + pin for cell, pin, _ in outputs.values()} - {c + "/" + p for c, p in limits})
     if missing:
         sys.exit(f"FAIL no max_capacitance in the kit for {', '.join(missing)}")
@@ -60,6 +132,12 @@ def main():
     text, count = re.subn(r"(\n    area : )[0-9.]+", rf"\g<1>{args.area:.3f}", text, count=1)
     if count != 1:
         sys.exit(f"FAIL no cell area in {args.lib}")
+
+    if args.sinks:
+        insertion = clock_insertion(args.sinks, args.block_libs)
+        text = write_insertion(text, insertion)
+        for (port, side, edge), time in sorted(insertion.items()):
+            print(f"view_limits: {port} {side} {edge} {time:.1f} ps")
 
     written = set()
 
