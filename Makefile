@@ -6,10 +6,10 @@ export THREADS
 
 .PHONY: all test ci model bench clean pictures four-state four-state-cases signoff handoff own-views
 .PHONY: layout-targets layout-targets-cases ir-sum ir-sum-cases flat-timing flat-timing-cases
-.PHONY: hop-timing hop-timing-cases
+.PHONY: hop-timing hop-timing-cases view-check view-check-cases
 .PHONY: scan-shift-sim scan-shift-sim-cases mbist-netlist-sim mbist-netlist-sim-cases abutment abutment-cases
 .PHONY: scan-capture-sim scan-capture-sim-cases mbist-fault-sim mbist-fault-sim-cases
-.PHONY: mbist-map map-cases integration-tables formal formal-cases
+.PHONY: mbist-map map-cases integration-tables formal formal-cases spare-map spare-map-cases
 
 all: handoff
 
@@ -185,16 +185,46 @@ endef
 flat-timing-cases:
 	$(call timing_cases,pd_flat_*.sh,PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output MODES=func CORNERS=SS bash scripts/flat_timing.sh)
 
+# HAND-OFF VIEWS AGAINST FLAT TIMING
+# Each level's Liberty view at SS, TT and FF: the clock insertion of every clock pin against the
+# arrivals of the same databases timed flat, and the arcs that each mode needs. A case copies the
+# views into $$input and edits one, which the comparison must fail, with the message named on the
+# case's first line, against the flat arrivals of view-check.
+view-check:
+	@PE_VIEWS=$(PE_VIEWS) CLUSTER_VIEWS=$(CLUSTER_VIEWS) OUT=$(PD_OUT)/view_check bash scripts/view_check.sh
+
+view-check-cases:
+	@mkdir -p $(PD_OUT)/cases
+	@cases="$(wildcard tests/cases/view_*.sh)"; \
+	[ -n "$$cases" ] || { echo "no cases tests/cases/view_*.sh"; exit 1; }; \
+	for case in $$cases; do \
+	  folder=$(PD_OUT)/cases/$$(basename $$case .sh); \
+	  input=$$folder/input; \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$input; \
+	  if ! CASE_DIR=$$input PE_VIEWS=$(PE_VIEWS) CLUSTER_VIEWS=$(CLUSTER_VIEWS) bash $$case > $$folder/prepare.log 2>&1; then \
+	    echo "$$case: its input cannot be made (see $$folder/prepare.log)"; exit 1; \
+	  fi; \
+	  if python3 scripts/view_check.py --pe $$input --cluster $$input --arrivals $(PD_OUT)/view_check \
+	      --corners SS TT FF > $$folder/run.log 2>&1; then \
+	    echo "$$case: check passed a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $$folder/run.log | grep -qF "$$expect" || { echo "$$case: no FAIL with '$$expect' in $$folder/run.log"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
+
 # HOPS BETWEEN ABUTTED CLUSTERS
-# Two copies of the cluster per pair, east to west and north to south, timed flat over every mesh
-# link at SS and FF with the copies' clocks in step and 50 ps apart either way.
+# Two copies of the cluster per pair, east to west and north to south, timed flat at SS and FF
+# with the copies' clocks in step and 50 ps apart either way: every mesh link in func, and on the
+# east-west pair the ring in func and mbist and the scan chains in shift and capture.
 hop-timing:
 	@PE_OUT=$(SIGNOFF_PE) CLUSTER_OUT=$(SIGNOFF_CLUSTER) OUT=$(PD_OUT)/hop_timing bash scripts/hop_timing.sh
 
-# A hop case is timed on the east-west pair at SS with the clocks in step. A case that leaves a
-# folder wrappers/ in its input is timed on the wrapper netlist found there.
+# A hop case is timed on the east-west pair at SS with the clocks in step, in func unless its
+# input names other modes in a file modes. A case that leaves a folder wrappers/ in its input is
+# timed on the wrapper netlist found there, with the wire delays of hop_ew.sdc if present.
 hop-timing-cases:
-	$(call timing_cases,pd_hop_*.sh,WRAPPERS=$$([ -d $$input/wrappers ] && echo $$input/wrappers) PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output PAIRS=ew CORNERS=SS SKEWS=0 bash scripts/hop_timing.sh)
+	$(call timing_cases,pd_hop_*.sh,WRAPPERS=$$([ -d $$input/wrappers ] && echo $$input/wrappers) MODES="$$(cat $$input/modes 2>/dev/null || echo func)" PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output PAIRS=ew CORNERS=SS SKEWS=0 bash scripts/hop_timing.sh)
 
 # FLOW VIEWS FOR THE OWN CHECKS
 # The flow's own netlists and extraction, laid out as the sign-off command lays out its outputs,
@@ -209,7 +239,7 @@ own-views: pe-final cluster-final
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the project's own checks.
-signoff: pe-final pe-abstract cluster-final
+signoff: pe-final pe-abstract cluster-final cluster-abstract
 	bash scripts/signoff.sh
 
 # HAND-OFF VIEWS
@@ -240,7 +270,7 @@ handoff: pe-final pe-abstract cluster-final cluster-abstract
 	    tail -n 1 $(HANDOFF)/logs/$${level}_$$mode.sdc.log; \
 	  done; \
 	done
-	$(MAKE) --no-print-directory scan-maps mbist-map PE_DB=$(PE_VIEWS)/final.odb CLUSTER_DB=$(CLUSTER_VIEWS)/final.odb
+	$(MAKE) --no-print-directory scan-maps mbist-map spare-map PE_DB=$(PE_VIEWS)/final.odb CLUSTER_DB=$(CLUSTER_VIEWS)/final.odb
 	@ls -l $(HANDOFF)/pe $(HANDOFF)/cluster
 
 # MBIST MAP
@@ -253,6 +283,24 @@ mbist-map:
 	  > $(HANDOFF)/logs/mbist_map.log 2>&1; status=$$?; \
 	grep -E "^(FAIL|mbist_map)" $(HANDOFF)/logs/mbist_map.log; \
 	exit $$status
+
+# SPARE CELLS
+# The spare-cell map of each level's database (PE_DB, CLUSTER_DB) into build/handoff, and the map's
+# bad cases on copies of those databases in a scratch folder.
+spare-map:
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/pe $(HANDOFF)/cluster
+	@status=0; \
+	for level in pe cluster; do \
+	  db=$$([ $$level = pe ] && echo $(PE_DB) || echo $(CLUSTER_DB)); \
+	  DB=$$db LEVEL=$$level OUT=$(HANDOFF)/$$level/spare_map.csv $(OPENROAD) -exit -no_init -threads 1 \
+	    scripts/spare_map.tcl > $(HANDOFF)/logs/spare_map_$$level.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|spare_map)" $(HANDOFF)/logs/spare_map_$$level.log; \
+	done; \
+	exit $$status
+
+spare-map-cases:
+	bash scripts/spare_map_cases.sh $(PE_DB) pe $(PD_OUT)/spare_cases/pe
+	bash scripts/spare_map_cases.sh $(CLUSTER_DB) cluster $(PD_OUT)/spare_cases/cluster
 
 # INTEGRATION TABLES
 # The pin, clock and macro tables of doc/integration.rst, generated from the cluster's hand-off

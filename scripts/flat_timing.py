@@ -35,6 +35,24 @@ def read_arrivals(folder):
         raise Unusable(f"no clock arrivals: {error}")
 
 
+def read_paths(folder):
+    path = os.path.join(folder, "paths.tsv")
+    try:
+        with open(path, newline="") as stream:
+            rows = list(csv.DictReader(stream, delimiter="\t"))
+    except OSError as error:
+        raise Unusable(f"no worst paths: {error}")
+    for row in rows:
+        try:
+            row["slack"] = float(row["slack_ps"])
+        except (KeyError, TypeError, ValueError):
+            raise Unusable(f"{path}: unparsed path row {row}")
+    for check in ("setup", "hold"):
+        if not any(row["check"] == check for row in rows):
+            raise Unusable(f"{path} has no {check} path")
+    return rows
+
+
 def read_figures(folder):
     path = os.path.join(folder, "report.json")
     try:
@@ -105,7 +123,7 @@ def main():
     parser.add_argument("--pe", default="build/signoff/pe")
     parser.add_argument("--cluster", default="build/signoff/cluster")
     parser.add_argument("--out", default="build/checks/flat_timing")
-    parser.add_argument("--modes", default="func mbist shift")
+    parser.add_argument("--modes", default="func mbist shift capture")
     parser.add_argument("--corners", default="SS FF")
     options = parser.parse_args()
 
@@ -134,7 +152,7 @@ def main():
                  "to be annotated on that side")
 
     # SESSIONS
-    slack_rows, path_rows, arrival_rows, notes = [], [], [], []
+    slack_rows, path_rows, worst_rows, arrival_rows, notes, missing = [], [], [], [], [], []
     for mode in options.modes.split():
         for corner in options.corners.split():
             label = f"{mode} {corner}"
@@ -149,6 +167,7 @@ def main():
             try:
                 setup, tns, hold = (number(figures, key) for key in ("setup_ps", "tns_ps", "hold_ps"))
                 arrivals = read_arrivals(folder)
+                paths = read_paths(folder)
             except Unusable as error:
                 if not session_failures:
                     fail(f"{label}: {error}")
@@ -166,12 +185,24 @@ def main():
             notes.append(f"{label}: libraries {figures.get('vts', '-')}, {joined_nets(options.out, corner)}, "
                          f"{figures.get('unannotated', '-')} drivers without parasitics, "
                          f"{figures.get('floating_drivers', '-')} drivers without a load, "
-                         f"{figures.get('unclocked', '-')} clock pins without a clock")
+                         f"{figures.get('unclocked', '-')} clock pins without a clock, "
+                         f"{figures.get('spare_clock_pins', '-')} spare flops left out")
             for check in ("setup", "hold"):
                 for level in ("pe", "top"):
                     if f"{check}_{level}_ps" in figures:
                         path_rows.append(f"| {mode} | {corner} | {check} | {level} | {figures[f'{check}_{level}_ps']} "
                                          f"| {figures[f'{check}_{level}_endpoint']} |")
+            for check in ("setup", "hold"):
+                rows = [row for row in paths if row["check"] == check]
+                worst = min(rows, key=lambda row: row["slack"])
+                failing = sum(1 for row in rows if row["slack"] < 0)
+                worst_rows.append(f"| {mode} | {corner} | {check} | {worst['slack']:.1f} | {failing} "
+                                  f"| {worst['startpoint']} ({worst['launch_clock']}) "
+                                  f"| {worst['endpoint']} ({worst['capture_clock']}) |")
+            for name, figures in levels.items():
+                if figures and slack_ps(figures, "setup", mode, corner) == "-":
+                    missing.append(f"{label}: the {name}'s sign-off report has no {mode} figures at {corner}, "
+                                   "so its column alone is blank")
             for row in arrivals:
                 if row["pins"] == "0":
                     continue
@@ -193,6 +224,15 @@ def main():
     say()
     for text in notes:
         say(text)
+    for text in missing:
+        say(text)
+    say()
+    say("Worst path of each check, and the count of failing endpoints (paths.tsv lists them)")
+    say()
+    say("| mode | corner | check | slack | failing | startpoint (clock) | endpoint (clock) |")
+    say("|---|---|---|---|---|---|---|")
+    for row in worst_rows:
+        say(row)
     say()
     say(f"Worst endpoints by level; the worst paths are in {options.out}/MODE_CORNER/setup.rpt and hold.rpt.")
     say()

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 pe_out=${PE_OUT:-build/signoff/pe}
 cluster_out=${CLUSTER_OUT:-build/signoff/cluster}
 out=${OUT:-build/checks/flat_timing}
-modes=${MODES:-func mbist shift}
+modes=${MODES:-func mbist shift capture}
 corners=${CORNERS:-SS FF}
 sessions=2
 

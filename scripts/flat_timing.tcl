@@ -97,6 +97,31 @@ proc run_session {} {
       dict set results ${check}_${level}_endpoint [lindex $entry 1]
     }
   }
+
+  # WORST PATHS
+  # The worst path of each check and every failing endpoint's worst path, with both ends and clocks.
+  set handle [open $out/paths.tsv w]
+  puts $handle "check\tslack_ps\tstartpoint\tlaunch_clock\tendpoint\tcapture_clock"
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 500 -endpoint_path_count 1 \
+      -sort_by_slack]
+    if {![llength $paths]} {
+      set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    }
+    if {![llength $paths]} {
+      error "no $check path"
+    }
+    foreach path $paths {
+      set clocks [lmap end {startpoint_clock endpoint_clock} {
+        set clock [get_property $path $end]
+        expr {$clock eq "" ? "-" : [get_name $clock]}
+      }]
+      puts $handle [format "%s\t%.1f\t%s\t%s\t%s\t%s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [lindex $clocks 0] \
+        [get_full_name [get_property $path endpoint]] [lindex $clocks 1]]
+    }
+  }
+  close $handle
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $out/setup.rpt
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
@@ -150,14 +175,19 @@ proc run_session {} {
   }
   close $handle
 
-  # Every register and bank must be reached by a clock, or its paths are not timed.
+  # Every register and bank must be reached by a clock, or its paths are not timed. Spare flops
+  # (spare_*) have their clock pin tied low and are left out.
   set silent {}
+  set spares 0
   foreach pin [concat [all_registers -clock_pins] $bank_pins] {
-    if {![dict exists $clocked [get_full_name $pin]]} {
+    if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} {
+      incr spares
+    } elseif {![dict exists $clocked [get_full_name $pin]]} {
       lappend silent [get_full_name $pin]
     }
   }
   dict set results unclocked [llength $silent]
+  dict set results spare_clock_pins $spares
   if {[llength $silent]} {
     fail "[llength $silent] register or bank clock pins see no clock, such as [lindex $silent 0]"
   }

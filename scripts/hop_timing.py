@@ -14,8 +14,18 @@ DIRECTIONS = {
     "southward": ("ns", "s", "n"),
     "northward": ("ns", "n", "s"),
 }
+
+# INTERFACES
+# Per pair and mode, the interfaces timed and their directions, as in scripts/hop_timing.tcl.
+INTERFACES = {
+    ("ew", "func"): {"mesh": ("eastward", "westward"), "ring": ("eastward",)},
+    ("ew", "mbist"): {"ring": ("eastward",)},
+    ("ew", "shift"): {"scan": ("eastward",)},
+    ("ew", "capture"): {"scan": ("eastward",)},
+    ("ns", "func"): {"mesh": ("southward", "northward")},
+}
+BITS = {"mesh": 40, "ring": 18, "scan": 106}
 CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
-BITS = 40
 
 
 def link_ports(sender_side, receiver_side):
@@ -26,9 +36,18 @@ def link_ports(sender_side, receiver_side):
     return outputs, inputs
 
 
-def read_hierarchical(folder, corner):
-    """Per port, the worst slack of each check in the sign-off's own run of the cluster in func."""
-    path = os.path.join(folder, "timing", "func", corner, "sta.tsv")
+def interface_ports(interface, direction):
+    if interface == "mesh":
+        return link_ports(*DIRECTIONS[direction][1:])
+    if interface == "ring":
+        fields = ["valid", "first"] + [f"data[{bit}]" for bit in range(16)]
+        return [f"ring_out_{field}" for field in fields], [f"ring_in_{field}" for field in fields]
+    return [f"scan_out[{bit}]" for bit in range(BITS["scan"])], [f"scan_in[{bit}]" for bit in range(BITS["scan"])]
+
+
+def read_hierarchical(folder, mode, corner):
+    """Per port, the worst slack of each check in the sign-off's own run of the cluster in the mode."""
+    path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
     slacks = {}
     try:
         with open(path) as stream:
@@ -69,10 +88,14 @@ def main():
     parser.add_argument("--cluster", default="build/signoff/cluster")
     parser.add_argument("--out", default="build/checks/hop_timing")
     parser.add_argument("--pairs", default="ew ns")
+    parser.add_argument("--modes", default="func mbist shift capture")
     parser.add_argument("--corners", default="SS FF")
     parser.add_argument("--skews", default="0 50 -50")
     options = parser.parse_args()
     skews = options.skews.split()
+    corners = options.corners.split()
+    runs = [(pair, mode) for (pair, mode) in INTERFACES
+            if pair in options.pairs.split() and mode in options.modes.split()]
 
     lines, failures = [], []
 
@@ -83,10 +106,10 @@ def main():
     # FLAT SESSIONS
     worst = {}
     notes = []
-    for pair in options.pairs.split():
-        for corner in options.corners.split():
-            label = f"{pair} {corner}"
-            folder = os.path.join(options.out, f"{pair}_{corner}")
+    for pair, mode in runs:
+        for corner in corners:
+            label = f"{pair} {mode} {corner}"
+            folder = os.path.join(options.out, f"{pair}_{mode}_{corner}")
             try:
                 figures, session_failures = read_result(folder)
                 failures.extend(f"{label}: {text}" for text in session_failures)
@@ -101,69 +124,88 @@ def main():
             for row in rows:
                 try:
                     slack = float(row["slack_ps"])
+                    key = (row["interface"], row["direction"], row["mode"], row["check"], corner, row["skew_ps"])
                 except (KeyError, TypeError, ValueError):
                     failures.append(f"{label}: unparsed hop row {row}")
                     continue
-                key = (row["direction"], row["check"], corner, row["skew_ps"])
                 counted[key] = counted.get(key, 0) + 1
                 if key not in worst or slack < worst[key][0]:
                     worst[key] = (slack, row["startpoint"], row["endpoint"])
-            for direction, (direction_pair, _, _) in DIRECTIONS.items():
-                if direction_pair != pair:
-                    continue
-                for check in CHECKS.get(corner, ()):
-                    for skew in skews:
-                        key = (direction, check, corner, skew)
-                        if counted.get(key, 0) != BITS:
-                            failures.append(f"{label}: {direction} {check} at skew {skew} ps timed "
-                                            f"{counted.get(key, 0)} of {BITS} link bits")
+            for interface, directions in INTERFACES[(pair, mode)].items():
+                for direction in directions:
+                    found = figures.get(f"bits_{interface}_{direction}", "-")
+                    if found != str(BITS[interface]):
+                        failures.append(f"{label}: the wrapper has {found} {interface} bits {direction}, "
+                                        f"not {BITS[interface]}")
+                    for check in CHECKS.get(corner, ()):
+                        for skew in skews:
+                            key = (interface, direction, mode, check, corner, skew)
+                            if counted.get(key, 0) != BITS[interface]:
+                                failures.append(f"{label}: {interface} {direction} {check} at skew {skew} ps timed "
+                                                f"{counted.get(key, 0)} of {BITS[interface]} bits")
 
     # HIERARCHICAL FIGURES
+    # The mesh ports' own slacks must all be listed by the cluster's sign-off. Its tables list only
+    # some ring ports, and it has no run in capture, so these figures are shown as far as they go.
     hierarchical = {}
-    for corner in options.corners.split():
-        try:
-            hierarchical[corner] = read_hierarchical(options.cluster, corner)
-        except Unusable as error:
-            failures.append(str(error))
+    for mode in sorted({mode for _, mode in runs}):
+        for corner in corners:
+            try:
+                hierarchical[(mode, corner)] = read_hierarchical(options.cluster, mode, corner)
+            except Unusable as error:
+                if mode == "func":
+                    failures.append(str(error))
+                else:
+                    notes.append(f"{mode} {corner}: no ports alone ({error})")
 
-    def budget(corner, check, side, ports):
-        slacks = hierarchical.get(corner, {})
-        missing = [port for port in ports if (check, side, port) not in slacks]
-        if missing:
-            failures.append(f"the cluster's own {check} at {corner} has no slack for {missing[0]} "
-                            f"and {len(missing) - 1} more ports")
+    def budget(interface, mode, corner, check, side, ports):
+        if (mode, corner) not in hierarchical:
             return "-"
-        return f"{min(slacks[(check, side, port)] for port in ports):.1f}"
+        slacks = hierarchical[(mode, corner)]
+        listed = [port for port in ports if (check, side, port) in slacks]
+        if len(listed) < len(ports) and interface == "mesh":
+            failures.append(f"the cluster's own {check} at {corner} has no slack for "
+                            f"{[port for port in ports if port not in listed][0]} and {len(ports) - len(listed) - 1} "
+                            f"more ports")
+            return "-"
+        if not listed:
+            return f"none of {len(ports)} listed"
+        figure = f"{min(slacks[(check, side, port)] for port in listed):.1f}"
+        return figure if len(listed) == len(ports) else f"{figure} ({len(listed)} of {len(ports)} listed)"
 
     # REPORT
-    say(f"hop timing of two abutted copies of {options.cluster}, func, slack in ps")
-    say("skew: a positive figure makes the east or south copy's clock late, a negative one the west or north copy's")
+    say(f"hop timing of two abutted copies of {options.cluster}, slack in ps")
+    say("skew: a positive figure makes the east or south copy's clocks late, a negative one the west or north copy's")
     say()
     header = " | ".join(f"skew {skew}" for skew in skews)
-    say(f"| direction | check | corner | {header} | driving ports alone | capturing ports alone |")
-    say("|---|---|---|" + "---|" * len(skews) + "---|---|")
-    for direction, (pair, sender_side, receiver_side) in DIRECTIONS.items():
-        if pair not in options.pairs.split():
-            continue
-        outputs, inputs = link_ports(sender_side, receiver_side)
-        for corner in options.corners.split():
+    say(f"| interface | direction | mode | check | corner | {header} | driving ports alone | capturing ports alone |")
+    say("|---|---|---|---|---|" + "---|" * len(skews) + "---|---|")
+    order = [(interface, direction, mode) for (pair, mode) in runs
+             for interface, directions in INTERFACES[(pair, mode)].items() for direction in directions]
+    order.sort(key=lambda entry: (list(BITS).index(entry[0]), list(DIRECTIONS).index(entry[1]),
+                                  ["func", "mbist", "shift", "capture"].index(entry[2])))
+    for interface, direction, mode in order:
+        outputs, inputs = interface_ports(interface, direction)
+        for corner in corners:
             for check in CHECKS.get(corner, ()):
                 cells = []
                 for skew in skews:
-                    entry = worst.get((direction, check, corner, skew))
+                    entry = worst.get((interface, direction, mode, check, corner, skew))
                     cells.append("-" if entry is None else f"{entry[0]:.1f}")
                     if entry is not None and entry[0] < 0:
-                        failures.append(f"{direction} {check} at {corner}, skew {skew} ps: {entry[0]:.1f} ps "
+                        name = direction if interface == "mesh" else f"{interface} {direction} in {mode}"
+                        failures.append(f"{name} {check} at {corner}, skew {skew} ps: {entry[0]:.1f} ps "
                                         f"from {entry[1]} to {entry[2]}")
-                say(f"| {direction} | {check} | {corner} | " + " | ".join(cells) +
-                    f" | {budget(corner, check, 'out', outputs)} | {budget(corner, check, 'in', inputs)} |")
+                say(f"| {interface} | {direction} | {mode} | {check} | {corner} | " + " | ".join(cells) +
+                    f" | {budget(interface, mode, corner, check, 'out', outputs)}"
+                    f" | {budget(interface, mode, corner, check, 'in', inputs)} |")
     say()
-    say("Worst path of each direction and check, by skew")
+    say("Worst path of each interface, direction and check, by skew")
     say()
-    say("| direction | check | corner | skew | slack | startpoint | endpoint |")
-    say("|---|---|---|---|---|---|---|")
-    for (direction, check, corner, skew), (slack, start, end) in sorted(worst.items()):
-        say(f"| {direction} | {check} | {corner} | {skew} | {slack:.1f} | {start} | {end} |")
+    say("| interface | direction | mode | check | corner | skew | slack | startpoint | endpoint |")
+    say("|---|---|---|---|---|---|---|---|---|")
+    for (interface, direction, mode, check, corner, skew), (slack, start, end) in sorted(worst.items()):
+        say(f"| {interface} | {direction} | {mode} | {check} | {corner} | {skew} | {slack:.1f} | {start} | {end} |")
     say()
     for text in notes:
         say(text)

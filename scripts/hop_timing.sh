@@ -6,13 +6,15 @@ pe_out=${PE_OUT:-build/signoff/pe}
 cluster_out=${CLUSTER_OUT:-build/signoff/cluster}
 out=${OUT:-build/checks/hop_timing}
 pairs=${PAIRS:-ew ns}
+modes=${MODES:-func mbist shift capture}
 corners=${CORNERS:-SS FF}
 skews=${SKEWS:-0 50 -50}
 wrappers=${WRAPPERS:-}
-sessions=2
+sessions=${HOP_SESSIONS:-4}
 
 # WRAPPERS
-# Two copies of the cluster per pair, generated unless a folder of wrappers is given. Each session
+# Two copies of the cluster per pair, generated unless a folder of wrappers is given. A given
+# wrapper may come with the delays of its wires between the copies (hop_PAIR.sdc). Each session
 # fails on a missing netlist of either level.
 rm -rf "$out"
 mkdir -p "$out"
@@ -23,12 +25,41 @@ for pair in $pairs; do
             exit 1
         fi
         cp "$wrappers/hop_$pair.v" "$out/hop_$pair.v"
-    elif ! python3 scripts/hop_netlist.py --netlist "$cluster_out/layout/final.v" --pair "$pair" \
-            --out "$out/hop_$pair.v"; then
+        if [[ -f $wrappers/hop_$pair.sdc ]]; then
+            cp "$wrappers/hop_$pair.sdc" "$out/hop_$pair.sdc"
+        fi
+    elif ! python3 scripts/hop_netlist.py --netlist "$cluster_out/layout/final.v" \
+            --def "$cluster_out/layout/final.def" --pair "$pair" --out "$out/hop_$pair.v"; then
         echo "FAIL cannot write the wrapper of pair $pair"
         exit 1
     fi
 done
+
+# MODES
+# The mesh is timed in func across both pairs. The ring (func, mbist) and the scan chains (shift,
+# capture) cross the east-west pair alone.
+pair_modes() {
+    case $1 in
+        ew) echo func mbist shift capture ;;
+        ns) echo func ;;
+        *) echo "FAIL no pair $1" >&2; return 1 ;;
+    esac
+}
+runs=()
+for pair in $pairs; do
+    timed=$(pair_modes "$pair") || exit 1
+    for mode in $modes; do
+        if [[ " func mbist shift capture " != *" $mode "* ]]; then
+            echo "FAIL no mode $mode"
+            exit 1
+        fi
+        [[ " $timed " == *" $mode "* ]] && runs+=("$pair $mode")
+    done
+done
+if (( ${#runs[@]} == 0 )); then
+    echo "FAIL no interface of pairs '$pairs' is timed in modes '$modes'"
+    exit 1
+fi
 
 # JOINED PARASITICS
 # Each copy's nets across its PEs' edges carry the PEs' networks. The links between the two copies
@@ -45,29 +76,31 @@ if ! UNPACK="$corners" sta -no_init -exit -threads 1 scripts/flat_timing.tcl > "
 fi
 
 session() {
-    local folder=$out/$1_$2
+    local folder=$out/$1_$2_$3
     local checks=hold
-    [[ $2 == SS ]] && checks="setup hold"
+    local wires=
+    [[ $3 == SS ]] && checks="setup hold"
+    [[ -f $out/hop_$1.sdc ]] && wires=$out/hop_$1.sdc
     mkdir -p "$folder"
-    PAIR=$1 CORNER=$2 CHECKS=$checks SKEWS=$skews PE_OUT=$pe_out CLUSTER_OUT=$cluster_out \
-        NETLIST=$out/hop_$1.v OUT=$folder JOINED=$out/joined_$2.spef \
+    PAIR=$1 MODE=$2 CORNER=$3 CHECKS=$checks SKEWS=$skews PE_OUT=$pe_out CLUSTER_OUT=$cluster_out \
+        NETLIST=$out/hop_$1.v WRAPPER_SDC=$wires OUT=$folder JOINED=$out/joined_$3.spef \
         sta -no_init -exit -threads 1 scripts/hop_timing.tcl > "$folder/sta.log" 2>&1
     echo $? > "$folder/status"
-    grep "^FAIL" "$folder/sta.log" | sed "s|^|$1 $2: |"
+    grep "^FAIL" "$folder/sta.log" | sed "s|^|$1 $2 $3: |"
 }
 
 # SESSIONS
-# Two at a time, on one thread each.
-for pair in $pairs; do
+# Four at a time, on one thread each.
+for run in "${runs[@]}"; do
     for corner in $corners; do
         while (( $(jobs -rp | wc -l) >= sessions )); do
             wait -n
         done
-        echo "hop timing: $pair $corner"
-        session "$pair" "$corner" &
+        echo "hop timing: $run $corner"
+        session $run "$corner" &
     done
 done
 wait
 
-python3 scripts/hop_timing.py --cluster "$cluster_out" --out "$out" --pairs "$pairs" --corners "$corners" \
-    --skews "$skews"
+python3 scripts/hop_timing.py --cluster "$cluster_out" --out "$out" --pairs "$pairs" --modes "$modes" \
+    --corners "$corners" --skews "$skews"

@@ -8,6 +8,25 @@ set pairs {
   ns {copies {north south} directions {southward {north s south n} northward {south n north s}}}
 }
 
+# INTERFACES
+# Per pair and mode, the interfaces timed and their directions. The ring and the scan chains
+# leave on the east edge alone, so they cross the east-west pair eastward.
+set interfaces {
+  ew {
+    func {mesh {eastward westward} ring {eastward}}
+    mbist {ring {eastward}}
+    shift {scan {eastward}}
+    capture {scan {eastward}}
+  }
+  ns {
+    func {mesh {southward northward}}
+  }
+}
+
+# The clock of each interface, and the clock ports of a copy that each mode skews.
+set interface_clocks {mesh clk ring ring_clk scan scan_clk}
+set mode_clocks {func {clk ring_clk} mbist {clk ring_clk} shift scan_clk capture scan_clk}
+
 # The link's ports by the side that drives them: {sender port, receiver port} for each bit.
 proc link_bits {sender sender_side receiver receiver_side} {
   set bits {}
@@ -21,6 +40,29 @@ proc link_bits {sender sender_side receiver receiver_side} {
   }
   # The credit travels back, from the receiver's rx_credit to the sender's tx_credit.
   lappend bits [list u_$receiver/mesh_${receiver_side}_rx_credit u_$sender/mesh_${sender_side}_tx_credit]
+  return $bits
+}
+
+proc ring_bits {sender receiver} {
+  set bits {}
+  foreach field {valid first} {
+    lappend bits [list u_$sender/ring_out_$field u_$receiver/ring_in_$field]
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend bits [list u_$sender/ring_out_data\[$bit\] u_$receiver/ring_in_data\[$bit\]]
+  }
+  return $bits
+}
+
+proc scan_bits {sender receiver} {
+  set count [llength [get_pins -quiet u_$sender/scan_out*]]
+  if {!$count} {
+    error "u_$sender has no scan_out pins"
+  }
+  set bits {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    lappend bits [list u_$sender/scan_out\[$bit\] u_$receiver/scan_in\[$bit\]]
+  }
   return $bits
 }
 
@@ -88,8 +130,56 @@ proc hop_path {driver loads captures check} {
   return $worst
 }
 
+# {slack startpoint endpoint launch capture} of a path, if it leaves the driver and beats worst.
+proc keep_worse {worst end driver} {
+  set names [lmap point [get_property $end points] {get_full_name [get_property $point pin]}]
+  set slack [get_property $end slack]
+  if {$driver ni $names || ([llength $worst] && $slack >= [lindex $worst 0])} {
+    return $worst
+  }
+  set clocks [lmap side {startpoint_clock endpoint_clock} {
+    set clock [get_property $end $side]
+    expr {$clock eq "" ? "" : [get_name $clock]}
+  }]
+  return [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    {*}$clocks]
+}
+
+# The worst path of one check through a ring or scan bit, as keep_worse gives it, or empty. The
+# worst path into each capture pin is taken first, as in hop_path. Where one of them does not leave
+# the sender's driver, the hop's own worst path may still end there, so the path through the
+# driver and the receiver's first loads is searched as well. Each path is read at once, because
+# the next search frees the paths of the last.
+proc hop_figures {driver loads captures check} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set worst {}
+  set covered 1
+  foreach pin $captures {
+    set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set first ""
+    foreach end $ends {
+      if {$first eq "" || [get_property $end slack] < [get_property $first slack]} {
+        set first $end
+      }
+    }
+    if {$first eq "" || $driver ni [lmap point [get_property $first points] {get_full_name [get_property $point pin]}]} {
+      set covered 0
+    }
+    foreach end $ends {
+      set worst [keep_worse $worst $end $driver]
+    }
+  }
+  if {!$covered || ![llength $worst]} {
+    foreach end [find_timing_paths -through [get_pins $driver] -through $loads -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set worst [keep_worse $worst $end $driver]
+    }
+  }
+  return $worst
+}
+
 proc run_session {} {
-  global pair corner out results pairs
+  global pair mode corner out results pairs
   set pe_out $::env(PE_OUT)
   set cluster_out $::env(CLUSTER_OUT)
   set netlist $::env(NETLIST)
@@ -97,6 +187,9 @@ proc run_session {} {
   set skews $::env(SKEWS)
   if {![dict exists $pairs $pair]} {
     error "no pair $pair"
+  }
+  if {![dict exists $::interfaces $pair $mode]} {
+    error "no interface of pair $pair is timed in mode $mode"
   }
   set copies [dict get $pairs $pair copies]
 
@@ -151,7 +244,10 @@ proc run_session {} {
 
   # CONSTRAINTS
   step constraints
-  read_sdc constraints/hop/func.sdc
+  read_sdc constraints/hop/$mode.sdc
+  if {[info exists ::env(WRAPPER_SDC)] && $::env(WRAPPER_SDC) ne ""} {
+    read_sdc $::env(WRAPPER_SDC)
+  }
 
   # The banks have only a typical view, derated by 10% as in the PE's own run.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$::kit_sram]
@@ -161,55 +257,91 @@ proc run_session {} {
   set results [dict merge $results [check_annotation $out/annotation.rpt $instances 1]]
 
   # LINK ENDS
+  # The mesh is captured behind buffers and inverters. The ring and the scan chains reach their
+  # registers through logic and through the PEs' edges, so every endpoint in their fanout counts.
   set copy_instances [lmap copy $copies {string cat u_ $copy}]
   set links {}
-  dict for {direction ends} [dict get $pairs $pair directions] {
-    foreach bit [link_bits {*}$ends] {
-      lassign $bit sender_port receiver_port
-      if {![llength [get_pins -quiet $sender_port]] || ![llength [get_pins -quiet $receiver_port]]} {
-        error "no pin $sender_port or $receiver_port in hop_$pair"
+  dict for {interface directions} [dict get $::interfaces $pair $mode] {
+    foreach direction $directions {
+      lassign [dict get $pairs $pair directions $direction] sender sender_side receiver receiver_side
+      switch $interface {
+        mesh {set bits [link_bits $sender $sender_side $receiver $receiver_side]}
+        ring {set bits [ring_bits $sender $receiver]}
+        scan {set bits [scan_bits $sender $receiver]}
       }
-      set driver [get_full_name [lindex [leaf_pins $sender_port output] 0]]
-      dict lappend links $direction [list $sender_port $receiver_port $driver [leaf_pins $receiver_port input] \
-        [capture_pins $receiver_port]]
+      foreach bit $bits {
+        lassign $bit sender_port receiver_port
+        if {![llength [get_pins -quiet $sender_port]] || ![llength [get_pins -quiet $receiver_port]]} {
+          error "no pin $sender_port or $receiver_port in hop_$pair"
+        }
+        set driver [get_full_name [lindex [leaf_pins $sender_port output] 0]]
+        set loads [leaf_pins $receiver_port input]
+        if {$interface eq "mesh"} {
+          set captures [capture_pins $receiver_port]
+        } elseif {[llength $loads]} {
+          set captures [get_fanout -from $loads -flat -endpoints_only]
+        } else {
+          set captures {}
+        }
+        dict lappend links [list $interface $direction] [list $sender_port $receiver_port $driver $loads $captures]
+      }
+      dict set results bits_${interface}_$direction [llength $bits]
     }
   }
 
   # HOPS
-  # A positive skew makes the second copy's clock late, a negative one the first copy's.
+  # A positive skew makes the second copy's clocks late, a negative one the first copy's.
   set first [lindex $copies 0]
   set second [lindex $copies 1]
+  set clock_ports [dict get $::mode_clocks $mode]
   set handle [open $out/hops.tsv w]
-  puts $handle "direction\tcheck\tskew_ps\tsender_port\tslack_ps\tstartpoint\tendpoint"
+  puts $handle "interface\tdirection\tmode\tcheck\tskew_ps\tsender_port\tslack_ps\tstartpoint\tendpoint"
   foreach skew $skews {
     step "skew $skew ps"
-    set_clock_latency -source [expr {max($skew, 0)}] [get_ports clk_$second]
-    set_clock_latency -source [expr {max(-$skew, 0)}] [get_ports clk_$first]
-    dict for {direction bits} $links {
+    foreach clock $clock_ports {
+      set_clock_latency -source [expr {max($skew, 0)}] [get_ports ${clock}_$second]
+      set_clock_latency -source [expr {max(-$skew, 0)}] [get_ports ${clock}_$first]
+    }
+    dict for {key bits} $links {
+      lassign $key interface direction
+      set clock [dict get $::interface_clocks $interface]
       foreach bit $bits {
         lassign $bit sender_port receiver_port driver loads captures
-        set label "$direction, skew $skew ps"
+        set label [expr {$interface eq "mesh" ? "$direction, skew $skew ps" : "$interface $direction in $mode, skew $skew ps"}]
         foreach check $checks {
-          set end [hop_path $driver $loads $captures $check]
-          if {$end eq ""} {
+          if {$interface eq "mesh"} {
+            set end [hop_path $driver $loads $captures $check]
+            set figures {}
+            if {$end ne ""} {
+              set launch [get_property $end startpoint_clock]
+              set figures [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]] [expr {$launch eq "" ? "" : [get_name $launch]}]]
+            }
+          } elseif {$driver ne "" && [llength $loads]} {
+            set figures [hop_figures $driver $loads $captures $check]
+          } else {
+            set figures {}
+          }
+          if {![llength $figures]} {
             fail "$label, $check: no timed path from $sender_port to a register behind $receiver_port"
             continue
           }
-          set start [get_full_name [get_property $end startpoint]]
-          set capture [get_full_name [get_property $end endpoint]]
-          set slack [get_property $end slack]
+          lassign $figures slack start capture launch_clock capture_clock
           if {![finite $slack]} {
             fail "$label, $check: the path from $sender_port to $receiver_port is not constrained"
             continue
           }
-          if {[level_of $start $copy_instances] ne [lindex [split $sender_port /] 0]
-              || [get_property $end startpoint_clock] eq ""} {
+          if {[level_of $start $copy_instances] ne [lindex [split $sender_port /] 0] || $launch_clock eq ""} {
             fail "$label, $check: the path into $receiver_port starts at $start, not at a register of the sender"
           }
           if {[level_of $capture $copy_instances] ne [lindex [split $receiver_port /] 0]} {
             fail "$label, $check: the path from $sender_port ends at $capture, outside the receiver"
           }
-          puts $handle [format "%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $direction $check $skew $sender_port $slack $start $capture]
+          if {$interface ne "mesh" && ($launch_clock ne $clock || $capture_clock ne $clock)} {
+            fail "$label, $check: the path from $sender_port to $receiver_port runs from $launch_clock to $capture_clock, not on $clock"
+          }
+          puts $handle [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $interface $direction $mode $check $skew \
+            $sender_port $slack $start $capture]
         }
       }
       flush $handle
@@ -220,21 +352,26 @@ proc run_session {} {
   # WORST PATHS
   # Each direction's worst path of each check with the copies' clocks in step, in full.
   step "worst paths"
-  set_clock_latency -source 0 [get_ports clk_$first]
-  set_clock_latency -source 0 [get_ports clk_$second]
-  dict for {direction bits} $links {
+  foreach clock $clock_ports {
+    set_clock_latency -source 0 [get_ports ${clock}_$first]
+    set_clock_latency -source 0 [get_ports ${clock}_$second]
+  }
+  dict for {key bits} $links {
+    lassign $key interface direction
     set loads [concat {*}[lmap bit $bits {lindex $bit 3}]]
+    set name [expr {$interface eq "mesh" ? $direction : "${interface}_$direction"}]
     foreach check $checks {
       set delay [expr {$check eq "setup" ? "max" : "min"}]
       report_checks -through $loads -path_delay $delay -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 > $out/${direction}_$check.rpt
+        -fields {slew cap fanout} -digits 1 > $out/${name}_$check.rpt
     }
   }
 }
 
 set pair $::env(PAIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
 file mkdir $out
-set results [dict create pair $pair corner $corner]
+set results [dict create pair $pair mode $mode corner $corner]
 run_and_exit $out/result.tsv

@@ -1,0 +1,10 @@
+source constraints/hop/clocks.sdc
+
+# MODE
+# MBIST at speed on clk while the ring runs on ring_clk.
+set_case_analysis 0 [get_ports scan_mode]   ;# functional clocks and resets
+set_case_analysis 0 [get_ports scan_en]     ;# flops capture D
+set_case_analysis 0 [get_ports scan_clk_*]  ;# stopped outside shift
+set_case_analysis 1 [get_ports mbist_mode]  ;# banks belong to the collars
+
+source constraints/hop/environment.sdc
