@@ -181,9 +181,10 @@ define timing_cases
 	done
 endef
 
-# Flat timing cases are timed in func at SS alone.
+# Flat timing cases are timed at SS alone, in func unless the case's input names other modes in a
+# file modes.
 flat-timing-cases:
-	$(call timing_cases,pd_flat_*.sh,PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output MODES=func CORNERS=SS bash scripts/flat_timing.sh)
+	$(call timing_cases,pd_flat_*.sh,PE_OUT=$$input/pe CLUSTER_OUT=$$input/cluster OUT=$$output MODES="$$(cat $$input/modes 2>/dev/null || echo func)" CORNERS=SS bash scripts/flat_timing.sh)
 
 # HAND-OFF VIEWS AGAINST FLAT TIMING
 # Each level's Liberty view at SS, TT and FF: the clock insertion of every clock pin against the

@@ -50,10 +50,51 @@ Clocks, modes and resets
      - 1
      - 0
      - scan shift on ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - scan capture on ``scan_clk``, both trees on one edge
 
 ``mbist_mode`` is static. It must change only while the fabric and the ring are idle. While it is 1
 the banks belong to the MBIST collars, and every PE holds its operand queue (flits back up behind
 the credits, none is lost).
+
+Neighbouring clusters
+~~~~~~~~~~~~~~~~~~~~~
+
+Abutted clusters exchange data across their shared edge on three interfaces, each clocked at both
+ends by the wafer's own tree. The hop timing (``make hop-timing``) times two copies of the cluster
+with their clock pins in step and with either copy 50 ps late, so the wafer's trees must deliver
+each clock to the area pins of abutted clusters within 50 ps of each other, on the same edge. The
+clusters' clock uncertainty (38 ps for setup, 8 ps for hold) and the 5% OCV apply on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - interface across the edge
+     - edges
+     - modes
+     - skew between neighbours
+   * - ``clk``
+     - mesh links
+     - every edge
+     - ``func``
+     - 50 ps at most
+   * - ``ring_clk``
+     - register ring, ``ring_out_*`` into the east neighbour's ``ring_in_*``
+     - east to west
+     - ``func``, ``mbist``
+     - 50 ps at most
+   * - ``scan_clk``
+     - scan chains, ``scan_out[k]`` into the east neighbour's ``scan_in[k]``
+     - east to west
+     - ``shift``, ``capture``
+     - 50 ps at most
+
+The three limits are independent, because ``clk`` and ``ring_clk`` are asynchronous and
+``scan_clk`` runs alone.
 
 Resets
 ~~~~~~

@@ -8,13 +8,6 @@ proc read_clocked_stage {path sdc vts {extra_slow {}} {extra_fast {}}} {
   set_flow_dont_use
 }
 
-# Moved and new cells are legalised and their nets routed again.
-proc legalise_incremental {displacement} {
-  global_route -start_incremental
-  detailed_placement {*}$displacement
-  global_route -end_incremental
-}
-
 proc report_routed_stage {name build} {
   report_stage $name $build/$name.rpt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \

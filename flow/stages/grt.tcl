@@ -62,7 +62,14 @@ if {![info exists skip_route_setup_repair]} {
 if {[info exists grt_hold_margin]} {
   repair_timing -hold -hold_margin $grt_hold_margin
 }
-legalise_incremental $displacement
+# LEGALISATION AND FULL GLOBAL ROUTE
+# Routed again in full, not incrementally: on the PE rebuilt with spare cells the incremental route
+# after this legalisation took clknet_1_1_0_simd_clk over the east banks to the die's north edge
+# (20.7 fF and 3.3 kOhm, against 10.5 fF and 1.5 kOhm before), after the hold repair had passed.
+# Its driver then took 63 ps at FF against 35, and the routed PE read hold -24.8 ps.
+detailed_placement {*}$displacement
+global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_final.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 set_placement_padding -global -left 0 -right 0
 
