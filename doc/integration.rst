@@ -374,6 +374,41 @@ chain returns its input inverted once per flop, and the map gives the polarity a
 Shift runs at 10 ns on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. In a row of n abutted
 clusters chain k is n chains long, up to n x 391 flops.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a later change in metal. They are placed in groups of twelve RVT
+cells after placement's repair: a scan flop (``SDFHx1``), a tie-low cell, two each of inverters,
+buffers, NAND2 and NOR2, one AOI21 and one OAI21. The group's tie cell drives every input of the
+group, the flop's clock included, and every output is open. The gates, buffers and tie cells are
+``dont_touch``, so repair, the clock tree and the ECO leave them in place. The flop is not, because
+the tree builder stops on a ``dont_touch`` register (ODB-0370), but no stage moves or removes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where
+     - groups
+     - cells
+     - share of the level's cells at placement
+   * - PE
+     - a grid between the bank columns (x 50.7 to 104.7 um), clear of the banks' halo
+     - 33
+     - 396
+     - 0.99% of 39,912
+   * - top
+     - a line along the spine, 23.4 um apart
+     - 21
+     - 252
+     - 0.99% of 25,519
+
+The spare flops are on no chain, and the chain maps leave them out. ``make spare-map``
+(``scripts/spare_map.tcl``) writes ``spare_map.csv`` for each level into the hand-off folder: every
+spare by name (``spare_g<N>_<function>``), cell, function, place, orientation and tie cell. It fails
+where a spare's input is not held by a tie cell or its output drives a load, so a spare that an ECO
+puts to use must be renamed. Its own cases are ``tests/cases/spare_*.tcl``.
+
 Port budgets
 ------------
 
