@@ -377,17 +377,24 @@ its result.
        separate clock trees and by the skew between neighbours, which the specification does not
        state.
      - medium
-     - Open. The specification should state a skew limit between neighbours' clock pins (north to
-       south tolerates 33.6 ps with the north clock late).
-     - ``runs/2026-12-21-hop-timing.rst``; ``make hop-timing``
+     - Fixed in the specification and the check. The interface specification states 50 ps between
+       neighbours' clock pins for ``clk``, ``ring_clk`` and ``scan_clk``, which is what the hop
+       timing assumes. ``make hop-timing`` now times the ring (``ring_out_*`` into the east
+       neighbour's ``ring_in_*``, in ``func`` and ``mbist``) and the scan chains (``scan_out[k]``
+       into the east neighbour's ``scan_in[k]``, in ``shift`` and ``capture``) beside the mesh
+       links. On the release 1.0.1 layouts the least hold at FF with a 50 ps skew is 50.3 ps on the
+       mesh, 55.6 ps on the ring and 112.9 ps on the chains.
+     - ``runs/2026-12-21-hop-timing.rst``; ``runs/2026-12-23-review-findings.rst``; ``make hop-timing``
    * - DR-40
      - The mode table has no capture row and no sign-off mode times capture. In capture scan_clk
        drives both trees, so the crossings between clk and ring_clk become same-edge paths whose
        hold nothing checks.
      - medium
-     - Open. A capture row and a capture mode with its SDC, or the crossing flops masked in
-       capture. The zero-delay capture comparison passes (8 patterns, 0 of 332,992 bits differ).
-     - ``runs/2026-12-21-scan-capture-and-mbist-fault.rst``
+     - Fixed. A capture row in the mode table and a ``capture`` mode in both sign-off
+       configurations (``scan_mode`` 1, ``scan_en`` 0, ``mbist_mode`` 0, ``scan_clk`` on both trees,
+       the figures of ``shift``), and in the flat timing. On the release 1.0.1 layouts capture passes
+       at both levels and flat (hold +2.8 ps at FF inside ``u_pe_3``, the ``shift`` figure).
+     - ``runs/2026-12-23-review-findings.rst``; both sign-off runs; ``make flat-timing``
    * - DR-41
      - Synthesis takes the PE's unpacked register arrays (the write buffer's age matrix and seven
        more) as memories and merges their ports, which renames their flops; the comparison with the
@@ -465,3 +472,70 @@ its result.
        follows. Flat timing on the flow's views then read hold +4.7 ps at FF in ``func`` and
        +2.8 ps in ``shift``.
      - ``runs/2026-12-23-shift-pin-skew.rst``
+   * - DR-48
+     - The PE's timing views carried no limit on their pins, so the top's electrical check judged
+       no slew at a PE input and no load at a PE output. The ring's words ran about 400 um from
+       ``u_pe_2`` to ``u_pe_3`` without a repeater, and the PE's input setup and hold arcs are
+       scalars at one input slew, so the slow edge there was timed by nothing.
+     - high
+     - Fixed in the views and the flow. The views carry ``max_transition`` on every input (320 ps,
+       and the clock pins 60 ps in the typical view, where the clock slew limit is stated) and
+       ``max_capacitance`` on every output (the port driver's limit less the wire inside). With
+       them the top's placement repair buffers the ring along the spine: ``u_pe_3``'s ring inputs
+       read 114 to 184 ps at placement.
+     - ``runs/2026-12-23-review-findings.rst``; top sign-off (electrical)
+   * - DR-49
+     - The cluster's hand-off views were written in functional mode, so ``scan_clk`` had no arc
+       while chain k runs through every cluster of a row. At FF the view's minimum clock tree path
+       for ``clk`` (250.7 ps) lay above its maximum (157.6 ps): ``write_timing_model`` picks the
+       latest sink with the PE's inner tree counted but writes only the arrival at the PE's pin.
+       The views' area was the cells' sum, not the footprint.
+     - high
+     - Fixed in the views. Both levels' views are written with every clock defined and the mode pins
+       free, so they carry the arcs of every mode. The clock tree paths are measured at every
+       register, bank and PE pin, with each PE's inner tree from its own view, and the area is the
+       footprint. ``make view-check`` compares the views with flat arrivals on the same databases
+       (within 8 ps) and requires each mode's arcs. On the release 1.0.1 databases the largest
+       difference is 6.1 ps at SS.
+     - ``runs/2026-12-23-review-findings.rst``; ``make view-check``
+   * - DR-50
+     - The release run left out four of the project's own checks (scan capture, the planted MBIST
+       fault, abutment and hop timing), which ran beside it on the same databases.
+     - medium
+     - Fixed. ``make signoff`` runs every own check after both sign-off runs: flat timing, hop
+       timing, the view check, scan shift and capture, MBIST with and without the planted fault,
+       the layout targets, abutment, the spare-cell map, the summed IR drop and the four-state run.
+     - ``scripts/signoff.sh``
+   * - DR-51
+     - A functional change after release (DR-38 is the first one due) could be made only with new
+       cells in every layer, because the layout held no spare cells.
+     - medium
+     - Fixed. Groups of twelve spare cells (a scan flop, a tie cell, inverters, buffers, NAND2,
+       NOR2, AOI21, OAI21) are placed after placement's repair, about 1% of each level's cells:
+       396 in the PE between its bank columns, 252 along the top's spine. ``make spare-map`` writes
+       their map.
+     - ``runs/2026-12-23-review-findings.rst``; ``make spare-map``
+   * - DR-52
+     - The top's stages after routing mend what earlier stages leave: the balance stage adds
+       repeaters beside slow PE clock pins, the first recovery round takes out the register tree's
+       delay buffers set on placement parasitics, four recovery rounds mend the ECO's hold repair,
+       which times its new nets without parasitics, and the align stage delays ``ring_clk`` pins
+       that the tree left early in ``shift``.
+     - medium
+     - Open. Each fix is to move into the stage that causes it (the pin repeaters and the shift
+       alignment into the tree stage, the delay buffers set on global-route parasitics, the ECO's
+       hold repair timed on extracted new nets), keeping a later stage only where its run shows
+       work.
+     - ``runs/2026-12-23-review-findings.rst``
+   * - DR-53
+     - The global route stage legalised its repairs and routed the moved nets incrementally. On the
+       PE rebuilt with spare cells that route took ``clknet_1_1_0_simd_clk`` over the east banks
+       to the north edge (20.7 fF, 3.3 kOhm against 10.5 fF, 1.5 kOhm) after the hold repair had
+       passed, and the routed PE read hold -24.8 ps. Routed in full instead, the PE left one slew
+       violation (469.8 ps at SS) on a net that the router took around the west mouth of the row
+       gap under the inner east banks.
+     - high
+     - Open. The stage now routes in full after its last legalisation (setup +27.0 ps, hold
+       +1.2 ps at the PE's sign-off); the row gaps between the banks are to be kept clear of logic
+       at placement so that the inner banks' pins leave through an open mouth.
+     - ``runs/2026-12-23-review-findings.rst``; PE sign-off (electrical)

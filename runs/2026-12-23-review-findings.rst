@@ -1,0 +1,272 @@
+Review of release 1.0.1: pins, capture, views, hops, spares
+============================================================
+
+A block owner's review of release 1.0.1 (commit 6279a9a) found seven things short of a hand-off.
+We took them in two steps. The checks, constraints and views were first changed and run on the
+release 1.0.1 layouts (copies of its sign-off folders and databases), so that each fix is seen
+against the layout it was found on. Both levels were then rebuilt from placement with spare cells
+and the new views. This record gives the runs of both steps and what is still open.
+
+Pins of the PE (DR-48)
+----------------------
+
+``pe_slow.lib`` of release 1.0.1 had no ``max_transition`` and no ``max_capacitance`` on any pin,
+so the top's electrical check passed without judging a PE pin. The ring's words leave ``u_pe_2``
+at the east end of the top row and enter ``u_pe_3`` at the west end of the bottom row, about
+400 um apart, and had no repeater.
+
+``flow/lib/views.tcl`` and ``flow/lib/view_limits.py`` now write the limits into every view that
+``write_timing_model`` gives:
+
+.. code-block:: text
+
+   view_limits: build/pe/pe_typical.lib: 96 inputs, 81 outputs limited, area 21499.085 um2
+       pin("clk")             max_transition : 60.0;    (typical view only, 320 at SS and FF)
+       pin("clk_ready")       max_transition : 320.0;
+       pin("fab_in_credit")   max_capacitance : 91.94;  (BUFx2 limit less 0.22 fF inside)
+
+With them the top's placement repair buffers the ring where its wire runs, along the spine. On the
+rebuilt top at placement ``u_pe_3``'s ring inputs read 114 to 184 ps at SS, where the far-pin
+buffer of release 1.0's ECO saw 1.9 ns.
+
+Capture (DR-40)
+---------------
+
+``constraints/pe/capture.sdc`` and ``constraints/cluster/capture.sdc`` time scan capture:
+``scan_clk`` at 10 ns on both trees, ``scan_mode`` 1, ``scan_en`` 0, ``mbist_mode`` 0, every port
+half the period outside, as in ``shift``. The specification's limits name ``func``, ``mbist`` and
+``shift`` only, so ``capture`` has its own clock and port entries in ``signoff/pe.toml`` and
+``signoff/cluster.toml`` at the figures of ``shift``.
+
+On the release 1.0.1 layouts, with ``signoff run --only timing`` and ``--only crossings,...``:
+
+.. code-block:: text
+
+   pe       PASS  slack        72 of 72 items passed
+   cluster  PASS  slack        60 of 60 items passed
+   pe       PASS  crossings    11 of 11 items passed
+   cluster  PASS  crossings    13 of 13 items passed
+
+Flat timing (``make flat-timing``, 13 min) closes in all four modes on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - ``func``, ``mbist``
+     - +9.2 ps
+     - +11.2 ps
+     - +4.7 ps
+   * - ``shift``, ``capture``
+     - +3,492.0 ps
+     - +11.2 ps
+     - +2.8 ps
+
+The worst capture path at FF is the ``shift`` one, ``u_pe_3/u_ring.snap_last[29]_reg`` (``clk``
+tree) into ``u_pe_3/u_ring.copy_last[29]_reg`` (``ring_clk`` tree). The case
+``tests/cases/pd_flat_capture_slow_ring_pin.sh`` gives the wire into ``u_pe_3``'s ``ring_clk`` pin
+a thousand times its resistance, and the check fails as it should:
+``FAIL capture SS: worst hold -2063.6 ps at u_pe_3/u_ring.copy_last[29]_reg/D``.
+
+Hand-off views (DR-49)
+----------------------
+
+``write_timing_model`` picks a clock's earliest and latest sink with a PE's inner tree counted,
+then writes only the arrival at that PE's pin. At FF, ``report_clock_latency
+-include_internal_latency`` on the release's top shows it:
+
+.. code-block:: text
+
+   latest clk sink    u_pe_3/clk        157.58 ps at the pin + 199.05 ps inside = 356.63 ps
+   earliest clk sink  u_router.g_input[3]...buffer_data[87]_reg/CLK             250.70 ps
+   cluster_fast.lib   min_clock_tree_path 250.7, max_clock_tree_path 157.6 (rising)
+
+The views are now written with every clock defined and the mode pins free, so they hold the arcs
+of every mode, and the clock tree paths come from the arrival at every register, bank and PE pin
+with each PE's inner tree from its own view. ``make view-check`` times the same databases flat and
+compares (rising edge, min to max, view against flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - SS
+     - TT
+     - FF
+   * - cluster ``clk``
+     - 425.4-569.6 / 430.4-574.8
+     - 319.7-434.0 / 320.2-436.3
+     - 250.7-356.6 / 250.7-357.9
+   * - cluster ``ring_clk``
+     - 370.5-561.8 / 370.4-561.8
+     - 271.7-418.9 / 271.6-418.9
+     - 215.6-337.5 / 215.7-337.5
+   * - cluster ``scan_clk``
+     - 428.6-630.6 / 429.7-635.8
+     - 309.3-473.4 / 310.1-475.8
+     - 241.9-384.2 / 242.6-385.4
+   * - PE ``clk``
+     - 233.2-312.6, same flat
+     - 176.1-240.4, same
+     - 143.8-199.1, same
+
+The largest difference is 6.1 ps, the falling edge of ``clk`` at SS, because the PE's view holds
+its inner tree for a sharp edge at its pin. Timed alone with 20, 40 and 60 ps edges at its pin, the
+PE's latest ``clk`` register moved from 312.5 to 318.7, 322.9 and 327.1 ps, so the check allows
+8 ps. The released views fail it with 64 items, up to 340.8 ps off, and without ``scan_clk`` or
+``scan_en`` arcs. Both cases (``tests/cases/view_cluster_*.sh``) fail as expected.
+
+Hops between clusters (DR-39)
+-----------------------------
+
+Every ``scan_in[k]`` is on the west edge and its ``scan_out[k]`` on the east edge at the same y, as
+are the ring's pins, so both cross only the east-west pair. ``make hop-timing`` now times them in
+their own modes with neighbour skews of 0 and 50 ps either way, and counts every bit (40 per mesh
+direction, 18 ring bits, 106 scan bits). On the release 1.0.1 layouts, worst over the skews:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - modes
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - mesh, four directions
+     - ``func``
+     - +487.5 ps
+     - +168.2 ps
+     - +50.3 ps
+   * - ring, eastward
+     - ``func``, ``mbist``
+     - +8,370.7 ps
+     - +146.6 ps
+     - +55.6 ps
+   * - scan chains, eastward
+     - ``shift``, ``capture``
+     - +8,821.6 ps
+     - +228.4 ps
+     - +112.9 ps
+
+The interface specification now states the 50 ps between neighbours' clock pins that these runs
+assume, for each clock. Two new cases give a ring wire and a scan wire between the copies 12 ns,
+and fail with ``FAIL ring eastward in func setup at SS, skew 0 ps: -4078.9 ps`` and ``FAIL scan
+eastward in shift setup at SS, skew 0 ps: -3707.9 ps``. The hop cases take 18 min in all, so CI
+does not run them.
+
+Own checks in the release run (DR-50)
+-------------------------------------
+
+``scripts/signoff.sh`` runs, after both sign-off runs: flat timing, hop timing, the view check,
+scan shift and capture, MBIST with and without the planted fault, the layout targets, abutment, the
+spare-cell map, the summed IR drop and the four-state run. It has not run as a whole yet.
+
+Spare cells (DR-51)
+-------------------
+
+``flow/lib/spares.tcl`` places groups of twelve RVT cells after placement's repair, every input tied
+to the group's TIELO, every output open, ``dont_touch`` on all but the flop. ``make spare-map`` on
+the rebuilt placements:
+
+.. code-block:: text
+
+   spare_map: pe 396 spares (nand2 66, nor2 66, inv 66, aoi 33, oai 33, buf 66, sdff 33, tie 33),
+     0.99% of 39912 standard cells
+   spare_map: cluster 252 spares (nand2 42, nor2 42, inv 42, aoi 21, oai 21, buf 42, sdff 21,
+     tie 21), 0.99% of 25519 standard cells
+
+The PE's utilisation at placement went from 52.93% to 53.1% with them (target 53% +- 1). The
+floorplan check and the scan maps leave the 33 and 21 spare flops off the chain count and print
+them. Five cases (no spare, an open input, a clocked flop, a loaded output, a loaded tie) fail the
+map as expected.
+
+Rebuild
+-------
+
+The PE was rebuilt from placement on 8 threads and the top from its floorplan on 6 and 7 threads
+(the top's numbers will differ on 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - PE setup / hold, 1.0.1
+     - PE setup / hold, rebuilt
+     - top setup / hold, 1.0.1
+     - top setup / hold, rebuilt
+   * - placement
+     - -2.1 / +11.9 ps
+     - -2.6 / +11.9 ps
+     - -44.7 / +40.0 ps
+     - -82.8 / +40.0 ps
+   * - clock tree
+     - +10.4 / +7.3 ps
+     - +10.4 / +7.3 ps
+     - -80.3 / -153.3 ps
+     - -108.0 / -148.2 ps
+   * - global route
+     - +0.2 / +7.6 ps
+     - +11.4 / +5.0 ps
+     - -83.9 / +4.4 ps
+     - -121.3 / +2.7 ps
+   * - routed
+     - -12.6 / +2.2 ps
+     - -0.3 / +3.0 ps
+     - -96.5 / -26.0 ps
+     - -139.0 / -26.7 ps
+   * - ECO
+     - +23.2 / +2.2 ps
+     - +27.0 / +3.0 ps
+     - -107.5 / -3.8 ps
+     - -97.7 / -6.7 ps
+
+The top's placement repair first stopped at -72.1 ps on ``u_pe_3/mbist_en``: the PE's new views
+carry that pin's setup arc, which holds the PE's inner clock insertion against an ideal edge before
+the tree. The placement constraints bound ``mbist_mode`` into the PEs' ``mbist_en`` pins to 10 ns
+(it is static, and every sign-off mode holds it), and the repair then reached -63.7 ps. The worst
+top paths at placement and global route are the router's from one input's ``in_flit`` tag into
+another input's buffer, 110 um along the spine, as in release 1.0.1.
+
+Global route of the PE (DR-53)
+------------------------------
+
+The first rebuilt PE ended its global route stage at setup -59.7 ps and hold -39.0 ps, after its
+hold repair had read +8.1 ps. The incremental route after the stage's last legalisation had taken
+``clknet_1_1_0_simd_clk`` over the east banks to the north edge:
+
+.. code-block:: text
+
+   clknet_1_1_0_simd_clk   rebuilt 20.7 fF, 3290 ohm, guides to y 138.2 um
+                           1.0.1   10.5 fF, 1497 ohm, guides to y 119.7 um
+   clkbuf_3_4_0_simd_clk   63.3 ps at FF against 35.1
+
+The stage now routes in full after that legalisation. The rebuilt PE then ended the stage at
++11.4 ps and +5.0 ps and its ECO at +27.0 ps and +3.0 ps. The PE's sign-off passed everything but
+two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 25 items passed
+         fail slew/func/SS: 1 pins over; worst far_slew_310884/A 0.4698 ns (at most 0.32)
+   FAIL  record       19 of 21 items passed
+         fail timed_endpoints: 52159, recorded as 39111 (within 782)
+
+The slew miss is a net from a repair buffer in the row gap under the inner east banks
+(121.7, 87.5 um) to logic at (97.3, 95.8 um) that the router took down the east pin channel,
+under the banks and back north (36.2 fF, 9.1 kOhm), around the gap's west mouth, where the inner
+banks' pins leave. The routed PE had 44 slew violations against 19 in 1.0.1, so the full route
+moves some detours from clock to signal nets. It stays in ``signoff/pending``. The record check
+counts the capture mode's endpoints and exceptions, and is renewed with ``--record`` once the layout
+stands.
+
+What is open
+------------
+
+- The top's stages after routing (DR-52) are unchanged, and the top runs balance, four recovery
+  rounds and align as before.
+- The PE's slew miss (DR-53) and the cause behind both detours, the row gap under the inner east
+  banks.
+- Release 1.1 from an empty build folder has not been run.

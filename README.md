@@ -110,12 +110,12 @@ behaviour, because the comparison with the RTL could not pair the flops that syn
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the cluster testbench, its reference model and the SRAM macro model |
 | `model/` | Murphi models of the credit link and the accumulate pipeline |
-| `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`, `capture`) |
 | `flow/` | the Tcl flow library, per-block setup, floorplan, pins, power grid and placement, the stages from clock tree to GDS (`flow/stages/`) and the GDS writer |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, pipeline notes, integration notes, review table, models |
 | `runs/` | the run table, run records and layout pictures |
-| `scripts/` | CI driver, the floorplan check, the own sign-off checks (flat timing, hop timing, abutment, layout targets, IR sum, scan shift and capture and MBIST netlist simulations, the ring slice's proof, four-state reset), the tester maps, the integration tables and the supply feed points |
+| `scripts/` | CI driver, the floorplan check, the own sign-off checks (flat timing, hop timing, abutment, layout targets, IR sum, scan shift and capture and MBIST netlist simulations, the ring slice's proof, four-state reset, the hand-off views against flat timing), the tester and spare-cell maps, the integration tables and the supply feed points |
 | `tests/` | bad inputs for the own checks, the four-state and netlist benches, the ring slice's formal harness |
 
 ## Tools
@@ -133,10 +133,10 @@ it installs when missing.
 | `make pe-place`, `make cluster-place` | synthesis, scan, floorplan and placement of one level, under `build/` |
 | `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster`, whose `cluster-balance`, `cluster-recover` and `cluster-align` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` on the PE and then the top, then the own checks; `RELEASE=1` runs the release bars, `RECORD=1` renews runs/signoff.csv |
-| `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode, scan and MBIST maps) |
-| `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing` | the own checks, each with a `-cases` target that must see its bad inputs fail |
+| `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty of every mode, netlist, SPEF, the SDC of each mode, scan, MBIST and spare-cell maps) |
+| `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing`, `view-check` | the own checks, each with a `-cases` target that must see its bad inputs fail; `make signoff` runs them all |
 | `make formal`, `formal-cases` | the proof that the ring slice's status words stay still through their handshake, and the two mutants it must catch |
-| `make scan-maps`, `mbist-map`, `map-cases` | the tester's scan chain and MBIST maps from the final databases, and their bad cases |
+| `make scan-maps`, `mbist-map`, `map-cases`, `spare-map`, `spare-map-cases` | the tester's scan chain and MBIST maps and the spare-cell map from the final databases, and their bad cases |
 | `make integration-tables` | the pin, clock and macro tables of the integration notes |
 | `make check-floorplan`, `check-floorplan-cases` | the floorplan and scan targets on both placed levels |
 | `make scan-maps-placement` | the committed placement maps under `flow/` |
