@@ -16,6 +16,10 @@ proc read_slvt_views {} {
   foreach lib [kit_cell_libs FF SLVT] {
     read_liberty -corner fast $lib
   }
+  # The flow's dont_use list matched only the cells read before. Without it here the ECO's slew
+  # repair took HB1xp67_ASAP7_75t_SL as a repeater on mesh_w_tx_data[30] (148 ps at SS), and the
+  # rebuilt top kept -53.5 ps on that output through four recovery rounds.
+  set_flow_dont_use
 }
 
 proc eco_level_edits {} {
