@@ -479,10 +479,13 @@ The figures are those of the release run and of the project's own checks on the 
   from a ``clk`` register into a ``ring_clk`` register.
 - The IR drop of both levels added (``make ir-sum``) is VDD 0.735% and VSS 0.772%, within 2%.
 - Between abutted clusters (``make hop-timing``) setup closes with the worst hop at +487.5 ps, and
-  hold at FF with 50.3 ps to spare when the east cluster's clock is 50 ps late. The specification
-  gives no skew limit between neighbours.
-- The ring's words from one PE to the next run up to 400 um without a repeater; the PE's input
-  sees a slow edge there, which the sign-off does not judge on a block's pin.
-- No capture mode is timed: the sign-off modes are ``func``, ``mbist`` and ``shift``.
+  hold at FF with 50.3 ps to spare on the mesh, 55.6 ps on the ring and 112.9 ps on the scan
+  chains when the east cluster's clock is 50 ps late. The interface specification states that
+  limit of 50 ps between neighbours' clock pins for each clock.
+- In release 1.0.1 the ring's words from one PE to the next run up to 400 um without a repeater,
+  and the PE's views carry no pin limits. The views now do, and the rebuilt top buffers the ring
+  at placement; that layout is not yet signed off.
+- Release 1.0.1 was signed off without a ``capture`` mode. Capture, timed since on the same
+  layouts, passes at both levels and in flat timing (hold +2.8 ps at FF).
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS
   and FF.
