@@ -186,8 +186,9 @@ map as expected.
 Rebuild
 -------
 
-The PE was rebuilt from placement on 8 threads and the top from its floorplan on 6 and 7 threads
-(the top's numbers will differ on 8).
+The PE was rebuilt from placement on 8 threads. The top was rebuilt from its floorplan on 6
+threads to routing and on 8 threads from its ECO on, so a build on 8 threads throughout will differ
+in detail.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +222,22 @@ The PE was rebuilt from placement on 8 threads and the top from its floorplan on
      - +23.2 / +2.2 ps
      - +27.0 / +3.0 ps
      - -107.5 / -3.8 ps
-     - -97.7 / -6.7 ps
+     - -102.5 / -6.7 ps
+   * - first recovery round
+     -
+     -
+     - +1.5 / -18.0 ps
+     - +0.4 / -22.6 ps
+   * - third recovery round
+     -
+     -
+     - +11.2 / +4.2 ps
+     - +13.4 / -13.7 ps
+   * - align, fourth recovery round
+     -
+     -
+     - +11.2 / +4.2 ps
+     - +13.4 / +4.1 ps
 
 The top's placement repair first stopped at -72.1 ps on ``u_pe_3/mbist_en``: the PE's new views
 carry that pin's setup arc, which holds the PE's inner clock insertion against an ideal edge before
@@ -229,6 +245,15 @@ the tree. The placement constraints bound ``mbist_mode`` into the PEs' ``mbist_e
 (it is static, and every sign-off mode holds it), and the repair then reached -63.7 ps. The worst
 top paths at placement and global route are the router's from one input's ``in_flit`` tag into
 another input's buffer, 110 um along the spine, as in release 1.0.1.
+
+The first pass of the top's ECO ended at -53.5 ps on ``mesh_w_tx_data[30]`` after all four
+recovery rounds. The ECO's slew repair had put ``HB1xp67_ASAP7_75t_SL`` on that output as a
+repeater (``wire13836``, 148 ps at SS with 282 ps of slew): the flow's ``dont_use`` list matched
+only the cells read before the ECO read the SLVT views. The SLVT step now applies the list again,
+and the ECO and every later stage ran again; the clock tree, global route and route stages, which
+never read those views, were restamped. The align stage put 3 delay buffers each ahead of
+``u_pe_3``'s and ``u_pe_5``'s ``ring_clk`` pins and one each ahead of ``u_pe_1``'s and ``u_pe_4``'s,
+where the ``clk`` pin came 34.3, 34.1 and 2.3 ps later in ``shift`` at FF.
 
 Global route of the PE (DR-53)
 ------------------------------
@@ -262,11 +287,30 @@ moves some detours from clock to signal nets. It stays in ``signoff/pending``. T
 counts the capture mode's endpoints and exceptions, and is renewed with ``--record`` once the layout
 stands.
 
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/cluster.toml`` on the rebuilt top, with the PE's new views:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   FAIL  electrical   13 of 25 items passed
+         fail slew/func/SS: 7 pins over; worst u_pe_3/scan_mode 0.4911 ns (at most 0.32),
+           u_pe_0/scan_mode 0.4886 ns (at most 0.32)
+
+The check now judges the PEs' pins, and the first it finds are their ``scan_mode`` pins (320.8 to
+491.1 ps at SS), on the net from the ``scan_mode`` port, which every flow stage holds by case
+analysis and which no repair buffered; the PE reads nothing from that pin. The seventh pin is a
+far-pin buffer of the ECO (``far_slew_013844/A``, 343.8 ps). ``make view-check`` on the rebuilt
+databases passes, with a largest difference of 5.8 ps (``clk`` at SS), in 5 min 47 s. The spare
+map finds all 396 and 252 spares on the final databases, tied and open.
+
 What is open
 ------------
 
 - The top's stages after routing (DR-52) are unchanged, and the top runs balance, four recovery
   rounds and align as before.
 - The PE's slew miss (DR-53) and the cause behind both detours, the row gap under the inner east
-  banks.
+  banks; the top's slew misses on the PEs' ``scan_mode`` pins and one far-pin buffer.
 - Release 1.1 from an empty build folder has not been run.

@@ -729,6 +729,28 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 146,845 with fill
      - 28,597.0
      - :doc:`2026-12-23-shift-pin-skew`
+   * - PE rebuilt with spare cells and pin limits in its views, global route in full after its last legalisation
+     - PE
+     - ECO (fill, extraction)
+     - +27.0
+     - 0.0
+     - +3.0
+     - 0
+     - 0 markers
+     - 130,791 with fill
+     - 13,999.2
+     - :doc:`2026-12-23-review-findings`
+   * - top rebuilt from its floorplan with the new PE views, ring repeaters and spare cells, through align and a fourth recovery round
+     - top
+     - recovery (fill, extraction)
+     - +13.4
+     - 0.0
+     - +4.1
+     - 0
+     - 0 markers
+     - 148,297 with fill
+     - 28,597.0
+     - :doc:`2026-12-23-review-findings`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the

@@ -24,6 +24,18 @@ both levels closes in `func`, `mbist` and `shift` at SS and FF (setup +9.2 ps at
 at FF in shift), as do the project's other checks in that run. `make pictures` draws both levels
 from the placed and the final databases.
 
+**Toward release 1.1.** Since release 1.0.1 the project has a ``capture`` mode at both levels
+and in flat timing, pin limits and every mode's arcs in the timing views of both levels with the
+footprint as area and clock insertion checked against flat timing (`make view-check`), hop timing
+of the ring and the scan chains beside the mesh links, spare cells in both levels with their map
+(`make spare-map`), and a `make signoff` that runs every own check. On the release 1.0.1 layouts
+capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
+were rebuilt from placement with the spare cells and the new views, and that build is **not signed
+off**: the PE's sign-off fails on one slew (469.8 ps at SS on a net the router took around the row
+gap under its inner east banks) and on its record, which the capture mode's endpoints change; both
+stand in `signoff/pending`. The rebuilt top's sign-off, which now judges the PEs' pins, passes slack in all four modes at SS and FF (hold +4.1 ps at FF) and fails electrical on the six PEs' `scan_mode` pins (320.8 to 491.1 ps at SS) and one far-pin buffer (343.8 ps), also in `signoff/pending`; its view check passes (largest difference 5.8 ps). Release 1.1 has not been made. The figures below are
+release 1.0.1's.
+
 ![PE partition, final](runs/pe_layout.png)
 
 The final PE, coloured as above, fill, decaps and taps left out: the clock tree, hold and repair
@@ -146,7 +158,7 @@ it installs when missing.
 
 ## Open
 
-`signoff/pending` is empty: no sign-off check and no own check fails. What stays open is below.
+`signoff/pending` lists what fails on the rebuilt layout (above). What else stays open is below.
 
 - The top closes with little margin (setup +9.8 ps, hold +4.7 ps at FF) after a balance stage,
   four recovery rounds and an align stage that mend, on the extracted database, what the ECO's hold repair broke while
@@ -154,9 +166,13 @@ it installs when missing.
   recovery keeps 24 ps of hold behind the mesh and scan inputs and `rst_n` in the flow, since the
   sign-off's shift mode times them from the mean of both trees and read up to 20.2 ps less than the
   flow there.
-- The ring's words run up to 400 um from one PE to the next (`u_pe_2` to `u_pe_3`) without a
-  repeater. The sign-off does not judge a block's input pins, and a buffer beside `u_pe_3` read
-  1.9 ns of slew; repeaters every 100 um took the top's setup to -127.1 ps and were taken back.
+- In release 1.0.1 the ring's words run up to 400 um from one PE to the next (`u_pe_2` to
+  `u_pe_3`) without a repeater, unjudged because the PE's views had no pin limits. The views now
+  carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
+  `u_pe_3`'s ring inputs); the rebuilt layout is not yet signed off.
+- The top's stages after routing (balance, four recovery rounds, align) still mend what earlier
+  stages leave (DR-52), and the PE's global route detours nets around the row gap under its inner
+  east banks (DR-53).
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
@@ -164,9 +180,10 @@ it installs when missing.
   stability is proved by `make formal`, which assumes clk runs during a ring reset, as the
   specification does not yet state. Mutants 92 and 108 (lines 327 and 363) still survive the
   sign-off's mutant draw, which runs the bench only.
-- No sign-off mode times scan capture (DR-40); the capture comparison runs at zero delay.
-- The mesh budget of the specification does not predict the hop between clusters, and no skew
-  limit between neighbours' clocks is stated (DR-39).
+- Release 1.0.1 was signed off without the `capture` mode, which both sign-off configurations now hold (DR-40).
+- The mesh budget of the specification does not predict the hop between clusters; the hop timing
+  covers the mesh, the ring and the chains with 50 ps between neighbours' clock pins, which the
+  interface specification now states (DR-39).
 - The sign-off's DRC runs on a random share of the windows.
 - Mutant survivors that the bench does not reach are listed with their reasons in
   `runs/2026-12-20-mutants.rst`.
