@@ -306,6 +306,19 @@ far-pin buffer of the ECO (``far_slew_013844/A``, 343.8 ps). ``make view-check``
 databases passes, with a largest difference of 5.8 ps (``clk`` at SS), in 5 min 47 s. The spare
 map finds all 396 and 252 spares on the final databases, tied and open.
 
+``make flat-timing`` on the rebuilt layouts (run before the top's sign-off had written its report,
+which the check also reports as a failure):
+
+.. code-block:: text
+
+   | func | SS | -7.8 | -18.8 | 10.7 | 29.5 / 10.7 | 27.0 / 8.3 | -7.8 / 15.0 | - / - |
+   | shift | SS | 3558.4 | 0.0 | 1.9 | 3558.4 / 1.9 | 4295.4 / 8.3 | 3979.8 / 15.0 | - / - |
+   | capture | FF | 4243.6 | 0.0 | 3.9 | 4243.6 / 3.9 | 4618.6 / 1.2 | 4433.5 / 4.1 | - / - |
+   FAIL func SS: setup WNS -7.8 ps at u_router.g_input[2].u_input.in_flit[36]_reg/D
+
+Hold closes in all four modes. Setup misses on three endpoints from ``mesh_s_rx_tag[4]``, an input
+budget counted from the mean arrival over both levels.
+
 What is open
 ------------
 
