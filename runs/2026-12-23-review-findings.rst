@@ -298,6 +298,13 @@ Sign-off of the rebuilt top
    FAIL  electrical   13 of 25 items passed
          fail slew/func/SS: 7 pins over; worst u_pe_3/scan_mode 0.4911 ns (at most 0.32),
            u_pe_0/scan_mode 0.4886 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed, 1817 s
+   FAIL  levels       0 of 1 items passed
+         fail pe: build/signoff/pe/report.json says FAIL
+   FAIL  record       19 of 21 items passed
+         fail timed_endpoints: 32758, recorded as 24572 (within 491)
+   figures: ... setup_slack_ns=0.009257 hold_slack_ns=0.004084 ...
+   SIGNOFF FAIL cluster (not signed off): 28 passed; failed: electrical, levels, record
 
 The check now judges the PEs' pins, and the first it finds are their ``scan_mode`` pins (320.8 to
 491.1 ps at SS), on the net from the ``scan_mode`` port, which every flow stage holds by case

@@ -33,7 +33,7 @@ capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rs
 were rebuilt from placement with the spare cells and the new views, and that build is **not signed
 off**: the PE's sign-off fails on one slew (469.8 ps at SS on a net the router took around the row
 gap under its inner east banks) and on its record, which the capture mode's endpoints change; both
-stand in `signoff/pending`. The rebuilt top's sign-off, which now judges the PEs' pins, passes slack in all four modes at SS and FF (hold +4.1 ps at FF) and fails electrical on the six PEs' `scan_mode` pins (320.8 to 491.1 ps at SS) and one far-pin buffer (343.8 ps), also in `signoff/pending`; its view check passes (largest difference 5.8 ps). Flat timing of the rebuilt layouts closes hold in all four modes and misses setup by 7.8 ps at SS on three router inputs from `mesh_s_rx_tag[4]` (in `signoff/pending`). Release 1.1 has not been made. The figures below are
+stand in `signoff/pending`. The rebuilt top's sign-off, which now judges the PEs' pins, ends SIGNOFF FAIL with 28 checks passed: slack passes in all four modes at SS and FF (setup +9.3 ps, hold +4.1 ps at FF), DRC and LVS pass, and it fails electrical on the six PEs' `scan_mode` pins (320.8 to 491.1 ps at SS) and one far-pin buffer (343.8 ps), its check of the PE's run and its record, all in `signoff/pending`; its view check passes (largest difference 5.8 ps). Flat timing of the rebuilt layouts closes hold in all four modes and misses setup by 7.8 ps at SS on three router inputs from `mesh_s_rx_tag[4]` (in `signoff/pending`). Release 1.1 has not been made. The figures below are
 release 1.0.1's.
 
 ![Cluster top, rebuilt toward 1.1](runs/cluster_layout_rebuild.png)
