@@ -58,8 +58,15 @@ scan_connect_blocks
 require_constrained
 
 # REPAIR
+# repair_design passes over a net held by case analysis, and every flow stage holds scan_mode:
+# on the placed top its one net ran from the port to the six PEs' pins and the clock selects
+# unbuffered (u_pe_3's pin 682 ps at SS against the PE view's 320 ps). The slew and load repair
+# sees scan_mode free (three buffers and 55 to 128 ps at the PEs' pins on the placed top), the
+# setup repair with it held again.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp
 
 # SPARE CELLS

@@ -10,6 +10,26 @@ set_flow_dont_use
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# ROW GAPS
+# The gap between the bank rows is a routing channel: the outer banks' pins leave their pin
+# channels through it, and the inner banks' pins leave at its mouth. With logic placed in it (963
+# cells in the west gap and 1,110 in the east one), the router took a net around the east gap's
+# west mouth (36.2 fF, 9.1 kOhm, 469.8 ps at SS) and a clock net over the east banks. The gaps
+# under both bank columns, out to the halo beside the inner banks, are kept free of the global
+# placement's cells. The blockages are soft: a hard one would take the gaps' taps and row ends out
+# of their rows (DPL-0004), and legalisation may still put a repair buffer there.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gap_low [expr {$sram_top - $sram_height - $sram_row_gap}]
+set gap_high [expr {$sram_top - $sram_height}]
+set column_width [expr {2 * $sram_width + $sram_channel}]
+set pair_pitch [expr {$column_width + $sram_gap}]
+foreach {west east} [list 0 [expr {$sram_x0 + $column_width + $sram_halo}] \
+    [expr {$sram_x0 + $pair_pitch - $sram_halo}] $die_width] {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($west * $dbu)}] \
+    [expr {round($gap_low * $dbu)}] [expr {round($east * $dbu)}] [expr {round($gap_high * $dbu)}]]
+  $blockage setSoft
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
