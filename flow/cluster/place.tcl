@@ -28,6 +28,45 @@ proc keep_registers_by_spine {low high reach} {
     }
     $inst setLocation [$box xMin] $y
     incr moved
+    incr ::buffers_moved [follow_register [$inst getName] [$box xMin] $y $low $high $reach]
+  }
+  return $moved
+}
+
+# The timing-driven placement keeps the buffers that its own repair put on a register's output
+# (GPL-0101, "keep resizer changes"). Left where the register stood, they drew the moved register's
+# output up to the north strip and back: u_router.g_input[0].u_input.in_flit[35]_reg in the spine
+# drove its seven loads beside it through three such buffers at y = 325.9 um, and the top read
+# -192.2 ps at placement and -223.8 ps after the tree on that one register. The buffers reached from
+# a moved register's output through buffers alone go with it where they stand beyond the reach.
+proc follow_register {name x y low high reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set queue {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set moved 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[$box yMax] < ($low - $reach) * $dbu || [$box yMin] > ($high + $reach) * $dbu} {
+        $inst setLocation $x $y
+        incr moved
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
   }
   return $moved
 }
@@ -46,8 +85,9 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # spine's edge at its own x; the wire to the port gets its buffers from the repair below.
 set spine_low [expr {$strip_height + [[[ord::get_db] findMaster pe] getHeight] / 1000.0}]
 set spine_high [expr {$spine_low + $spine_height}]
+set buffers_moved 0
 set moved [keep_registers_by_spine $spine_low $spine_high $register_reach]
-puts "place: $moved registers moved to the spine"
+puts "place: $moved registers moved to the spine, $buffers_moved buffers on their outputs with them"
 estimate_parasitics -placement
 
 # SCAN CHAINS
