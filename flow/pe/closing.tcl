@@ -14,12 +14,14 @@ set route_hold_margin 8
 set route_setup_margin 25
 set route_design_margin 20
 set grt_hold_margin 8
-# The slew and load repair at global route runs on placement parasitics, and the stage routes in
-# full before the setup repair. On global-route parasitics its incremental reroute of the first net
-# stopped the router on the PE placed with its row gaps free (GRT-0183, heap underflow during 3D
-# maze routing, net _02774_ from bank_rdata[317]_reg in the west pin channel), with or without the
-# gaps' blockages in the database; so run, the stage passed (setup +24.9 ps after its repair).
-set grt_design_on_placement 1
+# At global route slews and loads are repaired first on placement parasitics, the PE is routed in
+# full, and they are repaired again on global-route parasitics. Repaired on global-route
+# parasitics at once, the incremental reroute of the first net stopped the router on the PE placed
+# with its row gaps free (GRT-0183, heap underflow during 3D maze routing, net _02774_ from
+# bank_rdata[317]_reg in the west pin channel), with or without the gaps' blockages in the
+# database. So run the stage passed; the first repair found 9 nets, the second 172 (312 buffers),
+# and with the first alone the routed PE had 106 nets over the slew limit and the ECO -76.5 ps.
+set grt_design_first_on_placement 1
 
 # ROUTING
 # At 0.10 global routing converged on the first floorplan and hid what the detailed router could not

@@ -49,18 +49,17 @@ estimate_parasitics -global_routing
 if {![info exists route_design_margin]} {
   set route_design_margin 0
 }
-# A level may repair them on placement parasitics and route again in full before the setup repair
-# (grt_design_on_placement, with its reason in the level's closing.tcl).
-if {[info exists grt_design_on_placement]} {
+# A level may first repair them on placement parasitics and route again in full
+# (grt_design_first_on_placement, with its reason in the level's closing.tcl).
+if {[info exists grt_design_first_on_placement]} {
   estimate_parasitics -placement
   repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
   detailed_placement {*}$displacement
   global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_design.rpt -verbose \
     -resistance_aware
   estimate_parasitics -global_routing
-} else {
-  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 }
+repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 if {![info exists route_setup_margin]} {
   set route_setup_margin $setup_margin
 }
