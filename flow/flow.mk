@@ -37,7 +37,7 @@ define gds
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-final cluster-cts cluster-grt \
+.PHONY: FORCE pe-synth pe-floorplan pe-place pe-cts pe-grt pe-route pe-eco pe-recover pe-final cluster-cts cluster-grt \
   cluster-route cluster-eco cluster-balance cluster-recover cluster-align cluster-final pe-abstract cluster-abstract cluster-synth cluster-floorplan cluster-place \
   check-floorplan check-floorplan-cases scan-maps scan-maps-placement power-sources
 FORCE:
@@ -92,11 +92,22 @@ $(PE)/place.odb: $(PE)/place.sha
 
 pe-place: $(PE)/place.odb
 
-$(PE)/final.sha: $(PE)/eco.odb FORCE
-	$(call stamp,$(PE)/eco.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/closing.tcl flow/stages/final.tcl flow/gds.py,$(VTS))
+# Setup and hold recovery after the ECO, on the ECO's extracted database (flow/stages/recover.tcl).
+$(PE)/recover.sha: $(PE)/eco.odb FORCE
+	$(call stamp,$(PE)/eco.odb $(PE)/eco.spef $(FLOW_COMMON) $(FLOW_ROUTE) flow/pe/setup.tcl flow/pe/closing.tcl \
+	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
+
+$(PE)/recover.odb: $(PE)/recover.sha
+	LEVEL=pe RECOVER_FROM=eco RECOVER_TO=recover $(call openroad,flow/stages/recover.tcl,$(PE)/recover.log)
+	@cat $(PE)/recover.rpt
+
+pe-recover: $(PE)/recover.odb
+
+$(PE)/final.sha: $(PE)/recover.odb FORCE
+	$(call stamp,$(PE)/recover.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/closing.tcl flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(PE)/final.gds: $(PE)/final.sha
-	LEVEL=pe $(call openroad,flow/stages/final.tcl,$(PE)/final.log)
+	LEVEL=pe SOURCE=recover $(call openroad,flow/stages/final.tcl,$(PE)/final.log)
 	$(call gds,$(PE)/final.def,pe,$@,$(KIT_LEFS),$(KIT_GDS))
 
 pe-final: $(PE)/final.gds

@@ -18,6 +18,10 @@
 # the database is extracted. With nothing to mend the ECO's database passes on unchanged.
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
+# A level may keep the settings of this stage in a file of its own.
+if {[file exists flow/$::env(LEVEL)/recover.tcl]} {
+  source flow/$::env(LEVEL)/recover.tcl
+}
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
