@@ -101,13 +101,24 @@ $(PE)/recover.odb: $(PE)/recover.sha
 	LEVEL=pe RECOVER_FROM=eco RECOVER_TO=recover $(call openroad,flow/stages/recover.tcl,$(PE)/recover.log)
 	@cat $(PE)/recover.rpt
 
-pe-recover: $(PE)/recover.odb
+# A second round on the first's extracted database: the first round's clock repeaters move their
+# registers' edges (u_arbiter.u_buffer.data[918]_reg's scan input -2.0 ps at FF behind
+# recover_clock_111077 on the rebuilt PE).
+$(PE)/recover2.sha: $(PE)/recover.odb FORCE
+	$(call stamp,$(PE)/recover.odb $(PE)/recover.spef $(FLOW_COMMON) $(FLOW_ROUTE) flow/pe/setup.tcl flow/pe/closing.tcl \
+	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
 
-$(PE)/final.sha: $(PE)/recover.odb FORCE
-	$(call stamp,$(PE)/recover.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/closing.tcl flow/stages/final.tcl flow/gds.py,$(VTS))
+$(PE)/recover2.odb: $(PE)/recover2.sha
+	LEVEL=pe RECOVER_FROM=recover RECOVER_TO=recover2 $(call openroad,flow/stages/recover.tcl,$(PE)/recover2.log)
+	@cat $(PE)/recover2.rpt
+
+pe-recover: $(PE)/recover2.odb
+
+$(PE)/final.sha: $(PE)/recover2.odb FORCE
+	$(call stamp,$(PE)/recover2.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/closing.tcl flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(PE)/final.gds: $(PE)/final.sha
-	LEVEL=pe SOURCE=recover $(call openroad,flow/stages/final.tcl,$(PE)/final.log)
+	LEVEL=pe SOURCE=recover2 $(call openroad,flow/stages/final.tcl,$(PE)/final.log)
 	$(call gds,$(PE)/final.def,pe,$@,$(KIT_LEFS),$(KIT_GDS))
 
 pe-final: $(PE)/final.gds
