@@ -535,7 +535,43 @@ its result.
        violation (469.8 ps at SS) on a net that the router took around the west mouth of the row
        gap under the inner east banks.
      - high
-     - Open. The stage now routes in full after its last legalisation (setup +27.0 ps, hold
-       +1.2 ps at the PE's sign-off); the row gaps between the banks are to be kept clear of logic
-       at placement so that the inner banks' pins leave through an open mouth.
-     - ``runs/2026-12-23-review-findings.rst``; PE sign-off (electrical)
+     - Fixed. The stage routes in full after its last legalisation, and the PE's placement keeps
+       the row gaps between the bank rows free (soft blockages: 8 and 10 logic cells there against
+       963 and 1,110). The PE's sign-off of the second rebuild passes every slew.
+     - ``runs/2026-12-23-review-findings.rst`` (second rebuild); PE sign-off (electrical)
+   * - DR-54
+     - ``repair_design`` passes over a net held by case analysis, and every flow stage of the top
+       holds ``scan_mode``: its net ran unbuffered from the port to the six PEs' pins and the clock
+       selects, up to 491.1 ps at a PE's pin at SS once the PEs' pins were judged.
+     - high
+     - Fixed. The top's placement repairs slews and loads with ``scan_mode`` free (55 to 128 ps
+       at the PEs' pins in a trial on the placed top).
+     - ``runs/2026-12-23-review-findings.rst`` (second rebuild); top sign-off (electrical)
+   * - DR-55
+     - The top's placement moved registers from the north strip to the spine and left the buffers
+       that the timing-driven placement had kept on their outputs where they stood: one N-link
+       register reached its loads beside it through (236.1, 325.9 um) and back, -223.8 ps after
+       the tree.
+     - high
+     - Fixed. The buffers reached from a moved register's output go with it; placement reads
+       -12.0 ps (-82.8 ps on the first rebuild).
+     - ``runs/2026-12-23-review-findings.rst`` (second rebuild)
+   * - DR-56
+     - On the PE placed with its row gaps free, the slew repair on global-route parasitics stopped
+       the router in its first incremental reroute (GRT-0183, heap underflow during 3D maze
+       routing).
+     - medium
+     - Worked around in the flow. The PE's grt stage repairs slews first on placement parasitics,
+       routes in full and repairs again on global-route parasitics; the router's stop is a fault of
+       OpenROAD, not of the layout.
+     - ``flow/pe/closing.tcl``; ``runs/2026-12-23-review-findings.rst`` (second rebuild)
+   * - DR-57
+     - The PE's ECO times the nets of its far-pin buffers without parasitics (as the top's does,
+       DR-52): +19.6 ps before routing its edits, -16.3 ps once extracted. A ring_clk leaf of the
+       PE drove sinks 70 to 87 um from its driver, 81.6 ps at TT against 60 ps.
+     - high
+     - Fixed for this build. Two recovery rounds follow the PE's ECO on its extracted database,
+       and a slow clock net gives its far sinks a clone of its driver: the PE ends at setup
+       +13.7 ps and hold +2.1 ps with no clock net over 58 ps at SS. The ECO itself still times
+       its new nets without parasitics (DR-52).
+     - ``flow/pe/recover.tcl``; ``runs/2026-12-23-review-findings.rst`` (second rebuild)

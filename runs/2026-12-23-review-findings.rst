@@ -326,6 +326,84 @@ which the check also reports as a failure):
 Hold closes in all four modes. Setup misses on three endpoints from ``mesh_s_rx_tag[4]``, an input
 budget counted from the mean arrival over both levels.
 
+Second rebuild
+--------------
+
+Both levels were rebuilt again from placement, on 8 threads throughout, with these changes.
+
+PE placement (DR-53). Soft placement blockages keep the gaps between the bank rows free under both
+bank columns, out to the halo beside the inner banks. Cells in the gaps at placement, with
+``flow/pe/place.tcl`` as before and with the blockages:
+
+.. code-block:: text
+
+   west gap (x 0 to 50.7 um)     963 cells, 129.8 um2   ->  53 cells, 3.0 um2 (45 of them taps)
+   east gap (x 104.7 to 155.5)  1110 cells, 153.1 um2   ->  68 cells, 2.8 um2 (58 of them taps)
+   placement                    setup -2.6 ps            ->  +0.8 ps, utilisation 53.2%
+
+A hard blockage took the gaps' taps and row ends out of their rows (DPL-0004, 168 cells), so the
+blockages are soft.
+
+PE global route. With the new placement the slew repair on global-route parasitics stopped the
+router on its first incremental reroute:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net _02774_: heap underflow during 3D maze routing.
+
+The net runs from ``bank_rdata[317]_reg`` in the west pin channel to logic in the middle; the stop
+came with the blockages taken out of the database too. The stage now repairs slews first on
+placement parasitics, legalises, routes in full and repairs again on global-route parasitics
+(``grt_design_first_on_placement``). The first repair found 9 nets, the second 172 (312 buffers)
+without a stop. A first try with the placement repair alone left 106 nets over the limit once
+routed and the ECO at -76.5 ps.
+
+PE recovery. The PE's ECO read +19.6 ps before routing its edits and -16.3 ps once extracted:
+its far-pin buffers are timed without parasitics on their new nets, and the worst path ran through
+``far_slew_711067`` (BUFx4, 137.7 ps into 15.4 fF). Two recovery rounds now follow the PE's ECO on
+its extracted database (``flow/stages/recover.tcl`` with ``flow/pe/recover.tcl``). The first
+sign-off of this PE, before the clock-net split below, passed slack (72 of 72) and every slew, and
+failed clock slew at TT on 9 pins, worst ``ring_rst_q_reg/CLK`` at 81.6 ps (at most 60): the
+ring_clk leaf ``clknet_1_0__leaf_ring_clk`` ran from its driver at (111.3, 8.6 um) to eleven leaf
+buffers in the south-east and to that register and one leaf buffer 70 to 87 um west. A repeater
+halfway to the centroid of all its sinks left the far ones slow, a second round put another on the
+new net, and hold read -24.3 ps. The recovery now gives the sinks nearer the slowest sink than the
+driver a clone of the driver (``recover_clock_split``, at 58 ps at SS), or moves the driver when all
+its sinks lie there: five clock nets were split or moved in the first round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PE stage
+     - setup / hold
+   * - placement
+     - +0.8 / +8.7 ps
+   * - clock tree
+     - +11.8 / +8.7 ps
+   * - global route
+     - -9.3 / +6.3 ps
+   * - routed
+     - -3.6 / +3.3 ps
+   * - ECO
+     - -16.3 / +1.3 ps
+   * - first recovery round
+     - +13.7 / -3.1 ps
+   * - second recovery round
+     - +13.7 / +2.1 ps
+
+Top placement. The top's placement repair now sees ``scan_mode`` free: ``repair_design`` passes
+over a net held by case analysis, and on the last placed top that net ran unbuffered from its port
+to the six PEs' pins (682 ps at ``u_pe_3``'s pin at SS in a trial repair, 55 to 128 ps with the
+case taken off). The first placement of this rebuild read -192.2 ps, and -223.8 ps after the tree,
+all from one register, ``u_router.g_input[0].u_input.in_flit[35]_reg``: the placement had moved it
+from the north strip to the spine (``keep_registers_by_spine``) and left behind three buffers that
+the timing-driven placement had kept on its output (GPL-0101), so its seven loads beside it were
+reached through (236.1, 325.9 um) and back. The buffers reached from a moved register's output
+through buffers alone now go with it: 5 buffers on the 29 registers' outputs, and placement read
+-12.0 ps (-82.8 ps on the last rebuild, -44.7 ps in 1.0.1).
+
+TOP_TABLE
+
 What is open
 ------------
 

@@ -24,16 +24,16 @@ pe,bench_mbist_cycles,2566
 pe,bench_weights_per_cycle,5.869
 pe,bench_workload_end_ns,8874
 pe,bench_workload_start_ns,6393
-pe,cell_area_um2,6311.4
+pe,cell_area_um2,6360.23
 pe,core_area_um2,21415.1
 pe,die_area_um2,21499.1
 pe,excepted_endpoints,760
-pe,exceptions,10
-pe,hold_slack_ns,0.004166
+pe,exceptions,12
+pe,hold_slack_ns,0.000122
 pe,max_delays_ns,1.25
 pe,period_ns,1.25
-pe,power_mw,38.9226
-pe,setup_slack_ns,0.023228
+pe,power_mw,38.8757
+pe,setup_slack_ns,0.013675
 pe,synth_cells,39950
-pe,timed_endpoints,39111
-pe,wire_length_um,385193
+pe,timed_endpoints,52159
+pe,wire_length_um,376774

@@ -147,7 +147,7 @@ it installs when missing.
 |---|---|
 | `make test` | the CI run: bench, mutants and coverage at both levels, the PE and the top through placement, early sign-off at both levels, the floorplan check, the four-state reset simulation, the formal proof of the ring slice and the cheap bad cases of the own checks; ends with `N passed, N failed` |
 | `make pe-place`, `make cluster-place` | synthesis, scan, floorplan and placement of one level, under `build/` |
-| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-final`, and the same for `cluster`, whose `cluster-balance`, `cluster-recover` and `cluster-align` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
+| `make pe-cts`, `pe-grt`, `pe-route`, `pe-eco`, `pe-recover`, `pe-final`, and the same for `cluster` but `pe-recover`, whose `cluster-balance`, `cluster-recover` and `cluster-align` follow its ECO | the stages from clock tree to GDS; each stage is redone when the content of its inputs changes |
 | `make signoff` | both levels to GDS, `signoff run` on the PE and then the top, then the own checks; `RELEASE=1` runs the release bars, `RECORD=1` renews runs/signoff.csv |
 | `make` | both levels to GDS and the hand-off views under `build/handoff` (GDS, LEF, Liberty of every mode, netlist, SPEF, the SDC of each mode, scan, MBIST and spare-cell maps) |
 | `make flat-timing`, `scan-shift-sim`, `scan-capture-sim`, `mbist-netlist-sim`, `mbist-fault-sim`, `layout-targets`, `ir-sum`, `abutment`, `hop-timing`, `view-check` | the own checks, each with a `-cases` target that must see its bad inputs fail; `make signoff` runs them all |
