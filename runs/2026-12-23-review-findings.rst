@@ -402,10 +402,70 @@ reached through (236.1, 325.9 um) and back. The buffers reached from a moved reg
 through buffers alone now go with it: 5 buffers on the 29 registers' outputs, and placement read
 -12.0 ps (-82.8 ps on the last rebuild, -44.7 ps in 1.0.1).
 
-TOP_TABLE
+Top stages of the second rebuild, on the PE's views of this rebuild (the flow's own figures; the
+ECO and later stages on their extracted databases). The ECO's routed-and-extracted figure is no longer
+far from its own (+5.3 ps before routing its edits): the earlier top lost 110 ps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - setup / hold
+   * - placement
+     - -12.0 / +40.0 ps
+   * - clock tree
+     - -32.8 / -143.9 ps
+   * - global route
+     - -71.0 / -1.1 ps
+   * - routed
+     - -98.2 / -16.5 ps
+   * - ECO (2,855 cells to LVT, 14 to SLVT, hold repair)
+     - +5.6 / +3.2 ps
+   * - balance (repeaters beside six PE clock pins, 63.7 to 198.2 ps before)
+     - +5.6 / -6.8 ps
+   * - first recovery round (two chain buffers out, four clock repeaters, 263 delay buffers)
+     - +5.4 / -11.4 ps
+   * - second recovery round
+     - +6.0 / -20.6 ps
+   * - third recovery round
+     - +10.1 / -5.4 ps
+   * - align (eight delay buffers ahead of five PEs' ring_clk pins)
+     - +10.1 / -2.6 ps
+   * - fourth recovery round (4 delay buffers)
+     - +10.1 / +4.6 ps
+
+Partial sign-off of the top of the second rebuild (``signoff run signoff/cluster.toml --only`` every
+check but drc, bench, coverage, mutants, gatesim, equiv, rtl and the record, 12 min 30 s on 8 cores):
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 26 items passed
+         fail pending/slew/*: nothing fails under the pending row cluster:electrical:slew/*: remove the row
+   FAIL  slack        58 of 60 items passed
+         fail setup/func/SS: -0.007872 ns (at least 0), mesh_n_rx_data[31] to
+           u_router.g_input[0].u_input.in_flit[31]_reg/D; 2 of 7909 endpoints miss
+         fail setup/mbist/SS: (the same)
+   FAIL  levels       1 of 2 items passed
+         fail pending/*: nothing fails under the pending row cluster:levels: remove the row
+   PASS  lvs, routing, ir, power, corners, parasitics, macros, crossings, grid, design, structure,
+         size, placement, lock, clocks, sdc, constrained, exceptions
+   figures: ... setup_slack_ns=-0.007872 hold_slack_ns=0.003957 timed_endpoints=32758 ...
+   SIGNOFF FAIL cluster (not signed off): 18 passed; failed: slack, electrical, levels
+
+Every slew passes with the PEs' pins judged, the six ``scan_mode`` pins among them, and the row
+``cluster:electrical:slew/*`` is gone from ``signoff/pending``; the check of the PE's run passes
+(SIGNOFF PASS above) and the row ``cluster:levels`` is gone too. Hold passes in all four modes
+(+4.0 ps). Setup
+misses on two N-link input paths, whose registers the placement keeps by the spine, 140 um from
+their ports; it stands in ``signoff/pending``. DRC, the mutants and the bench were left out of this
+run for time, and the top's figures were not recorded.
 
 What is open
 ------------
+
+- The top of the second rebuild misses setup by 7.9 ps at SS on two N-link inputs, and has had no
+  whole sign-off run; flat timing and the other own checks have not run on the second rebuild.
+- The PE's hold at its sign-off is +0.1 ps at FF in shift on a ``ring_out`` port's budget.
 
 - The top's stages after routing (DR-52) are unchanged, and the top runs balance, four recovery
   rounds and align as before.

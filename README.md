@@ -30,15 +30,22 @@ footprint as area and clock insertion checked against flat timing (`make view-ch
 of the ring and the scan chains beside the mesh links, spare cells in both levels with their map
 (`make spare-map`), and a `make signoff` that runs every own check. On the release 1.0.1 layouts
 capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
-were rebuilt from placement with the spare cells and the new views, and that build is **not signed
-off**: the PE's sign-off fails on one slew (469.8 ps at SS on a net the router took around the row
-gap under its inner east banks) and on its record, which the capture mode's endpoints change; both
-stand in `signoff/pending`. The rebuilt top's sign-off, which now judges the PEs' pins, ends SIGNOFF FAIL with 28 checks passed: slack passes in all four modes at SS and FF (setup +9.3 ps, hold +4.1 ps at FF), DRC and LVS pass, and it fails electrical on the six PEs' `scan_mode` pins (320.8 to 491.1 ps at SS) and one far-pin buffer (343.8 ps), its check of the PE's run and its record, all in `signoff/pending`; its view check passes (largest difference 5.8 ps). Flat timing of the rebuilt layouts closes hold in all four modes and misses setup by 7.8 ps at SS on three router inputs from `mesh_s_rx_tag[4]` (in `signoff/pending`). Release 1.1 has not been made. The figures below are
+were rebuilt twice from placement with the spare cells and the new views. In the second rebuild
+(run record, section "Second rebuild") the PE keeps its bank row gaps free, repairs slews at
+global route on both kinds of parasitics and recovers after its ECO; its sign-off ends **SIGNOFF
+PASS** with 28 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port), and
+runs/signoff.csv holds its figures. The top of the second rebuild, whose placement buffers
+`scan_mode` and keeps the buffers of moved registers with them (placement -12.0 ps against -82.8),
+had a partial sign-off run without DRC, mutants and bench: electrical passes with the PEs' pins
+judged, its check of the PE's run passes, LVS, routing, IR, clocks and hold in all four modes pass
+(hold +4.0 ps), and setup misses by 7.9 ps at SS on two
+N-link inputs (`mesh_n_rx_data[31]`), listed in `signoff/pending`. Neither flat timing nor the
+other own checks have run on the second rebuild, and release 1.1 has not been made. The figures below are
 release 1.0.1's.
 
 ![Cluster top, rebuilt toward 1.1](runs/cluster_layout_rebuild.png)
 
-The rebuilt top, not signed off, coloured as the final top below.
+The top of the first rebuild toward 1.1, not signed off, coloured as the final top below.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -175,8 +182,9 @@ it installs when missing.
   carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
   `u_pe_3`'s ring inputs); the rebuilt layout is not yet signed off.
 - The top's stages after routing (balance, four recovery rounds, align) still mend what earlier
-  stages leave (DR-52), and the PE's global route detours nets around the row gap under its inner
-  east banks (DR-53).
+  stages leave (DR-52), and the PE now has two recovery rounds after its ECO for the same cause
+  (DR-57). The PE's grt stage works around a router stop (GRT-0183) by a first slew repair on
+  placement parasitics (DR-56).
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
