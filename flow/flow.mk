@@ -134,14 +134,6 @@ $(PE)/pe.lef: $(PE)/place_views.sha
 	SOURCE=place CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_place.log)
 	$(PYTHON_EXE) flow/pe/supply_pins.py $@
 
-$(PE)/cts_views.sha: $(PE)/cts.odb FORCE
-	$(call stamp,$(PE)/cts.odb $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl $(FLOW_VIEWS) constraints/pe/abstract.sdc \
-	  constraints/pe/clocks.sdc,$(VTS))
-
-$(PE)/pe_cts_slow.lib: $(PE)/cts_views.sha
-	SOURCE=cts CORNER=SS $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_cts_slow.log)
-	SOURCE=cts CORNER=FF $(call openroad,flow/pe/abstract.tcl,$(PE)/abstract_cts_fast.log)
-
 $(PE)/views.sha: $(PE)/final.gds FORCE
 	$(call stamp,$(PE)/final.gds $(FLOW_COMMON) flow/pe/setup.tcl flow/pe/abstract.tcl $(FLOW_VIEWS) constraints/pe/abstract.sdc \
 	  constraints/pe/clocks.sdc,$(VTS))
@@ -290,10 +282,10 @@ $(1)-route: build/$(1)/route.odb
 $(1)-eco: build/$(1)/eco.odb
 endef
 
-# The top's tree and routing read the PE's views from its clock tree, its ECO the final ones.
+# Every stage of the top from its clock tree on reads the PE's final views (flow/cluster/closing.tcl).
 $(eval $(call closing_stages,pe,$(PE_REPAIR_SDC),,,))
-$(eval $(call closing_stages,cluster,$(CLUSTER_REPAIR_SDC),$(PE)/pe.lef $(PE)/pe_cts_slow.lib $(PE)/pe_cts_fast.lib \
-  $(PE)/clock_latency_cts_slow.txt,$(PE)/pe_cts_slow.lib,$(PE)/pe_slow.lib))
+$(eval $(call closing_stages,cluster,$(CLUSTER_REPAIR_SDC),$(PE)/pe.lef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+  $(PE)/clock_latency_slow.txt,$(PE)/pe_slow.lib,))
 
 # SCAN CHAIN MAPS
 # The tester's maps are traced through the final databases (PE_DB, CLUSTER_DB) into build/handoff:

@@ -149,3 +149,95 @@ proc delay_register_tree {clock root_name buffer_name latency_path} {
   puts [format "clock delay: %s %d buffers on %s, the latest PE's registers %.1f ps after the top's" \
     $clock $added $root_name $late]
 }
+
+# A PE'S TWO CLOCK PINS IN SHIFT
+# In shift the clock muxes pass scan_clk to both of the top's trees, so each PE sees one clock at
+# its clk and its ring_clk pin, and its paths from the ring slice's registers (ring_clk) into the
+# configuration registers (clk) are paths of one clock. The PE times them with both pins at the
+# same edge; the top delivers the two pins over separate branches from the muxes (DR-47).
+
+# The early or late arrival (ps) of a clock's rising edge at a pin, at one corner.
+proc edge_at {pin clock corner side} {
+  set times [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise $side]
+  set key [list $clock $corner rise]
+  if {![dict exists $times $key]} {
+    error "no $side arrival of $clock at $pin at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $times $key]]
+}
+
+# {name {fast slow}}: the late clk edge minus the early ring_clk edge at each PE's pins in shift.
+# scan_mode is set and a clock stands on scan_clk for the measurement alone; the flow's
+# constraints (scan_mode and scan_clk held at 0) are restored after it.
+proc shift_pin_skews {} {
+  set scan_mode [get_ports scan_mode]
+  set scan_clk [get_ports scan_clk]
+  unset_case_analysis $scan_mode
+  unset_case_analysis $scan_clk
+  set_case_analysis 1 $scan_mode
+  create_clock -name align_probe -period 10000 $scan_clk
+  set_propagated_clock [get_clocks align_probe]
+  # The arrivals are read from the timing graph, which the new clock leaves stale.
+  sta::worst_slack_cmd max
+  set skews {}
+  foreach {index name} [pe_instances] {
+    foreach corner {fast slow} {
+      dict lappend skews $name [expr {[edge_at $name/clk align_probe $corner max] -
+        [edge_at $name/ring_clk align_probe $corner min]}]
+    }
+  }
+  delete_clock [get_clocks align_probe]
+  unset_case_analysis $scan_mode
+  set_case_analysis 0 $scan_mode
+  set_case_analysis 0 $scan_clk
+  return $skews
+}
+
+# The tree's delay buffer and its delay at FF beside a PE's pin (clock_delay_* and
+# clock_balance_* above: 13.8 to 15.6 ps in the flat timing of the release 1.0.1 build).
+set align_cell BUFx4_ASAP7_75t_L
+set align_delay_fast 14.0
+
+# Delay buffers that a PE's ring_clk pin needs where its late clk edge comes more than skew ps
+# after its early ring_clk edge at FF in shift: {name count}.
+proc align_buffer_counts {skews skew} {
+  set counts {}
+  dict for {name pair} $skews {
+    lassign $pair fast slow
+    set count [expr {$fast > $skew ? int(ceil(($fast - $skew) / $::align_delay_fast)) : 0}]
+    puts [format "align: %s clk pin %.1f ps after ring_clk pin in shift at FF (%.1f ps at SS), %d delay buffers" \
+      $name $fast $slow $count]
+    dict set counts $name $count
+  }
+  return $counts
+}
+
+# One delay buffer ahead of a PE's ring_clk pin, beside the pin.
+proc align_ring_clk_pin {name buffer_name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm ring_clk]
+  lassign [$iterm getAvgXY] found x y
+  set pin [get_pins $name/ring_clk]
+  insert_buffer -buffer_cell $::align_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name
+  [$iterm getNet] setSigType CLOCK
+}
+
+# Before global routing, on placement parasitics: the ring_clk pins are delayed one buffer at a
+# time, measured again after each round, for at most four rounds.
+proc align_block_clocks {skew} {
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    dict for {name count} [align_buffer_counts [shift_pin_skews] $skew] {
+      if {$count > 0} {
+        align_ring_clk_pin $name align_grt_${name}_ring_clk_$round
+        incr added
+      }
+    }
+    if {!$added} break
+    incr inserted $added
+    estimate_parasitics -placement
+  }
+  puts "align: $inserted delay buffers ahead of ring_clk pins before global routing"
+  return $inserted
+}

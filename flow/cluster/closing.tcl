@@ -13,6 +13,9 @@ set skip_route_setup_repair 1
 # as sinks, the ring_clk pins drew eight delay buffers ahead of the top's ring registers, which
 # then saw the edge 150 to 290 ps after the PEs' in flat timing.
 set block_clock_taps {pe clk pe ring_clk}
+# Each tapped pin gets a repeater beside it in the tree stage (repeat_block_clock_pins in
+# flow/lib/clock.tcl), and the balance stage after the ECO keeps those that routing leaves slow.
+set block_pin_repeaters 1
 
 # Hold is not repaired on placement parasitics: in the first pass that repair put 27 hold buffers
 # on the worst setup path for a skew that routing took away (DR-27). Once globally routed
@@ -52,11 +55,11 @@ set eco_flavour_hold 15
 # The LVT cells of the paths still under 5 ps then go to SLVT (flavours.tcl).
 set eco_slvt_margin 5
 source [file dirname [info script]]/flavours.tcl
-# Hold is repaired once more on the routed parasitics, with setup kept and at most 3% more cells:
-# routing took the global route's +5 ps to -35.7 ps on the N link's inputs and a router input's
-# scan input. The router runs again on the nets of a pin without access point (DRT-1231).
-set eco_targeted_hold 5
-set eco_hold_buffers 3
+# Hold is not repaired in the ECO: its repair timed the nets that it creates without parasitics
+# (EST-0027), and on the first rebuild its 441 buffers took setup from +7.9 to -102.5 ps once
+# extracted. The recovery rounds after it mend hold on the extracted database, with delay buffers
+# beside the endpoints' pins (flow/stages/recover.tcl). The router runs again on the nets of a pin
+# without access point (DRT-1231).
 # Fill in both flavours: the placer fills the gaps beside LVT cells only with LVT fillers
 # (DPL-0050, 'No fillers found for LVTN', with R fillers alone).
 set fill_cells {}
@@ -68,13 +71,14 @@ foreach tag {R L} {
 
 # VIEWS AND CONSTRAINTS
 set repair_sdc constraints/cluster/repair.sdc
-# The tree and routing read the PE's views from its clock tree, the ECO its final views.
-set extra_slow [list build/pe/pe_cts_slow.lib]
-set extra_fast [list build/pe/pe_cts_fast.lib]
-set eco_slow [list build/pe/pe_slow.lib]
-set eco_fast [list build/pe/pe_fast.lib]
-set pe_latency build/pe/clock_latency_cts_slow.txt
-set eco_pe_latency build/pe/clock_latency_slow.txt
+# Every stage from the tree on reads the PE's final views. The views from the PE's clock tree gave
+# an insertion 23.4 ps (clk) and 34.2 ps (ring_clk) over the routed PE's at SS (285.0 and 174.2 ps
+# against 261.6 and 140.0 ps on the second rebuild), and the tree stage set the register tree's delay
+# chain against it: the first recovery round then took buffers out of the chain on the routed top.
+set extra_slow [list build/pe/pe_slow.lib]
+set extra_fast [list build/pe/pe_fast.lib]
+set pe_latency build/pe/clock_latency_slow.txt
+set eco_pe_latency $pe_latency
 set clock_rc_layer M6
 # Repair buffers on a net that crosses a PE land half a PE away from the nearest row.
 set displacement {-max_displacement {80 80}}
@@ -84,10 +88,15 @@ source [file dirname [info script]]/balance.tcl
 
 # CLOCK EDGES AT THE PEs' PINS AND THE REGISTER TREE'S DELAY (flow/stages/balance.tcl, recover.tcl)
 # A stage between the ECO and the recovery puts a repeater beside each PE clock pin whose edge is
-# slower than 58 ps at SS (the sign-off's 60 ps at TT, with the margin of recover_clock_slew), and
-# the first recovery round takes out the delay chain's buffers of both clocks while the top's
-# registers see the edge more than half a buffer after the PEs' registers.
+# still slower than 58 ps at SS (the sign-off's 60 ps at TT, with the margin of recover_clock_slew),
+# and the first recovery round takes out the delay chain's buffers of both clocks while the top's
+# registers see the edge more than half a buffer after the PEs' registers. Both stages pass the
+# database on unchanged where they find nothing to do.
 set balance_pin_slew 58.0
+# Before global routing each PE's ring_clk pin is delayed to its clk pin's edge in shift at FF
+# (align_block_clocks in balance.tcl); the align stage after the third recovery round measures again
+# on the extracted top and adds only what routing has left.
+set grt_align_skew 0.0
 set recover_source balance
 set recover_register_tree {clk ring_clk}
 

@@ -105,3 +105,29 @@ proc clock_leaf_nets {root} {
   }
   return $leaves
 }
+
+# BLOCK CLOCK PIN REPEATERS
+# A tap drives a block's clock pin from the root over up to 160 um of wire. On the routed top of
+# the second rebuild six of the twelve PE clock pins saw an edge slower than 58 ps at SS (63.7 to
+# 198.2 ps), and a stage after the ECO put a repeater beside each. Every tapped pin gets a repeater
+# of the tree's buffer beside it here, so that every later stage times the tree as it stays.
+proc repeat_block_clock_pins {detached buffer_name} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $buffer_name]
+  foreach entry $detached {
+    set iterm [lindex $entry 0]
+    set net [$iterm getNet]
+    set name clock_repeat_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+    set repeater [odb::dbInst_create $block $buffer $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $wire setSigType CLOCK
+    lassign [$iterm getAvgXY] found x y
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    $iterm disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $wire
+    $iterm connect $wire
+  }
+  puts "clock: [llength $detached] block clock pins get a repeater beside them"
+}

@@ -3,10 +3,9 @@ source flow/lib/views.tcl
 
 # VIEWS FOR THE CLUSTER
 # From the placed PE: the LEF, whose outline, pins and blocked layers routing leaves as they are,
-# and a slow timing view that the cluster's floorplan and placement read. From the PE's clock tree:
-# slow and fast views and the clock insertion, which the cluster's tree and routing read, so that
-# the top need not wait for the PE's routing. From the final PE: the views of every corner, which
-# the cluster's ECO and the sign-off read.
+# and a slow timing view that the cluster's floorplan and placement read. From the final PE: the
+# views of every corner and the clock insertion, which the cluster's stages from its clock tree on
+# and the sign-off read.
 # One corner a session: with several loaded, the fast view would get the slow clock-to-output.
 set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "final"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -31,17 +30,12 @@ if {$source eq "place"} {
 }
 
 set_propagated_clock [all_clocks]
-if {$source eq "cts"} {
-  estimate_parasitics -placement
-  set view cts_$view
-} else {
-  # The timer sees no wire load from extract_parasitics in the session that runs it (a net of
-  # 8.8 fF of wire read as pin load alone, and the PE's setup 314 ps better than the sign-off's):
-  # the extraction is written out and read back.
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/abstract_$view.spef
-  read_spef $build/abstract_$view.spef
-}
+# The timer sees no wire load from extract_parasitics in the session that runs it (a net of 8.8 fF
+# of wire read as pin load alone, and the PE's setup 314 ps better than the sign-off's): the
+# extraction is written out and read back.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/abstract_$view.spef
+read_spef $build/abstract_$view.spef
 write_timing_model -library_name ${block}_$view -cell_name $block $build/${block}_$view.lib
 limit_view $build/${block}_$view.lib $corner $vts
 

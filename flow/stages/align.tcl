@@ -13,7 +13,8 @@
 # clock stands on scan_clk for the measurement alone, and the flow's constraints are restored after
 # it. Where a PE's late clk edge comes more than align_skew ps after its early ring_clk edge, delay
 # buffers of the tree's kind go in ahead of the ring_clk pin, beside it, until the difference is
-# covered. The ring_clk edge moves later in every mode: the PE's ring registers then launch later
+# covered (the procedures in flow/cluster/balance.tcl, which the global-route stage runs first on
+# placement parasitics). The ring_clk edge moves later in every mode: the PE's ring registers then launch later
 # into the top's ring output registers, and capture later from the ring path before them, whose
 # hold the recovery round after this stage reads on the extracted database. With the same 25 ps
 # set on u_pe_5's pin repeater, flat timing of the release build read hold +4.7 ps at FF in func
@@ -27,69 +28,19 @@ source flow/lib/eco_route.tcl
 if {![info exists align_skew]} {
   set align_skew 0.0
 }
-# The tree's delay buffer and its delay at FF beside a PE's pin (clock_delay_* and
-# clock_balance_* in flow/cluster/balance.tcl: 13.8 to 15.6 ps in the flat timing above).
-set align_cell BUFx4_ASAP7_75t_L
-set align_delay_fast 14.0
 set from [expr {[info exists ::env(ALIGN_FROM)] ? $::env(ALIGN_FROM) : "recover3"}]
 read_routed_stage $from
 puts [format "align: %s setup %.1f ps, hold %.1f ps" $from [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# The early or late arrival (ps) of a clock's rising edge at a pin, at one corner.
-proc edge_at {pin clock corner side} {
-  set times [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise $side]
-  set key [list $clock $corner rise]
-  if {![dict exists $times $key]} {
-    error "no $side arrival of $clock at $pin at the $corner corner"
-  }
-  return [sta::time_sta_ui [dict get $times $key]]
-}
-
-# {name {fast slow}}: late clk edge minus early ring_clk edge at each PE's pins in shift.
-proc shift_pin_skews {} {
-  set scan_mode [get_ports scan_mode]
-  set scan_clk [get_ports scan_clk]
-  unset_case_analysis $scan_mode
-  unset_case_analysis $scan_clk
-  set_case_analysis 1 $scan_mode
-  create_clock -name align_probe -period 10000 $scan_clk
-  set_propagated_clock [get_clocks align_probe]
-  # The arrivals are read from the timing graph, which the new clock leaves stale.
-  sta::worst_slack_cmd max
-  set skews {}
-  foreach {index name} [pe_instances] {
-    foreach corner {fast slow} {
-      dict lappend skews $name [expr {[edge_at $name/clk align_probe $corner max] -
-        [edge_at $name/ring_clk align_probe $corner min]}]
-    }
-  }
-  delete_clock [get_clocks align_probe]
-  unset_case_analysis $scan_mode
-  set_case_analysis 0 $scan_mode
-  set_case_analysis 0 $scan_clk
-  return $skews
-}
-
-set skews [shift_pin_skews]
-set block [ord::get_db_block]
+# The measurement and the delay buffers are those of flow/cluster/balance.tcl.
 set inserted 0
-dict for {name skew} $skews {
-  lassign $skew fast slow
-  set count [expr {$fast > $align_skew ? int(ceil(($fast - $align_skew) / $align_delay_fast)) : 0}]
-  puts [format "align: %s clk pin %.1f ps after ring_clk pin in shift at FF (%.1f ps at SS), %d delay buffers" \
-    $name $fast $slow $count]
-  set iterm [[$block findInst $name] findITerm ring_clk]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+dict for {name count} [align_buffer_counts [shift_pin_skews] $align_skew] {
   for {set n 0} {$n < $count} {incr n} {
     if {!$inserted} {
       eco_begin
     }
-    set pin [get_pins $name/ring_clk]
-    insert_buffer -buffer_cell $align_cell -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
-      -buffer_name align_${name}_ring_clk_$n
-    [$iterm getNet] setSigType CLOCK
+    align_ring_clk_pin $name align_${name}_ring_clk_$n
     incr inserted
   }
 }

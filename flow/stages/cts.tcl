@@ -26,6 +26,10 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 attach_macro_clocks $detached
 if {[info exists tapped]} {
   tap_block_clocks $tapped $clock_buffer
+  # A level may put a repeater beside each tapped pin (block_pin_repeaters).
+  if {[info exists block_pin_repeaters]} {
+    repeat_block_clock_pins $tapped $clock_buffer
+  }
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$displacement

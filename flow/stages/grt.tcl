@@ -26,6 +26,14 @@ if {[llength [info procs balance_block_clocks]]} {
   estimate_parasitics -placement
   report_level_clocks $build/clock_balance_grt.rpt
 }
+# A level with hardened blocks whose two clocks meet in shift then delays each block's ring_clk
+# pin to its clk pin there (align_block_clocks, with grt_align_skew ps allowed).
+if {[info exists grt_align_skew]} {
+  if {[align_block_clocks $grt_align_skew]} {
+    detailed_placement {*}$displacement
+    estimate_parasitics -placement
+  }
+}
 if {$route_hold_margin ne "none"} {
   repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 }
