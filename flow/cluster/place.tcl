@@ -28,6 +28,7 @@ proc keep_registers_by_spine {low high reach} {
     }
     $inst setLocation [$box xMin] $y
     incr moved
+    lappend ::moved_registers [$inst getName]
     incr ::buffers_moved [follow_register [$inst getName] [$box xMin] $y $low $high $reach]
   }
   return $moved
@@ -71,6 +72,40 @@ proc follow_register {name x y low high reach} {
   return $moved
 }
 
+# A moved register's data input (D) keeps the wire from where it stood. Where a buffer drives it
+# from farther than the reach, the buffer becomes the strong buffer of its flavour. On the second
+# rebuild the N link's input buffers (BUFx2, from buffer_ports) drove 140 um of wire straight into
+# their registers by the spine: 259.8 ps of slew at the register's pin and 59.0 ps of setup time
+# at placement, and the sign-off read -7.9 ps at SS on two of them after the tree and routing.
+proc drive_moved_registers {names reach strong} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "D" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {![regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_([RLS]L?)$} $master -> drive flavour]} continue
+      lassign [$driver getAvgXY] found dx dy
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+      if {$distance <= $reach || $drive >= 12} continue
+      set twin [$db findMaster ${strong}_ASAP7_75t_$flavour]
+      if {$twin eq "NULL"} continue
+      $source swapMaster $twin
+      incr resized
+      puts [format "place: %s drives %s over %.1f um, %s to %s" [$source getName] $name $distance $master \
+        [$twin getName]]
+    }
+  }
+  return $resized
+}
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
@@ -86,8 +121,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 set spine_low [expr {$strip_height + [[[ord::get_db] findMaster pe] getHeight] / 1000.0}]
 set spine_high [expr {$spine_low + $spine_height}]
 set buffers_moved 0
+set moved_registers {}
 set moved [keep_registers_by_spine $spine_low $spine_high $register_reach]
 puts "place: $moved registers moved to the spine, $buffers_moved buffers on their outputs with them"
+set resized [drive_moved_registers $moved_registers $register_reach BUFx12f]
+puts "place: $resized buffers driving moved registers from beyond the reach resized"
 estimate_parasitics -placement
 
 # SCAN CHAINS
