@@ -27,6 +27,27 @@ set route_hold_margin none
 set grt_hold_margin 5
 set route_design_margin 20
 
+# LONG INPUT WIRES AND HOLD
+# The hold repair on global-route parasitics put a BUFx2 after the N link's input buffer, which
+# placement had made a BUFx12f to drive the 140 um to the register by the spine (place.tcl): on the
+# routed top of the third rebuild it drove 30.3 fF with 253.4 ps of slew, and the path into
+# in_flit[27]_reg read -30.5 ps at SS. The wires that the input buffers drive are kept out of that
+# repair, which then delays the short net between the port and its buffer; the recovery rounds put
+# their delay buffers beside the register's pin.
+proc hold_kept_nets {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUFx12f_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || ![llength [$input getBTerms]]} continue
+    if {[[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend kept [get_nets -of_objects [get_pins [$inst getName]/Y]]
+    }
+  }
+  puts "hold: [llength $kept] wires from input buffers kept out of the hold repair"
+  return $kept
+}
+
 # ROUTING
 # At 0.10 global routing converged on the 25.92 um spine and hid what detailed routing left there
 # (3,818 markers around the router). With the 43.2 um spine, 0.30 converges without overflow.
@@ -71,6 +92,10 @@ foreach tag {R L} {
 
 # VIEWS AND CONSTRAINTS
 set repair_sdc constraints/cluster/repair.sdc
+# The port budgets' register is chosen on the stage's parasitics (budgets_on_parasitics in
+# flow/lib/route.tcl): read before them, the flow read the N link's inputs 20 ps better than the
+# sign-off on the routed top of the third rebuild (-10.4 against -30.5 ps into in_flit[27]_reg).
+set sdc_on_parasitics 1
 # Every stage from the tree on reads the PE's final views. The views from the PE's clock tree gave
 # an insertion 23.4 ps (clk) and 34.2 ps (ring_clk) over the routed PE's at SS (285.0 and 174.2 ps
 # against 261.6 and 140.0 ps on the second rebuild), and the tree stage set the register tree's delay

@@ -30,6 +30,7 @@ proc read_routed_stage {stage} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
   read_spef $build/$stage.spef
+  budgets_on_parasitics
 }
 
 proc eco_begin {} {
@@ -158,4 +159,5 @@ proc eco_finish {stage} {
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
   write_spef $::build/$stage.spef
   read_spef $::build/$stage.spef
+  budgets_on_parasitics
 }

@@ -40,6 +40,7 @@ set_placement_padding -global -left 0 -right 0
 set ::clock_tree_built 1
 read_sdc $repair_sdc
 estimate_parasitics -placement
+budgets_on_parasitics
 if {[info exists tapped]} {
   foreach {master pin} $block_clock_taps {
     if {[llength $taps($pin)]} {
@@ -48,6 +49,7 @@ if {[info exists tapped]} {
   }
   detailed_placement {*}$displacement
   estimate_parasitics -placement
+  budgets_on_parasitics
 }
 repair_design
 if {![info exists skip_tree_setup_repair]} {

@@ -27,6 +27,7 @@ if {$eco_repair eq "0" && ![info exists eco_flavour_margin]} {
   file mtime $build/eco.odb [clock seconds]
 }
 read_spef $build/route.spef
+budgets_on_parasitics
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]

@@ -17,6 +17,7 @@ if {![info exists route_hold_margin]} {
   set route_hold_margin 25
 }
 estimate_parasitics -placement
+budgets_on_parasitics
 set_placement_padding -global -left 1 -right 1
 # A level with hardened blocks first delays each block's clock pin until the block's registers
 # meet its own, so that hold is not repaired on paths that the clock skews.
@@ -25,6 +26,7 @@ if {[llength [info procs balance_block_clocks]]} {
   detailed_placement {*}$displacement
   estimate_parasitics -placement
   report_level_clocks $build/clock_balance_grt.rpt
+  budgets_on_parasitics
 }
 # A level with hardened blocks whose two clocks meet in shift then delays each block's ring_clk
 # pin to its clk pin there (align_block_clocks, with grt_align_skew ps allowed).
@@ -32,6 +34,7 @@ if {[info exists grt_align_skew]} {
   if {[align_block_clocks $grt_align_skew]} {
     detailed_placement {*}$displacement
     estimate_parasitics -placement
+    budgets_on_parasitics
   }
 }
 if {$route_hold_margin ne "none"} {
@@ -47,6 +50,7 @@ detailed_placement {*}$displacement
 global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion.rpt -verbose \
   -resistance_aware
 estimate_parasitics -global_routing
+budgets_on_parasitics
 
 # SLEW, CAPACITANCE AND SETUP
 # Setup is repaired on global-route parasitics: the PE lost 195 ps from the tree's placement
@@ -66,6 +70,7 @@ if {[info exists grt_design_first_on_placement]} {
   global_route -congestion_iterations 30 -congestion_report_file $build/grt_congestion_design.rpt -verbose \
     -resistance_aware
   estimate_parasitics -global_routing
+  budgets_on_parasitics
 }
 repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
 if {![info exists route_setup_margin]} {
@@ -77,8 +82,19 @@ if {![info exists skip_route_setup_repair]} {
 # HOLD ON GLOBAL-ROUTE PARASITICS
 # A level may repair hold once more here (grt_hold_margin), with setup kept: the routed clock
 # wires differ from the placement estimate that the repair before routing reads.
+# A level may keep the repair's buffers off some nets (hold_kept_nets), which it leaves alone.
 if {[info exists grt_hold_margin]} {
+  set kept {}
+  if {[llength [info procs hold_kept_nets]]} {
+    set kept [hold_kept_nets]
+  }
+  if {[llength $kept]} {
+    set_dont_touch $kept
+  }
   repair_timing -hold -hold_margin $grt_hold_margin
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
 }
 # LEGALISATION AND FULL GLOBAL ROUTE
 # Routed again in full, not incrementally: on the PE rebuilt with spare cells the incremental route

@@ -33,4 +33,5 @@ write_stage $build/route.odb
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
+budgets_on_parasitics
 report_routed_stage route $build
