@@ -1,6 +1,7 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
+source flow/lib/route.tcl
 
 read_corner_libs $vts $extra_slow $extra_fast
 read_db $build/place.odb
