@@ -222,15 +222,15 @@ proc align_ring_clk_pin {name buffer_name} {
   [$iterm getNet] setSigType CLOCK
 }
 
-# Before global routing, on placement parasitics: the ring_clk pins are delayed one buffer at a
-# time, measured again after each round, for at most four rounds.
+# Before global routing, on placement parasitics: each ring_clk pin gets the buffers that its skew
+# asks for, and the skews are measured again, for at most four rounds.
 proc align_block_clocks {skew} {
   set inserted 0
   for {set round 0} {$round < 4} {incr round} {
     set added 0
     dict for {name count} [align_buffer_counts [shift_pin_skews] $skew] {
-      if {$count > 0} {
-        align_ring_clk_pin $name align_grt_${name}_ring_clk_$round
+      for {set n 0} {$n < $count} {incr n} {
+        align_ring_clk_pin $name align_grt_${name}_ring_clk_${round}_$n
         incr added
       }
     }
