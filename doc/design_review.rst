@@ -522,11 +522,14 @@ its result.
        which times its new nets without parasitics, and the align stage delays ``ring_clk`` pins
        that the tree left early in ``shift``.
      - medium
-     - Open. Each fix is to move into the stage that causes it (the pin repeaters and the shift
-       alignment into the tree stage, the delay buffers set on global-route parasitics, the ECO's
-       hold repair timed on extracted new nets), keeping a later stage only where its run shows
-       work.
-     - ``runs/2026-12-23-review-findings.rst``
+     - Partly fixed in the third rebuild. The tree stage reads the PE's final views, so the delay
+       chain is set against the routed PE's insertion and no recovery round takes a buffer out; it
+       puts a repeater beside every PE clock pin, and the balance stage had no work; the global
+       route stage aligns the ``ring_clk`` pins in shift before routing; the ECO repairs no hold.
+       Open: the recovery rounds still mend all hold after the ECO and each round's clock repeater
+       leaves a miss for the next, and the align stage still added four buffers, since the
+       alignment before routing overshot on placement estimates (two pins 48.5 and 61.6 ps late).
+     - ``runs/2026-12-24-third-rebuild.rst``
    * - DR-53
      - The global route stage legalised its repairs and routed the moved nets incrementally. On the
        PE rebuilt with spare cells that route took ``clknet_1_1_0_simd_clk`` over the east banks
@@ -575,3 +578,31 @@ its result.
        +13.7 ps and hold +2.1 ps with no clock net over 58 ps at SS. The ECO itself still times
        its new nets without parasitics (DR-52).
      - ``flow/pe/recover.tcl``; ``runs/2026-12-23-review-findings.rst`` (second rebuild)
+   * - DR-58
+     - The top's placement keeps the N link's input registers by the spine, 140 um from their
+       ports, and each port buffer (BUFx2) drove that wire alone: 259.8 ps of slew at the
+       register's D and 59.0 ps of setup time. The second rebuild's top missed setup by 7.9 ps at
+       SS on two of these inputs.
+     - high
+     - Fixed in the third rebuild. A buffer that drives a moved register's D from beyond the reach
+       becomes the BUFx12f of its flavour (29 port buffers): +259.0 ps at placement against
+       +182.7 ps on ``in_flit[31]_reg``.
+     - ``runs/2026-12-24-third-rebuild.rst``; top sign-off (slack)
+   * - DR-59
+     - Every flow stage read its SDC before its parasitics, so ``at_mean_arrival`` chose the port
+       budgets' register on arrivals without wires, 20 ps early at SS against the sign-off's: the
+       flow read the top's input budgets 20 ps better and its output budgets 20 ps worse
+       (``in_flit[27]_reg`` -10.4 ps in the flow, -30.5 ps in a one-corner session).
+     - high
+     - Fixed for the top: it reads its SDC again whenever its parasitics are new
+       (``sdc_on_parasitics``), within 1.3 ps of the one-corner session. The PE keeps the old
+       order; its layout was signed off with it and was not rebuilt.
+     - ``runs/2026-12-24-third-rebuild.rst``
+   * - DR-60
+     - The top's hold repair on global-route parasitics put a BUFx2 after an N-link input buffer
+       sized to drive the 140 um wire, where the wire starts: 30.3 fF, 253.4 ps of slew, and the
+       path read -30.5 ps.
+     - high
+     - Fixed. The wires that the top's input buffers drive are kept out of that repair
+       (``hold_kept_nets``), which delays the short net between port and buffer instead.
+     - ``runs/2026-12-24-third-rebuild.rst``; top sign-off (slack)
