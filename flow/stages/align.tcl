@@ -33,9 +33,56 @@ read_routed_stage $from
 puts [format "align: %s setup %.1f ps, hold %.1f ps" $from [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# ALIGNMENT BEFORE ROUTING TAKEN BACK
+# The global-route stage aligns the pins on placement parasitics (align_block_clocks), whose clock
+# wires differ from the routed ones. On the third rebuild it put five buffers ahead of u_pe_2's and
+# u_pe_5's ring_clk pins for 55.6 and 54.3 ps; routed, those pins' ring_clk edges came 61.6 and
+# 48.5 ps after their clk edges at FF in shift, and flat timing read hold -65.0 ps at SS in shift
+# inside u_pe_2's ring slice. Where a ring_clk edge comes more than one delay buffer after the clk
+# edge, the buffers that the global-route stage put next to the pin come out, one for each delay
+# buffer of lateness, and the pin takes the net ahead of them.
+proc remove_grt_align_buffers {name count} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm ring_clk]
+  set removed 0
+  while {$removed < $count} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match align_grt_* [$buffer getName]] || [llength [$net getITerms]] != 2} break
+    set ahead [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $ahead
+    incr removed
+  }
+  if {$removed} {
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $removed
+}
+
 # The measurement and the delay buffers are those of flow/cluster/balance.tcl.
 set inserted 0
-dict for {name count} [align_buffer_counts [shift_pin_skews] $align_skew] {
+set skews [shift_pin_skews]
+dict for {name pair} $skews {
+  set late [expr {-[lindex $pair 0]}]
+  if {$late > $align_delay_fast} {
+    if {!$inserted} {
+      eco_begin
+    }
+    set removed [remove_grt_align_buffers $name [expr {int(floor($late / $align_delay_fast))}]]
+    puts [format "align: %s ring_clk pin %.1f ps after clk pin in shift at FF, %d buffers of global route out" \
+      $name $late $removed]
+    incr inserted $removed
+  }
+}
+dict for {name count} [align_buffer_counts $skews $align_skew] {
   for {set n 0} {$n < $count} {incr n} {
     if {!$inserted} {
       eco_begin
