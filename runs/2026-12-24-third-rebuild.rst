@@ -154,3 +154,41 @@ recovery rounds still mend hold after the ECO, now all of it, and their clock re
 ring output registers' leaves (one a round) each leave a hold miss that the next round mends. The
 align stage still has work, since the alignment before routing reads the clock wires on
 placement estimates.
+
+Sign-off and own checks of the top built from commit cf94c40
+-------------------------------------------------------------
+
+``signoff run signoff/cluster.toml --record -j 8`` (every check, 8 cores):
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  clocks, lvs, drc, ir, routing, levels, mutants, bench, gatesim, equiv, rtl and the rest
+   figures: ... setup_slack_ns=0.010065 hold_slack_ns=0.004193 timed_endpoints=32758 exceptions=20 ...
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The figures renew the top's rows of ``runs/signoff.csv``. On the same build ``make`` ran
+``scan-shift-sim`` (106 of 106 chains flushed), ``scan-capture-sim`` (0 of 332,992 bits differ,
+1,981 s), ``mbist-netlist-sim`` (48 of 48 banks, 2,566 cycles), ``mbist-fault-sim`` (PE 4 bank 2
+alone fails), ``layout-targets``, ``abutment`` (174,215 shape pairs), ``spare-map`` (396 and 252
+spares) and ``four-state``: all pass.
+
+``make flat-timing`` fails. Setup closes (+10.1 ps at SS), and hold fails in four modes:
+
+.. code-block:: text
+
+   FAIL func FF: worst hold -1.1 ps at ring_out_data[0]_reg/D
+   FAIL mbist FF: worst hold -1.1 ps at ring_out_data[0]_reg/D
+   FAIL shift SS: worst hold -65.0 ps at u_pe_2/u_ring.copy_cycle[9]_reg/D
+   FAIL shift FF: worst hold -39.2 ps at u_pe_2/u_ring.copy_cycle[9]_reg/D
+   FAIL capture SS: worst hold -65.0 ps at u_pe_2/u_ring.copy_cycle[9]_reg/D
+   FAIL capture FF: worst hold -39.2 ps at u_pe_2/u_ring.copy_cycle[9]_reg/D
+
+The shift and capture misses are the alignment before routing: ``u_pe_2``'s ``ring_clk`` edge
+comes 61.6 ps after its ``clk`` edge at FF once routed, so the ring slice's registers capture late
+from the PE's ``clk`` registers. The sign-off of the PE times both pins at one edge and the top's
+sign-off does not see inside the PE. The func miss runs from ``u_pe_5/ring_out_data[0]_reg``
+(launched through the five alignment buffers ahead of that PE's ``ring_clk`` pin) into the top's
+``ring_out_data[0]_reg``, whose leaf sits behind three clock repeaters of the recovery rounds; the
+top alone reads +4.2 ps there, and flat timing reads a PE's paths 4 to 6 ps worse.

@@ -30,33 +30,36 @@ footprint as area and clock insertion checked against flat timing (`make view-ch
 of the ring and the scan chains beside the mesh links, spare cells in both levels with their map
 (`make spare-map`), and a `make signoff` that runs every own check. On the release 1.0.1 layouts
 capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
-were rebuilt twice from placement with the spare cells and the new views. In the second rebuild
-(run record, section "Second rebuild") the PE keeps its bank row gaps free, repairs slews at
-global route on both kinds of parasitics and recovers after its ECO; its sign-off ends **SIGNOFF
-PASS** with 28 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port), and
-runs/signoff.csv holds its figures. The top of the second rebuild, whose placement buffers
-`scan_mode` and keeps the buffers of moved registers with them (placement -12.0 ps against -82.8),
-had a partial sign-off run without DRC, mutants and bench: electrical passes with the PEs' pins
-judged, its check of the PE's run passes, LVS, routing, IR, clocks and hold in all four modes pass
-(hold +4.0 ps), and setup misses by 7.9 ps at SS on two
-N-link inputs (`mesh_n_rx_data[31]`), listed in `signoff/pending`. Neither flat timing nor the
-other own checks have run on the second rebuild, and release 1.1 has not been made. The figures below are
-release 1.0.1's.
+were rebuilt three times from placement with the spare cells and the new views. The third rebuild
+(runs/2026-12-24-third-rebuild.rst) was built by `make` on a new machine whose build folder was
+empty, 8 threads, the PE from the files of commit b31a9ee (its stages restamped where later
+commits left their behaviour unchanged) and the top from commit cf94c40: the PE gave the second rebuild's figures at every stage and its sign-off ends **SIGNOFF
+PASS** with 29 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's
+placement sizes the N link's input buffers to drive the wire to their registers by the spine, its
+stages read their SDC again on new parasitics so that the port budgets count from the register
+that the sign-off picks, its hold repair keeps off those input wires, and the review's finding 6
+stands in the stages that cause it (the PE's final views from the tree on, a repeater beside each
+PE clock pin in the tree stage, no hold repair in the ECO). The top's
+sign-off with `--record` ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold +4.2 ps),
+and runs/signoff.csv holds both levels' figures. Scan shift and capture, MBIST with and without the
+planted fault, the layout targets, abutment, the spare-cell map and the four-state run pass on that
+build. Flat timing fails on it (hold -65.0 ps at SS in shift inside `u_pe_2`'s ring slice, where
+the global-route stage's alignment put that PE's `ring_clk` edge 61.6 ps after its `clk` edge, and
+-1.1 ps at FF in func from `u_pe_5`'s ring output into the top's `ring_out_data[0]` register); it
+stands in `signoff/pending`.
+Release 1.1 has not been made. The figures below are release 1.0.1's.
 
-![Cluster top, rebuilt toward 1.1](runs/cluster_layout_rebuild.png)
+![Cluster top, third rebuild](runs/cluster_layout.png)
 
-The top of the first rebuild toward 1.1, not signed off, coloured as the final top below.
+The top of the third rebuild, signed off: the six PEs as placed macros around the spine, the
+router in red, the MBIST sequencer in teal and the ring head in yellow, the clock tree and the
+repair and hold buffers in grey. `runs/pe_layout.png` and the placement pictures are of the same
+build.
 
 ![PE partition, final](runs/pe_layout.png)
 
 The final PE, coloured as above, fill, decaps and taps left out: the clock tree, hold and repair
 buffers carry no module name and are grey with the rest.
-
-![Cluster top, final](runs/cluster_layout.png)
-
-The final top: the six PEs as placed macros around the spine, the router in red, the MBIST
-sequencer in teal and the ring head in yellow, the clock tree and the repair and hold buffers in
-grey.
 
 ## Targets and results
 
