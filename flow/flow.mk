@@ -224,16 +224,21 @@ $(CLUSTER)/align.odb: $(CLUSTER)/align.sha
 
 $(eval $(call recover_round,recover4,align))
 
+# A fifth round: on the third rebuild the align stage took alignment buffers out ahead of two PEs'
+# ring_clk pins, the fourth round left u_pe_5's ring output into ring_out_data[12]_reg at +3.8 ps
+# of hold, under its 4 ps, and the sign-off read -0.2 ps there.
+$(eval $(call recover_round,recover5,recover4))
+
 cluster-balance: $(CLUSTER)/balance.odb
 cluster-recover: $(CLUSTER)/recover3.odb
-cluster-align: $(CLUSTER)/recover4.odb
+cluster-align: $(CLUSTER)/recover5.odb
 
-$(CLUSTER)/final.sha: $(CLUSTER)/recover4.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/recover4.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+$(CLUSTER)/final.sha: $(CLUSTER)/recover5.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/recover5.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster SOURCE=recover4 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=recover5 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 

@@ -174,20 +174,19 @@ it installs when missing.
 
 `signoff/pending` lists what fails on the rebuilt layout (above). What else stays open is below.
 
-- The top closes with little margin (setup +9.8 ps, hold +4.7 ps at FF) after a balance stage,
-  four recovery rounds and an align stage that mend, on the extracted database, what the ECO's hold repair broke while
-  it timed its new nets without parasitics (DR-27) and what each round's clock repeaters moved. The
-  recovery keeps 24 ps of hold behind the mesh and scan inputs and `rst_n` in the flow, since the
-  sign-off's shift mode times them from the mean of both trees and read up to 20.2 ps less than the
-  flow there.
+- The top of the third rebuild closes with little margin (setup +10.1 ps, hold +4.2 ps) after four
+  recovery rounds and an align stage on the extracted database. The recovery rounds mend all hold
+  after the ECO (425, 24 and 2 delay buffers), each round's clock repeater on the ring output
+  registers' leaves leaves a miss for the next, and the alignment before routing, made on
+  placement estimates of the clock wires, missed the routed skew by up to 60 ps (DR-52). The PE
+  still reads its SDC before its parasitics (DR-59).
 - In release 1.0.1 the ring's words run up to 400 um from one PE to the next (`u_pe_2` to
   `u_pe_3`) without a repeater, unjudged because the PE's views had no pin limits. The views now
   carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
   `u_pe_3`'s ring inputs); the rebuilt layout is not yet signed off.
-- The top's stages after routing (balance, four recovery rounds, align) still mend what earlier
-  stages leave (DR-52), and the PE now has two recovery rounds after its ECO for the same cause
-  (DR-57). The PE's grt stage works around a router stop (GRT-0183) by a first slew repair on
-  placement parasitics (DR-56).
+- The PE has two recovery rounds after its ECO, whose far-pin buffers it times without
+  parasitics (DR-57). The PE's grt stage works around a router stop (GRT-0183) by a first slew
+  repair on placement parasitics (DR-56).
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
@@ -208,6 +207,6 @@ it installs when missing.
   wire beyond the PE's pin; it now joins them (`scripts/spef_stitch.py`, review table DR-45). The
   top now puts repeaters beside the PEs' slow clock pins and takes its register tree's delay back
   on the routed database (DR-46), and delays a PE's `ring_clk` pin where the top delivers its `clk`
-  pin later in shift, a skew that neither level times (DR-47). Flat timing now closes, with 2.8 ps
-  of hold at FF in shift; the skew and insertion of each clock by level stand in its summary
+  pin later in shift, a skew that neither level times (DR-47). On release 1.0.1 flat timing closed,
+  with 2.8 ps of hold at FF in shift; the skew and insertion of each clock by level stand in its summary
   (`build/checks/flat_timing/summary.rpt`) and in the integration notes.
