@@ -527,8 +527,9 @@ its result.
        puts a repeater beside every PE clock pin, and the balance stage had no work; the global
        route stage aligns the ``ring_clk`` pins in shift before routing; the ECO repairs no hold.
        Open: the recovery rounds still mend all hold after the ECO and each round's clock repeater
-       leaves a miss for the next, and the align stage still added four buffers, since the
-       alignment before routing overshot on placement estimates (two pins 48.5 and 61.6 ps late).
+       leaves a miss for the next (five rounds now), and the alignment before routing, made on
+       placement estimates, put two PEs' ``ring_clk`` edges 48.5 and 61.6 ps late (flat timing
+       hold -65.0 ps in shift); the align stage now takes such buffers out again and adds its own.
      - ``runs/2026-12-24-third-rebuild.rst``
    * - DR-53
      - The global route stage legalised its repairs and routed the moved nets incrementally. On the

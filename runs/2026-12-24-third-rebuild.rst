@@ -143,17 +143,25 @@ Each fix of DR-52 now stands in the stage that causes it:
      - +10.1 / -4.9 ps
      - 1 clock repeater, 2 delay buffers
    * - align
-     - +10.1 / -4.9 ps
-     - 4 delay buffers ahead of three PEs' ring_clk pins
+     - +10.1 / -40.4 ps
+     - 7 buffers of the alignment before routing out (4 at ``u_pe_2``, 3 at ``u_pe_5``), 4 delay
+       buffers ahead of the ring_clk pins of ``u_pe_0``, ``u_pe_1``, ``u_pe_4`` (section below)
    * - fourth recovery round
+     - +10.1 / +3.8 ps
+     - 33 delay buffers
+   * - fifth recovery round
      - +10.1 / +4.0 ps
-     -
+     - 1 delay buffer; 147,848 cells with fill, no routing marker, no global-route overflow
+
+The first build of these stages (commit cf94c40) had an align stage that only adds buffers: it
+read +10.1 / -4.9 ps with its 4 delay buffers, and its fourth recovery round +10.1 / +4.0 ps; its
+sign-off and own checks follow below.
 
 Against the second rebuild the balance stage and the chain's removal have no work left. The
 recovery rounds still mend hold after the ECO, now all of it, and their clock repeaters on the
 ring output registers' leaves (one a round) each leave a hold miss that the next round mends. The
 align stage still has work, since the alignment before routing reads the clock wires on
-placement estimates.
+placement estimates and missed the routed skew by up to 60 ps.
 
 Sign-off and own checks of the top built from commit cf94c40
 -------------------------------------------------------------
@@ -192,3 +200,25 @@ sign-off does not see inside the PE. The func miss runs from ``u_pe_5/ring_out_d
 (launched through the five alignment buffers ahead of that PE's ``ring_clk`` pin) into the top's
 ``ring_out_data[0]_reg``, whose leaf sits behind three clock repeaters of the recovery rounds; the
 top alone reads +4.2 ps there, and flat timing reads a PE's paths 4 to 6 ps worse.
+
+The alignment before routing taken back
+---------------------------------------
+
+The align stage now also takes out the buffers that the global-route stage put ahead of a PE's
+``ring_clk`` pin where that pin's edge comes more than one delay buffer (14 ps) after the ``clk``
+pin's in shift at FF, one buffer for each 14 ps (commit 47f0fe8). Run from the third recovery
+round's database:
+
+.. code-block:: text
+
+   align: u_pe_2 ring_clk pin 61.6 ps after clk pin in shift at FF, 4 buffers of global route out
+   align: u_pe_5 ring_clk pin 48.5 ps after clk pin in shift at FF, 3 buffers of global route out
+   align: u_pe_0, u_pe_1, u_pe_4: 1, 2 and 1 delay buffers ahead of the ring_clk pin
+   extracted: every PE's clk pin -10.3 to -2.3 ps after its ring_clk pin at FF
+
+The stage read +10.1 / -40.4 ps (the PEs' ring outputs launched up to 52 ps earlier), and the
+fourth recovery round +10.1 / +3.8 ps with 33 delay buffers. The top's sign-off on that database
+(stopped after its slack, electrical, LVS, IR and routing checks had run) failed hold by 0.2 ps at
+FF in every mode on one endpoint, ``u_pe_5/ring_out_data[12]`` into ``ring_out_data[12]_reg``,
+which the flow read at +3.8 ps, under the round's 4 ps target; slack passed 56 of 60 items and
+every other check that had run passed. A fifth recovery round now follows the fourth.

@@ -751,6 +751,17 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 148,297 with fill
      - 28,597.0
      - :doc:`2026-12-23-review-findings`
+   * - top of the third rebuild (N-link input buffers, port budgets on parasitics, the PE's final views from the tree on, pin repeaters in the tree stage, no hold repair in the ECO), through align and a fifth recovery round
+     - top
+     - recovery (fill, extraction)
+     - +10.1
+     - 0.0
+     - +4.0
+     - 0
+     - 0 markers
+     - 147,848 with fill
+     - 28,597.0
+     - :doc:`2026-12-24-third-rebuild`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
