@@ -222,3 +222,24 @@ fourth recovery round +10.1 / +3.8 ps with 33 delay buffers. The top's sign-off 
 FF in every mode on one endpoint, ``u_pe_5/ring_out_data[12]`` into ``ring_out_data[12]_reg``,
 which the flow read at +3.8 ps, under the round's 4 ps target; slack passed 56 of 60 items and
 every other check that had run passed. A fifth recovery round now follows the fourth.
+
+Sign-off of the final top
+-------------------------
+
+On the fifth recovery round's database (1 delay buffer, +10.1 / +4.0 ps in the flow, built from
+commit 1d1d193), ``signoff run signoff/cluster.toml --record -j 8``:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed, 2598 s
+   PASS  electrical, clocks, lvs, ir, routing, levels, mutants, bench and the rest
+   figures: ... setup_slack_ns=0.010065 hold_slack_ns=6.2e-05 timed_endpoints=32758 exceptions=20 ...
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The worst hold is +0.06 ps at FF in shift, from ``u_pe_5`` into ``ring_out_data[10]_reg``; in func
+it is +4.2 ps. The figures renew the top's rows of ``runs/signoff.csv``. On this database
+``make`` ran ``hop-timing`` (1,277 s), ``scan-shift-sim``, ``scan-capture-sim`` (1,851 s),
+``mbist-netlist-sim``, ``mbist-fault-sim``, ``layout-targets``, ``abutment``, ``spare-map`` and
+``ir-sum``: all pass.
+

@@ -33,20 +33,21 @@ capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rs
 were rebuilt three times from placement with the spare cells and the new views. The third rebuild
 (runs/2026-12-24-third-rebuild.rst) was built by `make` on a new machine whose build folder was
 empty, 8 threads, the PE from the files of commit b31a9ee (its stages restamped where later
-commits left their behaviour unchanged) and the top from commit cf94c40: the PE gave the second rebuild's figures at every stage and its sign-off ends **SIGNOFF
-PASS** with 29 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's
+commits left their behaviour unchanged) and the top from commits cf94c40 and 1d1d193: the PE gave
+the second rebuild's figures at every stage and its sign-off ends **SIGNOFF PASS** with 29 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's
 placement sizes the N link's input buffers to drive the wire to their registers by the spine, its
 stages read their SDC again on new parasitics so that the port budgets count from the register
 that the sign-off picks, its hold repair keeps off those input wires, and the review's finding 6
 stands in the stages that cause it (the PE's final views from the tree on, a repeater beside each
-PE clock pin in the tree stage, no hold repair in the ECO). The top's
-sign-off with `--record` ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold +4.2 ps),
-and runs/signoff.csv holds both levels' figures. Scan shift and capture, MBIST with and without the
-planted fault, the layout targets, abutment, the spare-cell map and the four-state run pass on that
-build. Flat timing fails on it (hold -65.0 ps at SS in shift inside `u_pe_2`'s ring slice, where
-the global-route stage's alignment put that PE's `ring_clk` edge 61.6 ps after its `clk` edge, and
--1.1 ps at FF in func from `u_pe_5`'s ring output into the top's `ring_out_data[0]` register); it
-stands in `signoff/pending`.
+PE clock pin in the tree stage, no hold repair in the ECO). The top's stages first built from commit cf94c40 were
+signed off (**SIGNOFF PASS**, 30 checks, setup +10.1 ps, hold +4.2 ps), but flat timing failed hold
+by 65.0 ps at SS in shift inside `u_pe_2`'s ring slice, where the alignment before routing had put
+that PE's `ring_clk` edge 61.6 ps after its `clk` edge. The align stage now takes such buffers out
+again and a fifth recovery round follows it. On that final top (commit 1d1d193) `signoff run
+signoff/cluster.toml --record` ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold
++0.06 ps at FF in shift from `u_pe_5` into `ring_out_data[10]_reg`), and runs/signoff.csv holds
+both levels' figures; hop timing, scan shift and capture, MBIST with and without the planted
+fault, the layout targets, abutment, the spare-cell map and the summed IR drop pass on it. FLAT_TIMING_RESULT
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
 ![Cluster top, third rebuild](runs/cluster_layout.png)
