@@ -243,3 +243,18 @@ it is +4.2 ps. The figures renew the top's rows of ``runs/signoff.csv``. On this
 ``mbist-netlist-sim``, ``mbist-fault-sim``, ``layout-targets``, ``abutment``, ``spare-map`` and
 ``ir-sum``: all pass.
 
+``make flat-timing`` on this build closes setup and the shift miss inside ``u_pe_2``, and fails
+hold at FF in every mode:
+
+.. code-block:: text
+
+   FAIL func FF: worst hold -8.2 ps at ring_out_data[10]_reg/D
+   FAIL mbist FF: worst hold -8.2 ps at ring_out_data[10]_reg/D
+   FAIL shift FF: worst hold -8.2 ps at ring_out_data[10]_reg/D
+   FAIL capture FF: worst hold -8.2 ps at ring_out_data[10]_reg/D
+
+The path runs from ``u_pe_5``'s ring output, whose ``ring_clk`` pin the align stage made earlier
+by taking out three buffers, into the top's ring output register, which the top alone reads at
++0.06 ps; flat timing reads a PE's paths 4 to 6 ps worse. It stands in ``signoff/pending``. The
+four-state run was not repeated on this build.
+

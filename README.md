@@ -47,7 +47,10 @@ again and a fifth recovery round follows it. On that final top (commit 1d1d193) 
 signoff/cluster.toml --record` ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold
 +0.06 ps at FF in shift from `u_pe_5` into `ring_out_data[10]_reg`), and runs/signoff.csv holds
 both levels' figures; hop timing, scan shift and capture, MBIST with and without the planted
-fault, the layout targets, abutment, the spare-cell map and the summed IR drop pass on it. FLAT_TIMING_RESULT
+fault, the layout targets, abutment, the spare-cell map, the summed IR drop and the view check
+pass on it. Flat timing closes setup and the shift miss inside `u_pe_2`, and fails hold by 8.2 ps
+at FF in every mode from `u_pe_5`'s ring output into the top's `ring_out_data[10]_reg`, where the
+top alone reads +0.06 ps; it stands in `signoff/pending`.
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
 ![Cluster top, third rebuild](runs/cluster_layout.png)
