@@ -23,7 +23,7 @@ module reset_ctrl (
   logic       ack;
   logic       ring_down;
   logic       ack_low_seen;      // the ring side has seen clk_run high since the last reset
-  logic [7:0] drain;             // the request seen in each of the last eight cycles
+  logic [7:0] drain;             // request or drain in each of the last eight cycles
   logic       drained;
   logic       drain_done;        // a drain finished in this DRAIN, held after a short request
   logic [2:0] settle;
@@ -39,10 +39,12 @@ module reset_ctrl (
   );
 
   // DRAIN
-  // A shift register of the request, not a counter, so that eight cycles of request
-  // give a known value whatever the flops held at power-up.
+  // Eight cycles of drain: a cycle counts while the request is held or the controller
+  // is draining, so that a request shorter than the drain still completes it. A shift
+  // register, not a counter, so that eight cycles of request give a known value
+  // whatever the flops held at power-up.
   always_ff @(posedge clk) begin
-    drain <= {drain[6:0], request};
+    drain <= {drain[6:0], request || (state == DRAIN)};
   end
 
   assign drained = &drain;
