@@ -367,8 +367,7 @@ its result.
        that reaches a PE within about three ring_clk cycles of release returns a copy older than
        the 16 ring_clk cycles allowed (21.8 measured by a probe).
      - medium
-     - Open. Either the slice refreshes through a ring reset, or the specification exempts the
-       first reads after it.
+     - The interface specification states the behaviour (section "Resets").
      - ``runs/2026-12-21-ring-snapshot-test.rst``
    * - DR-39
      - The mesh budget of 815 ps outside each side assumes a neighbour that uses 815 ps, while a

@@ -345,8 +345,8 @@ MBIST run
 
 1. Set ``mbist_mode`` to 1 with the fabric and the ring idle.
 2. Write 1 to ``MBIST_CTRL`` (stop 0, 0x020).
-3. Read ``MBIST_STATUS`` (stop 0, 0x021) until bit 1 (done) is set. Bit 2 is set when any bank
-   failed.
+3. Read ``MBIST_STATUS`` (stop 0, 0x021), from 24 ``ring_clk`` cycles after the write's last flit,
+   until bit 1 (done) is set. Bit 2 is set when any bank failed.
 4. Read ``MBIST_RESULT[0]`` to ``MBIST_RESULT[5]`` (stop 0, 0x028 to 0x02D), one fail bit per bank,
    and ``MBIST_CYCLES`` (0x022).
 5. Set ``mbist_mode`` back to 0. The banks hold all zeros.

@@ -57,8 +57,9 @@ Clocks, modes and resets
      - scan capture on ``scan_clk``, both trees on one edge
 
 ``mbist_mode`` is static. It must change only while the fabric and the ring are idle. While it is 1
-the banks belong to the MBIST collars, and every PE holds its operand queue (flits back up behind
-the credits, none is lost).
+the banks belong to the MBIST collars, and every PE holds its operand queue. Flits that reach a PE
+in ``mbist`` mode wait in its queue (later ones back up behind the credits), none is lost, and they
+keep the fabric from being idle until a ``clk`` reset clears them.
 
 Neighbouring clusters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -113,10 +114,10 @@ Assertion of ``rst_n`` proceeds in this order:
 2. In the next cycle the router drops ``mesh_d_tx_alive`` on all four links and stops sending. It
    keeps receiving.
 3. The ring side is asked to stop taking register writes bound for ``clk`` logic. From then on
-   every ring access to a PE, and to the route table and MBIST registers, is answered with status
-   ``NOT_READY``. The ring side acknowledges once eight ``ring_clk`` cycles have passed, so any
-   crossing already under way completes first. While ``ring_rst_n`` holds the ring in reset this
-   acknowledge is not waited for.
+   every ring access to a register of a PE, the route table or the MBIST registers is answered with
+   status ``NOT_READY``. ``LINK_STATUS`` is answered ``OK`` at any time. The ring side acknowledges
+   once eight ``ring_clk`` cycles have passed, so any crossing already under way completes first.
+   While ``ring_rst_n`` holds the ring in reset this acknowledge is not waited for.
 4. Once the acknowledge has arrived and at least 8 ``clk`` cycles have passed since step 2 (so
    every neighbor has stopped and the last flits in flight have been taken), the internal reset is
    asserted. It reaches the router, the MBIST sequencer and all six PEs in the same cycle.
@@ -135,10 +136,12 @@ the router buffers and credit counters, the route table, the tag maps, the descr
 sequencer and its results, and the PE status counters. Bank contents are kept. The ring keeps
 running and forwards every packet.
 
-``ring_rst_n`` alone resets only the ring stops. Each stop then discards flits until it sees a
-header (``ring_*_first`` = 1), and drops a packet that a new header cuts short. A register write
-therefore never comes from a packet whose header was missed. ``clk`` logic is not disturbed, and
-``ring_out_valid`` is 0 while the ring is in reset.
+``ring_rst_n`` alone resets only the ring stops, and ``clk`` logic is not disturbed.
+``ring_out_valid`` is 0 from the sixth ``ring_clk`` edge that samples ``ring_rst_n`` low. After the
+release the stops discard flits until the sixth edge that samples it high, and a header
+(``ring_*_first`` = 1) taken from then on is handled. Body flits ahead of that header are discarded
+too, so a register write never comes from a packet whose header was missed. A read in the first
+packet taken after a ring reset may return a value from before the reset.
 
 No port accepts a transfer while the logic behind it is in reset: a mesh receiver in reset has had
 its alive bit low for at least 8 cycles, and a ring access to ``clk`` logic in reset is answered
@@ -414,14 +417,14 @@ flit col advances by 2, and when it reaches ``COLS`` it returns to 0 and the tas
 advances by 1. For a weight w with index i the PE computes, in each lane k,
 ``acc[k] = acc[k] + w * act[k]``, where act is the word at ``ACT_BASE + row`` and acc is the pair at
 ``ACC_BASE + 2i``. The zero filter drops a weight whose bits 14 to 0 are zero (either sign) or whose
-exponent (bits 14 to 7) is zero, and a dropped weight touches no memory and costs no cycle.
+exponent (bits 14 to 7) is zero, and a dropped weight touches no memory and takes no issue cycle.
 
 ``STORE`` (kind 2). Two flits make one word: the first gives bits 31 to 0, the second bits 63 to
 32. The word is written at ``ACT_BASE + ptr``, and ptr then advances by 1.
 
-``SEND`` (kind 3). A flit starts a send of N = payload[26:16] + 1 words from word S = payload[10:0].
-Each word leaves on ``fab_out`` as two flits with the tag ``OUT_TAG``, bits 31 to 0 first. A send
-range must not wrap past word 2,047.
+``SEND`` (kind 3). A flit starts a send of N = payload[26:16] + 1 words from word S = payload[10:0],
+and its other payload bits are ignored. Each word leaves on ``fab_out`` as two flits with the tag
+``OUT_TAG``, bits 31 to 0 first. A send range must not wrap past word 2,047.
 
 Writing any word of a descriptor clears its col, row, ptr and the half-assembled store word. Entries
 already in the operand queue keep the addresses they were given, and later flits use the new
@@ -476,12 +479,14 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - A PE issues one FMAC weight per cycle (four multiply-accumulates) while its reads meet no bank
-  conflict and no reuse closer than three cycles. Dropped weights cost no cycle. The filter takes a
-  flit only when two queue entries are free, so a flit with two nonzero weights takes two issue
-  cycles.
-- A weight reaches the multiply stage (product register) 8 cycles after its flit is valid at a mesh
-  input pin, counting that cycle as 1, when the router, the ingress FIFO and the queue are empty. A
-  flit's second weight follows one cycle later, in cycle 9.
+  conflict, no reuse is closer than three cycles, and no weight reads a bank of the pair whose sum
+  the weight issued seven cycles earlier writes back. Such a sum waits in the write buffer, which
+  costs one issue cycle. Dropped weights take no issue cycle, but they change which weights issue
+  seven cycles apart. The filter takes a flit only when two queue entries are free, so a flit with
+  two nonzero weights takes two issue cycles.
+- Counting the cycle in which a flit is valid at a mesh input pin as cycle 1, and with the router,
+  the ingress FIFO and the queue empty, the flit's first surviving weight reaches the multiply stage
+  (product register) in cycle 8, and a second one in cycle 9.
 
 Register ring
 -------------
@@ -531,17 +536,20 @@ Other header bits are sent as 0 and passed unchanged.
 - At the ring head a request with hop count 0 is for this cluster: the head sets local. A request
   with a nonzero hop count has it decreased by 1 and local cleared. Responses pass unchanged.
 - A local request is answered by the stop that it names: the opcode becomes the response, the
-  status is set, and a read's data flits carry the register value. A write's data is unchanged.
+  status is set, and a read answered ``OK`` carries the register value in its data flits. A write's
+  data flits, and those of a request answered ``NOT_READY`` or ``NO_REGISTER``, pass unchanged.
   The ring head answers a local request for stop 7 to 15 itself with ``NO_REGISTER``.
-- A stop answers ``NOT_READY`` for any register of ``clk`` logic while ``clk_ready`` is 0, and
-  ``NO_REGISTER`` for an address that holds no register. Writes to read-only registers are
-  answered ``OK`` and ignored. Write-only registers read as 0.
-- A packet cut short by a new header is not answered and has no effect. The flits of it that a
-  stop had already passed on travel on unanswered, and no later stop acts on them. After its own
-  reset a stop passes nothing until a header arrives.
+- A stop answers ``NOT_READY`` for a register of ``clk`` logic other than ``LINK_STATUS`` while
+  ``clk_ready`` is 0, and ``NO_REGISTER`` for an address that holds no register, at any time.
+  Writes to read-only registers are answered ``OK`` and ignored. Write-only registers read as 0.
+  Bits outside the fields listed in the register tables are ignored on a write and read as 0.
+- A packet cut short by a new header has no effect, and no later stop acts on it. A stop may
+  already have marked its header as answered, so a response shorter than four flits is void. After
+  its own reset a stop passes nothing until a header arrives.
 - Read values of ``clk`` registers are copies refreshed by the ``clk`` domain at least every 16
-  ``ring_clk`` cycles, so a read may return a value up to that old. A write reaches ``clk`` logic
-  within 8 ``ring_clk`` cycles of the packet's last flit.
+  ``ring_clk`` cycles, so a read may return a value up to that old, except in the first packet after
+  a ring reset (section "Resets"). A write reaches ``clk`` logic within 8 ``ring_clk`` cycles of the
+  packet's last flit.
 
 Cluster registers (stop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,7 +572,7 @@ Cluster registers (stop 0)
    * - 0x021
      - ``MBIST_STATUS``
      - read-only
-     - 0 busy, 1 done, 2 any bank failed
+     - 0 busy, 1 done, 2 any bank failed. A start clears done and sets busy.
    * - 0x022
      - ``MBIST_CYCLES``
      - read-only
@@ -576,7 +584,7 @@ Cluster registers (stop 0)
    * - 0x030
      - ``LINK_STATUS``
      - read-only
-     - 3:0 neighbor alive on N, E, S, W
+     - 3:0 neighbor alive, bit k on router port k (0 N, 1 E, 2 S, 3 W)
 
 PE registers (stops 1 to 6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,11 +627,13 @@ PE registers (stops 1 to 6)
    * - 0x083
      - ``FIRST_MUL``
      - read-only
-     - ``CYCLE`` of the first such weight since reset or the last ``MUL_COUNT`` write
+     - ``CYCLE`` of the first such weight since reset or the last ``MUL_COUNT`` write, 0 until
+       there is one
    * - 0x084
      - ``LAST_MUL``
      - read-only
-     - ``CYCLE`` of the latest such weight
+     - ``CYCLE`` of the latest weight to reach the multiply stage, 0 until the first one since
+       reset
    * - 0x085
      - ``CYCLE``
      - read-only

@@ -761,8 +761,11 @@ Throughput, latency and MBIST
      - ``+test=mbist``, ``MBIST_CYCLES``
 
 - Each PE issues one nonzero weight per cycle when its reads meet no conflict, so six PEs give 6.
-  The workload keeps every weight's pair out of the row's activation bank, reuses no pair within
-  three weights, and uses rows long enough that the drain waits at row boundaries cost under 1%.
+  A weight that reads a bank of the pair whose sum the weight issued seven cycles earlier writes
+  back sends that sum into the write buffer, which costs one issue cycle, and dropped weights
+  change which weights issue seven cycles apart. The workload keeps every weight's pair out of the
+  row's activation bank, reuses no pair within three weights, and uses rows long enough that these
+  waits at row boundaries, where the activation bank changes, cost under 1%.
   The router sends one flit per cycle to each PE, and the PE's 8 credits cover the credit round
   trip of about five cycles.
 - The latency follows from the pipeline table. The first weight reaches the multiply stage in cycle

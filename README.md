@@ -194,7 +194,8 @@ it installs when missing.
 - The scan chains are ordered by placement alone, so chain neighbours on different clock leaves
   take most of the hold buffers (DR-37).
 - The router's one-cycle request and grant loop keeps its stages within about 100 um (DR-28).
-- The ring slice does not refresh its status copies during a ring reset (DR-38). The snapshot's
+- A read in the first packet after a ring reset may return a status copy from before the reset,
+  which is the specified behaviour (DR-38). The snapshot's
   stability is proved by `make formal`, which assumes clk runs during a ring reset, as the
   specification does not yet state. Mutants 92 and 108 (lines 327 and 363) still survive the
   sign-off's mutant draw, which runs the bench only.
