@@ -135,6 +135,12 @@ set recover_register_tree {clk ring_clk}
 set recover_margin 10
 set recover_hold 4
 set recover_port_hold 24
+# Flat timing reads the paths from a PE's ring output into the top's ring output registers 5 to
+# 12 ps worse than the top on the PE's views (ring_out_data[10]_reg at FF: +0.06 ps in shift and at
+# least +4.2 ps in func alone, -8.2 ps flat), so they keep 20 ps. Their ring_clk period leaves the
+# setup slack for it.
+set recover_block_outputs {u_pe_*/ring_out_*}
+set recover_block_hold 20
 # rst_n is timed so in shift too: with the mesh and scan inputs alone the sign-off read -1.4 ps of
 # hold at FF in shift into its synchroniser.
 set recover_clk_inputs {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit scan_in* rst_n}

@@ -43,6 +43,13 @@ if {![info exists recover_port_hold]} {
 if {![info exists recover_clk_inputs]} {
   set recover_clk_inputs {}
 }
+# Block output pins whose paths into the level's registers keep recover_block_hold ps.
+if {![info exists recover_block_outputs]} {
+  set recover_block_outputs {}
+}
+if {![info exists recover_block_hold]} {
+  set recover_block_hold $recover_hold
+}
 # A second round reads the first's database (RECOVER_FROM) and writes its own (RECOVER_TO): the
 # first round's new nets had no parasitics while it chose its edits. On the third pass's top a clock
 # repeater put six ring output registers' edge 21 ps later, for -14.7 ps of hold once extracted,
@@ -256,7 +263,7 @@ if {$setup_before < $recover_margin} {
 
 set db [ord::get_db]
 set kept [llength $chain_removals]
-set hold_target [expr {max($recover_hold, $recover_port_hold)}]
+set hold_target [expr {max($recover_hold, $recover_port_hold, $recover_block_hold)}]
 if {[llength $chain_removals] || [dict size $slow_clocks] || [dict size $candidates] || $hold_before < $hold_target} {
   if {![llength $chain_removals]} {
     eco_begin
@@ -323,12 +330,19 @@ if {[llength $chain_removals] || [dict size $slow_clocks] || [dict size $candida
         [list [get_property $end endpoint] [expr {$recover_port_hold - [get_property $end slack]}]]
     }
   }
-  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $recover_hold] {
-    set name [get_full_name [get_property $end endpoint]]
-    set need [expr {$recover_hold - [get_property $end slack]}]
-    if {![dict exists $mend $name] || [lindex [dict get $mend $name] 1] < $need} {
-      dict set mend $name [list [get_property $end endpoint] $need]
+  set targets [list $recover_hold {}]
+  if {[llength $recover_block_outputs]} {
+    lappend targets $recover_block_hold [list -through [get_pins $recover_block_outputs] \
+      -to [all_registers -data_pins]]
+  }
+  foreach {target filter} $targets {
+    foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $target {*}$filter] {
+      set name [get_full_name [get_property $end endpoint]]
+      set need [expr {$target - [get_property $end slack]}]
+      if {![dict exists $mend $name] || [lindex [dict get $mend $name] 1] < $need} {
+        dict set mend $name [list [get_property $end endpoint] $need]
+      }
     }
   }
   set mend [dict values $mend]
