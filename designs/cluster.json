@@ -77,6 +77,7 @@
       "+test=latency",
       "+test=mbist",
       "+test=resets",
+      "+test=short_resets",
       "+test=hazards",
       "+test=credits",
       "+test=multicast",

@@ -250,6 +250,27 @@ module cluster_tb;
   always @(posedge ring_clk)
     ring_rst_n <= ring_rst_n_set;
 
+  // RST_N PULSE AT ANY PHASE
+  // The pin is written directly at pulse_phase after a falling clk edge, and again pulse_cycles
+  // periods later, so both edges fall between clk edges. rst_n_set follows each write so that the
+  // registered drive above holds the same level through the pulse.
+  bit pulse_request = 0;
+  int pulse_cycles = 1;
+  real pulse_phase = 0.0;          // ns after the falling clk edge
+  longint pulse_edge;              // clk edge count when the pin fell
+
+  always @(negedge clk)
+    if (pulse_request) begin
+      #(pulse_phase);
+      pulse_edge = edges;
+      rst_n_set = 0;
+      rst_n = 0;
+      #(pulse_cycles * clk_period);
+      rst_n_set = 1;
+      rst_n = 1;
+      pulse_request = 0;
+    end
+
   function automatic string side_name(int s);
     case (s)
       0: return "N";
@@ -373,12 +394,16 @@ module cluster_tb;
   bit alive_was[4] = '{0, 0, 0, 0};
   int alive_falls[4] = '{0, 0, 0, 0};
   int alive_rises[4] = '{0, 0, 0, 0};
+  longint alive_back[4];           // edge of the latest rise
+  longint rst_low_edges = 0;       // clk edges that sampled rst_n low
   bit rst_seen = 0;
 
   always @(posedge clk) begin
     if (rst_n && !rst_seen)
       e0 = edges;
     rst_seen = rst_n;
+    if (rst_n === 1'b0)
+      rst_low_edges++;
     for (int s = 0; s < 4; s++) begin
       if (tx_alive[s] === 1'b1 && alive_rise[s] < 0)
         alive_rise[s] = edges;
@@ -386,8 +411,10 @@ module cluster_tb;
         alive_fall[s] = edges;
         alive_falls[s]++;
       end
-      if (tx_alive[s] === 1'b1 && !alive_was[s])
+      if (tx_alive[s] === 1'b1 && !alive_was[s]) begin
         alive_rises[s]++;
+        alive_back[s] = edges;
+      end
       if (debug_links && (tx_alive[s] === 1'b1) != alive_was[s])
         $display("edge %0d %s: alive %b", edges, side_name(s), tx_alive[s]);
       alive_was[s] = tx_alive[s] === 1'b1;
@@ -1655,6 +1682,121 @@ module cluster_tb;
         for (int a = 0; a < 2048; a++)
           model.pe[k].known[a] = 0;
       release_clk_reset();
+    endtask
+
+    // One rst_n pulse of a few clk cycles at a random point of the cycle, on an idle cluster. The pulse
+    // is shorter than the ring handshake, so the clk domain resets on the acknowledge, or after the
+    // drain alone while ring_rst_n holds the ring in reset, and then releases without the pin.
+    task automatic short_pulse(int width, bit ring_held);
+      localparam int ALIVE_LIMIT = 2000;   // clk cycles; handshake and release fit in about 140
+      int point;
+      int status;
+      logic [31:0] value;
+      longint low_before;
+      bit back;
+      string label;
+      string counts;
+
+      if (ring_held)
+        label = $sformatf("%0d-cycle rst_n pulse with ring_rst_n low", width);
+      else
+        label = $sformatf("%0d-cycle rst_n pulse with ring_clk running", width);
+      wait_idle();
+      for (int s = 0; s < 4; s++) begin
+        alive_falls[s] = 0;
+        alive_rises[s] = 0;
+      end
+
+      // ring reset, settled on the clk side before the pulse
+      if (ring_held) begin
+        @(negedge ring_clk);
+        ring_rst_n_set = 0;
+        repeat (10) @(negedge ring_clk);
+        ring_quiet_check = 1;
+      end
+
+      // Both pin edges keep at least 1% of the period away from the rising clk edge, where the
+      // direct write would race the registered drive.
+      do
+        point = $urandom_range(999, 1);
+      while (point > 490 && point < 510);
+      pulse_cycles = width;
+      pulse_phase = clk_period * point / 1000.0;
+      low_before = rst_low_edges;
+      pulse_request = 1;
+      @(negedge clk);
+      while (pulse_request)
+        @(negedge clk);
+      check(rst_low_edges - low_before == width, $sformatf("%s sampled low at %0d clk edges", label,
+                                                          rst_low_edges - low_before));
+
+      if (ring_held) begin
+        repeat ($urandom_range(16, 6)) @(negedge ring_clk);
+        ring_quiet_check = 0;
+        ring_rst_n_set = 1;
+        // the stops leave reset some cycles after the pin, and drop a packet that comes earlier
+        repeat (16) @(negedge ring_clk);
+      end
+
+      // ALIVE BITS FALL ONCE AND RISE ONCE
+      back = 0;
+      while (!back && edges - pulse_edge < ALIVE_LIMIT) begin
+        @(negedge clk);
+        back = 1;
+        for (int s = 0; s < 4; s++)
+          if (alive_rises[s] == 0)
+            back = 0;
+      end
+      counts = "";
+      for (int s = 0; s < 4; s++)
+        counts = {counts, $sformatf(" %s %0d/%0d", side_name(s), alive_falls[s], alive_rises[s])};
+      check(back, $sformatf("mesh alive not back %0d clk cycles after a %s (falls/rises%s)", ALIVE_LIMIT, label, counts));
+      if (back)
+        for (int s = 0; s < 4; s++) begin
+          check(alive_falls[s] == 1 && alive_rises[s] == 1,
+                $sformatf("mesh %s alive fell %0d and rose %0d times after a %s", side_name(s), alive_falls[s],
+                          alive_rises[s], label));
+          check(alive_fall[s] >= pulse_edge + 3 && alive_fall[s] <= pulse_edge + 6,
+                $sformatf("mesh %s alive fell at edge %0d after a %s from edge %0d", side_name(s), alive_fall[s],
+                          label, pulse_edge));
+          check(alive_back[s] - alive_fall[s] > 8,
+                $sformatf("mesh %s alive low for only %0d cycles after a %s", side_name(s),
+                          alive_back[s] - alive_fall[s], label));
+        end
+
+      // RING ACCESS TO CLK LOGIC
+      // CYCLE counts from the end of the clk reset, so a value below the cycles since the pulse
+      // shows that the reset took place.
+      reg_access(OP_READ, 1, 'h085, '0, status, value);
+      check(status == OK, $sformatf("read of PE 0 CYCLE after a %s answered status %0d", label, status));
+      if (status == OK)
+        check(value < edges - pulse_edge, $sformatf("PE 0 CYCLE %0d after a %s, %0d cycles after the pin fell", value,
+                                                    label, edges - pulse_edge));
+      $display("%s at %0.3f of the cycle: alive low from %0d to %0d cycles after the pin, CYCLE %0d, status %0d",
+               label, point / 1000.0, alive_fall[0] - pulse_edge, back ? alive_back[0] - pulse_edge : -1, value, status);
+
+      // A cluster left in reset is brought back with a full reset, so that every width is judged
+      // on its own.
+      if (!back || status != OK) begin
+        cluster_reset();
+        return;
+      end
+      model.reset();
+
+      // MESH TRAFFIC AND CREDITS AFTER THE RESET
+      for (int s = 0; s < 4; s++)
+        post_write(0, 20 + s, 32'(1) << ((s + 2) % 4));
+      flush_writes();
+      cross_traffic(10, 20);
+      wait_idle();
+      check_link_credits();
+    endtask
+
+    task automatic test_short_resets();
+      for (int width = 1; width <= 7; width++) begin
+        short_pulse(width, 0);
+        short_pulse(width, 1);
+      end
     endtask
 
     task automatic test_hazards();
@@ -3228,6 +3370,7 @@ module cluster_tb;
         "latency": tb.test_latency();
         "mbist": tb.test_mbist();
         "resets": tb.test_resets();
+        "short_resets": tb.test_short_resets();
         "hazards": tb.test_hazards();
         "credits": tb.test_credits();
         "multicast": tb.test_multicast();
