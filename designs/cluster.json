@@ -76,8 +76,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=resets",
-      "+test=short_resets",
+      "+test=resets+short_resets",
       "+test=hazards",
       "+test=credits",
       "+test=multicast",

@@ -606,3 +606,15 @@ its result.
      - Fixed. The wires that the top's input buffers drive are kept out of that repair
        (``hold_kept_nets``), which delays the short net between port and buffer instead.
      - ``runs/2026-12-24-third-rebuild.rst``; top sign-off (slack)
+   * - DR-61
+     - A ``rst_n`` pulse of 1 to 7 ``clk`` cycles stopped the ``clk`` domain for good. The reset
+       controller counted its eight drain cycles as cycles of request, so a shorter request never
+       completed the drain, and the controller stayed in DRAIN with the links stopped: the alive
+       bits never rose again and every ring access to a PE, the route table and the MBIST
+       registers was answered ``NOT_READY``, with the ring running or in reset.
+     - high
+     - A drain cycle counts while the request is held or the controller is in DRAIN, so a short
+       request completes the drain and the internal reset follows once the acknowledge has
+       arrived. With the request held the drain register still fills whatever the flops held at
+       power-up.
+     - ``+test=resets+short_resets``, ``make four-state``

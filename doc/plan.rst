@@ -850,9 +850,11 @@ stands. It has these runs, and each prints ``BENCH PASS`` or ``BENCH FAIL`` and 
      - single flits into an idle cluster, the figure ``ingress_latency_cycles``
    * - ``+test=mbist``
      - a full March C- run, ``MBIST_RESULT`` and the figure ``mbist_cycles``
-   * - ``+test=resets``
+   * - ``+test=resets+short_resets``
      - each reset alone in mid traffic on the mesh and the ring, released at every ring flit phase,
-       and an access in the first cycle after each reset ends
+       and an access in the first cycle after each reset ends, then ``rst_n`` pulses of 1 to 7
+       ``clk`` cycles at random phases, with the ring running and with ``ring_rst_n`` held low,
+       each followed by the alive bits, a PE register read and mesh traffic
    * - ``+test=hazards``
      - activation bank in its own pair, pair reuse at distances 1 to 8, stores and sends right
        behind the weights they depend on, row advance and descriptor rewrite with a full queue
