@@ -229,16 +229,31 @@ $(eval $(call recover_round,recover4,align))
 # of hold, under its 4 ps, and the sign-off read -0.2 ps there.
 $(eval $(call recover_round,recover5,recover4))
 
+# The hold misses of the shift and capture modes and at the output ports, which the recovery
+# rounds do not time, and the slew over the limit less a margin (flow/stages/mend.tcl).
+$(CLUSTER)/mend.sha: $(CLUSTER)/recover5.odb FORCE
+	$(call stamp,$(CLUSTER)/recover5.odb $(CLUSTER)/recover5.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/mend.tcl \
+	  $(CLUSTER_REPAIR_SDC) constraints/cluster/shift.sdc constraints/cluster/capture.sdc,$(VTS))
+
+$(CLUSTER)/mend.odb: $(CLUSTER)/mend.sha
+	rm -f $(CLUSTER)/mend_*.txt
+	LEVEL=cluster MEND_FROM=recover5 MEND_MODE=shift $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend_shift.log)
+	LEVEL=cluster MEND_FROM=recover5 MEND_MODE=capture $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend_capture.log)
+	LEVEL=cluster MEND_FROM=recover5 $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend.log)
+	@cat $(CLUSTER)/mend.rpt
+
 cluster-balance: $(CLUSTER)/balance.odb
 cluster-recover: $(CLUSTER)/recover3.odb
 cluster-align: $(CLUSTER)/recover5.odb
 
-$(CLUSTER)/final.sha: $(CLUSTER)/recover5.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/recover5.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+$(CLUSTER)/final.sha: $(CLUSTER)/mend.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/mend.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster SOURCE=recover5 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=mend $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 
