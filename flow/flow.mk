@@ -231,29 +231,35 @@ $(eval $(call recover_round,recover5,recover4))
 
 # The hold misses of the shift and capture modes and at the output ports, which the recovery
 # rounds do not time, and the slew over the limit less a margin (flow/stages/mend.tcl).
-$(CLUSTER)/mend.sha: $(CLUSTER)/recover5.odb FORCE
-	$(call stamp,$(CLUSTER)/recover5.odb $(CLUSTER)/recover5.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+# $(call mend_round,ROUND,FROM)
+define mend_round
+$(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
+	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/mend.tcl \
 	  $(CLUSTER_REPAIR_SDC) constraints/cluster/shift.sdc constraints/cluster/capture.sdc,$(VTS))
 
-$(CLUSTER)/mend.odb: $(CLUSTER)/mend.sha
-	rm -f $(CLUSTER)/mend_*.txt
-	LEVEL=cluster MEND_FROM=recover5 MEND_MODE=shift $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend_shift.log)
-	LEVEL=cluster MEND_FROM=recover5 MEND_MODE=capture $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend_capture.log)
-	LEVEL=cluster MEND_FROM=recover5 $(call openroad,flow/stages/mend.tcl,$(CLUSTER)/mend.log)
-	@cat $(CLUSTER)/mend.rpt
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha
+	rm -f $(CLUSTER)/$(1)_*.txt
+	LEVEL=cluster MEND_FROM=$(2) MEND_TO=$(1) MEND_MODE=shift $$(call openroad,flow/stages/mend.tcl,$(CLUSTER)/$(1)_shift.log)
+	LEVEL=cluster MEND_FROM=$(2) MEND_TO=$(1) MEND_MODE=capture $$(call openroad,flow/stages/mend.tcl,$(CLUSTER)/$(1)_capture.log)
+	LEVEL=cluster MEND_FROM=$(2) MEND_TO=$(1) $$(call openroad,flow/stages/mend.tcl,$(CLUSTER)/$(1).log)
+	@cat $(CLUSTER)/$(1).rpt
+endef
+
+$(eval $(call mend_round,mend,recover5))
+$(eval $(call mend_round,mend2,mend))
 
 cluster-balance: $(CLUSTER)/balance.odb
 cluster-recover: $(CLUSTER)/recover3.odb
 cluster-align: $(CLUSTER)/recover5.odb
 
-$(CLUSTER)/final.sha: $(CLUSTER)/mend.odb $(PE)/final.gds FORCE
-	$(call stamp,$(CLUSTER)/mend.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
+$(CLUSTER)/final.sha: $(CLUSTER)/mend2.odb $(PE)/final.gds FORCE
+	$(call stamp,$(CLUSTER)/mend2.odb $(PE)/final.gds $(PE)/pe.lef $(FLOW_COMMON) flow/cluster/setup.tcl flow/cluster/closing.tcl \
 	  flow/stages/final.tcl flow/gds.py,$(VTS))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/final.sha
-	LEVEL=cluster SOURCE=mend $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
+	LEVEL=cluster SOURCE=mend2 $(call openroad,flow/stages/final.tcl,$(CLUSTER)/final.log)
 	$(call gds,$(CLUSTER)/final.def,cluster,$@,$(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PE)/pe.lef,$(KIT_GDS) \
 	  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PE)/final.gds)
 

@@ -12,7 +12,10 @@
 # functional endpoints and output ports under recover_hold, and puts delay buffers beside each
 # endpoint's pin, or ahead of an output port's driver, where the functional setup slack pays for
 # them. A driver whose load sees more than mend_slew ps at SS goes to a larger cell of its kind.
-# The new and resized cells alone move, and their nets are routed again.
+# The new and resized cells alone move, and their nets are routed again. A second round reads the
+# first's database: on the top built from commit 9777e46 the first round's larger scan clock
+# buffer moved the two trees' edges in shift, and the sign-off then read -26.1 ps of hold at FF
+# into u_ring_head.u_run_sync.meta_reg/SI, 36 endpoints in shift and capture.
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
@@ -30,13 +33,13 @@ set mend_cell BUFx2_ASAP7_75t_R
 set mend_delay_fast 12.0
 set mend_delay_slow 35.0
 set from $::env(MEND_FROM)
-set to mend
+set to $::env(MEND_TO)
 
 # LIST SESSION
 if {[info exists ::env(MEND_MODE)]} {
   set repair_sdc constraints/cluster/$::env(MEND_MODE).sdc
   read_routed_stage $from
-  set handle [open $build/mend_$::env(MEND_MODE).txt w]
+  set handle [open $build/${to}_$::env(MEND_MODE).txt w]
   set count 0
   foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $mend_hold] {
@@ -54,7 +57,7 @@ read_routed_stage $from
 puts [format "mend: %s setup %.1f ps, hold %.1f ps" $from [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set mend {}
-foreach list [glob $build/mend_*.txt] {
+foreach list [glob $build/${to}_*.txt] {
   set handle [open $list]
   foreach line [split [string trim [read $handle]] "\n"] {
     lassign $line name need
