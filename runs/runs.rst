@@ -762,10 +762,22 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 147,848 with fill
      - 28,597.0
      - :doc:`2026-12-24-third-rebuild`
+   * - top rebuilt from synthesis with the repaired reset controller, 20 ps of hold behind the PEs' ring outputs, through a fifth recovery round and two mend rounds
+     - top
+     - mend (fill, extraction)
+     - +9.8
+     - 0.0
+     - +4.0
+     - 0
+     - 0 markers
+     - 148,470 with fill
+     - 28,597.0
+     - :doc:`2026-12-24-short-reset`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
-first pass to GDS on is of that RTL. The setup misses (review table DR-24 and DR-27) may call for
+first pass to GDS on is of that RTL, but the last, whose RTL holds the reset controller's repair
+(commit d2a045d, review table DR-61). The setup misses (review table DR-24 and DR-27) may call for
 an RTL change in a later pass, with its reason from those reports.
 
 Mutant runs of the bench are recorded in :doc:`2026-12-20-mutants`, and the four-state reset

@@ -30,32 +30,34 @@ footprint as area and clock insertion checked against flat timing (`make view-ch
 of the ring and the scan chains beside the mesh links, spare cells in both levels with their map
 (`make spare-map`), and a `make signoff` that runs every own check. On the release 1.0.1 layouts
 capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
-were rebuilt three times from placement with the spare cells and the new views. The third rebuild
-(runs/2026-12-24-third-rebuild.rst) was built by `make` on a new machine whose build folder was
-empty, 8 threads, the PE from the files of commit b31a9ee (its stages restamped where later
-commits left their behaviour unchanged) and the top from commits cf94c40 and 1d1d193: the PE gave
-the second rebuild's figures at every stage and its sign-off ends **SIGNOFF PASS** with 29 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's
-placement sizes the N link's input buffers to drive the wire to their registers by the spine, its
+were rebuilt three times from placement with the spare cells and the new views
+(runs/2026-12-24-third-rebuild.rst), and the top once more from synthesis for the reset
+controller's repair (DR-61, runs/2026-12-24-short-reset.rst). That build was made by `make` on a
+new machine whose build folder was empty, 8 threads, from commit d1f7954. The PE gave the third
+rebuild's figures at every stage and its sign-off ends **SIGNOFF PASS** with 28 checks (setup
++13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's placement sizes the N
+link's input buffers to drive the wire to their registers by the spine where it moves them, its
 stages read their SDC again on new parasitics so that the port budgets count from the register
-that the sign-off picks, its hold repair keeps off those input wires, and the review's finding 6
+that the sign-off picks, its hold repair keeps off those input wires, the review's finding 6
 stands in the stages that cause it (the PE's final views from the tree on, a repeater beside each
-PE clock pin in the tree stage, no hold repair in the ECO). The top's stages first built from commit cf94c40 were
-signed off (**SIGNOFF PASS**, 30 checks, setup +10.1 ps, hold +4.2 ps), but flat timing failed hold
-by 65.0 ps at SS in shift inside `u_pe_2`'s ring slice, where the alignment before routing had put
-that PE's `ring_clk` edge 61.6 ps after its `clk` edge. The align stage now takes such buffers out
-again and a fifth recovery round follows it. On that final top (commit 1d1d193) `signoff run
-signoff/cluster.toml --record` ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold
-+0.06 ps at FF in shift from `u_pe_5` into `ring_out_data[10]_reg`), and runs/signoff.csv holds
-both levels' figures; hop timing, scan shift and capture, MBIST with and without the planted
-fault, the layout targets, abutment, the spare-cell map, the summed IR drop and the view check
-pass on it. Flat timing closes setup and the shift miss inside `u_pe_2`, and fails hold by 8.2 ps
-at FF in every mode from `u_pe_5`'s ring output into the top's `ring_out_data[10]_reg`, where the
-top alone reads +0.06 ps; it stands in `signoff/pending`.
+PE clock pin in the tree stage, no hold repair in the ECO), the recovery rounds keep 20 ps of hold
+behind the PEs' ring outputs, and two mend rounds after them mend the hold of the shift and
+capture modes and of the output ports, which the rounds do not time, and the data slew. On the
+final top `signoff run signoff/cluster.toml --record` ends **SIGNOFF PASS** with 30 checks (setup
++9.8 ps at SS, hold +3.8 ps at FF in every mode inside a router input), and runs/signoff.csv
+holds both levels' figures. Scan shift and capture, MBIST with and without the planted fault, the
+layout targets, abutment, the spare-cell map and the view check pass on it. Hop timing fails
+hold on the ring eastward at FF with the east copy's clocks 50 ps late (-37.5 ps from
+`ring_out_data[12]_reg` into the east copy's ring head; +12.5 ps in step), flat
+timing closes func and mbist (setup +9.8 ps, hold +3.8 ps at FF) and fails hold in shift and
+capture inside `u_pe_5`'s ring slice (-91.8 ps at FF), where the top delivers that PE's `ring_clk`
+pin 78.6 ps after its `clk` pin. The summed IR drop passes (VDD 0.730%, VSS 0.806%). Both misses
+stand in `signoff/pending`.
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
-![Cluster top, third rebuild](runs/cluster_layout.png)
+![Cluster top, rebuilt for the reset repair](runs/cluster_layout.png)
 
-The top of the third rebuild, signed off: the six PEs as placed macros around the spine, the
+The top rebuilt for the reset controller's repair, signed off: the six PEs as placed macros around the spine, the
 router in red, the MBIST sequencer in teal and the ring head in yellow, the clock tree and the
 repair and hold buffers in grey. `runs/pe_layout.png` and the placement pictures are of the same
 build.
@@ -129,9 +131,10 @@ The RTL is frozen as of the commit that adds this section. The last changes befo
 were the router's route-mask lookup at the buffer head, which brought the top's scan chains under
 400 flops (review table DR-21), and the bench cases that cover it. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in the review table.
-The one change since is the write buffer's age matrix, recoded as a packed vector with the same
+Two changes followed: the write buffer's age matrix, recoded as a packed vector with the same
 behaviour, because the comparison with the RTL could not pair the flops that synthesis renamed
-(review table DR-41).
+(review table DR-41), and the reset controller's drain count, which a `rst_n` pulse shorter than
+8 cycles never completed, so the `clk` domain stayed stopped (DR-61, `+test=resets+short_resets`).
 
 ## Layout of the repository
 
@@ -178,12 +181,14 @@ it installs when missing.
 
 `signoff/pending` lists what fails on the rebuilt layout (above). What else stays open is below.
 
-- The top of the third rebuild closes with little margin (setup +10.1 ps, hold +4.2 ps) after four
-  recovery rounds and an align stage on the extracted database. The recovery rounds mend all hold
-  after the ECO (425, 24 and 2 delay buffers), each round's clock repeater on the ring output
-  registers' leaves leaves a miss for the next, and the alignment before routing, made on
-  placement estimates of the clock wires, missed the routed skew by up to 60 ps (DR-52). The PE
-  still reads its SDC before its parasitics (DR-59).
+- The top rebuilt for the reset repair closes with little margin (setup +9.8 ps, hold +3.8 ps)
+  after five recovery rounds, an align stage and two mend rounds on the extracted database. Its
+  tree put every PE's `ring_clk` pin 16.8 to 78.6 ps after its `clk` pin in shift at FF, which
+  the align stage cannot take back, since it only delays `ring_clk`; in shift the top's `clk`
+  registers see the edge about 96 ps after its `ring_clk` registers at SS. Each round's clock
+  change leaves hold misses for the next (the first mend round's scan clock buffer did), and the
+  alignment before routing, made on placement estimates of the clock wires, misreads the routed
+  skew (DR-52). The PE still reads its SDC before its parasitics (DR-59).
 - In release 1.0.1 the ring's words run up to 400 um from one PE to the next (`u_pe_2` to
   `u_pe_3`) without a repeater, unjudged because the PE's views had no pin limits. The views now
   carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
