@@ -48,7 +48,7 @@ final top `signoff run signoff/cluster.toml --record` ends **SIGNOFF PASS** with
 holds both levels' figures. Scan shift and capture, MBIST with and without the planted fault, the
 layout targets, abutment, the spare-cell map and the view check pass on it. Hop timing fails
 hold on the ring eastward at FF with the east copy's clocks 50 ps late (-37.5 ps from
-`ring_out_data[12]_reg` into the east copy's ring head; +12.5 ps in step), flat
+`ring_out_data[12]_reg` into the east copy's ring head; +12.5 ps in step). Flat
 timing closes func and mbist (setup +9.8 ps, hold +3.8 ps at FF) and fails hold in shift and
 capture inside `u_pe_5`'s ring slice (-91.8 ps at FF), where the top delivers that PE's `ring_clk`
 pin 78.6 ps after its `clk` pin. The summed IR drop passes (VDD 0.730%, VSS 0.806%). Both misses
