@@ -58,8 +58,9 @@ Top
 The repaired controller changes the top's synthesis (21,508 cells), so the top was built again from
 synthesis. Placement moved: no register stood beyond the reach of the spine, so none was moved to it and
 no port buffer was sized up, and the tree came out with every PE's ``ring_clk`` pin later than its
-``clk`` pin in shift at FF, by 16.8 to 78.6 ps once extracted, where the align stage can only
-delay ``ring_clk``.
+``clk`` pin in shift at FF, by 16.8 to 78.6 ps on the third recovery round's database and by 3.6
+to 78.6 ps once the align stage had taken out 3 buffers of global route, since it can only delay
+``ring_clk``.
 
 The recovery rounds also keep 20 ps of hold on the paths from a PE's ring outputs into the top's
 registers (commit 17c430a), because flat timing read them 5 to 12 ps worse than the top on the

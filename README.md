@@ -183,7 +183,7 @@ it installs when missing.
 
 - The top rebuilt for the reset repair closes with little margin (setup +9.8 ps, hold +3.8 ps)
   after five recovery rounds, an align stage and two mend rounds on the extracted database. Its
-  tree put every PE's `ring_clk` pin 16.8 to 78.6 ps after its `clk` pin in shift at FF, which
+  tree put every PE's `ring_clk` pin 3.6 to 78.6 ps after its `clk` pin in shift at FF once aligned, which
   the align stage cannot take back, since it only delays `ring_clk`; in shift the top's `clk`
   registers see the edge about 96 ps after its `ring_clk` registers at SS. Each round's clock
   change leaves hold misses for the next (the first mend round's scan clock buffer did), and the
