@@ -59,8 +59,8 @@ The repaired controller changes the top's synthesis (21,508 cells), so the top w
 synthesis. Placement moved: no register stood beyond the reach of the spine, so none was moved to it and
 no port buffer was sized up, and the tree came out with every PE's ``ring_clk`` pin later than its
 ``clk`` pin in shift at FF, by 16.8 to 78.6 ps on the third recovery round's database and by 3.6
-to 78.6 ps once the align stage had taken out 3 buffers of global route, since it can only delay
-``ring_clk``.
+to 78.6 ps once the align stage had taken out 3 buffers of global route. That stage can take out no
+more and can only add delay on ``ring_clk``.
 
 The recovery rounds also keep 20 ps of hold on the paths from a PE's ring outputs into the top's
 registers (commit 17c430a), because flat timing read them 5 to 12 ps worse than the top on the
