@@ -412,7 +412,11 @@ puts to use must be renamed. Its own cases are ``tests/cases/spare_*.tcl``.
 Port budgets
 ------------
 
-The budgets are delays outside the cluster, against the mean clock arrival at its registers.
+The budgets are delays outside the cluster, against the mean clock arrival at its registers. A
+minimum of -25 ps on an interface across the cluster's edge is the half of the 50 ps between
+neighbours' clocks that each end keeps (interface specification, section "Neighbouring
+clusters"): the neighbour's data may change 25 ps before the edge, and an output holds 25 ps
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -424,16 +428,20 @@ The budgets are delays outside the cluster, against the mean clock arrival at it
    * - mesh inputs and outputs
      - ``clk``
      - 815 ps
-     - 0 ps
+     - -25 ps
    * - ring in and out
      - ``ring_clk``
      - 5,000 ps
-     - 0 ps
+     - -25 ps
    * - scan in and out, ``func`` and ``mbist``
      - ``clk``
      - 1 ps
      - 0 ps
-   * - every port, ``shift``
+   * - scan in and out, ``shift`` and ``capture``
+     - ``scan_clk``
+     - 5,000 ps
+     - -25 ps
+   * - every other port, ``shift`` and ``capture``
      - ``scan_clk``
      - 5,000 ps
      - 0 ps

@@ -68,7 +68,10 @@ Abutted clusters exchange data across their shared edge on three interfaces, eac
 ends by the wafer's own tree. The hop timing (``make hop-timing``) times two copies of the cluster
 with their clock pins in step and with either copy 50 ps late, so the wafer's trees must deliver
 each clock to the area pins of abutted clusters within 50 ps of each other, on the same edge. The
-clusters' clock uncertainty (38 ps for setup, 8 ps for hold) and the 5% OCV apply on top.
+clusters' clock uncertainty (38 ps for setup, 8 ps for hold) and the 5% OCV apply on top. Each
+cluster keeps half of the 50 ps at its edge: an output holds its data at least 25 ps after the
+mean clock arrival at the cluster's registers, and an input keeps hold with data that changes
+25 ps before it (the port budgets in the integration notes).
 
 .. list-table::
    :header-rows: 1

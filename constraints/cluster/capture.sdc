@@ -18,7 +18,26 @@ source constraints/cluster/environment.sdc
 # Every port is timed on scan_clk, half the period outside, as in shift.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
+# The scan chains cross the edge to the east neighbour and keep the half of its 50 ps that
+# constraints/cluster/interfaces.sdc gives each end of a link. A port that has a reference pin
+# takes one minimum delay only, so the chains' ports are left out of the others' list.
+set chain_inputs [get_ports scan_in*]
+set chain_outputs [get_ports scan_out*]
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend other_outputs $port
+  }
+}
 set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 $other_inputs
+set_input_delay {*}$outside -min -25 $chain_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min 0 $other_outputs
+set_output_delay {*}$outside -min -25 $chain_outputs

@@ -128,8 +128,10 @@ set recover_register_tree {clk ring_clk}
 # SETUP RECOVERY AND SHIFT INPUT HOLD (flow/stages/recover.tcl)
 # Setup is recovered to 10 ps over the flow's own figure: on the third pass's top the sign-off read
 # 4.7 ps less at a mesh output. Hold is mended to 4 ps, where the flow and the sign-off agreed
-# (u_pe_3's fab_out_data[3] into the router, -3.8 ps in both), and to 24 ps behind the mesh and
-# scan inputs and rst_n, where the sign-off's shift mode read up to 20.2 ps less than the flow.
+# (u_pe_3's fab_out_data[3] into the router, -3.8 ps in both), and to 24 ps behind the scan inputs
+# and rst_n, where the sign-off's shift mode read up to 20.2 ps less than the flow. The mesh inputs
+# took 24 ps too until their budget held the neighbour's 25 ps (constraints/cluster/interfaces.sdc),
+# which covers that difference.
 # Margins of 8 ps and 30 ps put 644 delay buffers into the spine, and the router stopped at 123
 # markers.
 set recover_margin 10
@@ -143,4 +145,4 @@ set recover_block_outputs {u_pe_*/ring_out_*}
 set recover_block_hold 20
 # rst_n is timed so in shift too: with the mesh and scan inputs alone the sign-off read -1.4 ps of
 # hold at FF in shift into its synchroniser.
-set recover_clk_inputs {mesh_*_rx_valid mesh_*_rx_tag* mesh_*_rx_data* mesh_*_rx_alive mesh_*_tx_credit scan_in* rst_n}
+set recover_clk_inputs {scan_in* rst_n}

@@ -112,6 +112,36 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# CLOCK MUXES
+# In shift both clock muxes pass scan_clk, and each PE's clk and ring_clk pins must see its edge
+# together. The placer drew the ring_clk mux 157 um west of the clk mux, towards the ring head's
+# registers: on the top built from commit d1f7954 the ring's branches to the PEs started there, ran
+# up to 250 um back east, and brought the ring_clk pins 3.6 to 78.6 ps after the clk pins at FF in
+# shift. The ring_clk mux stands beside the clk mux, so that both trees' taps to the PEs start at
+# one place; the legalisation below moves it to the nearest free site. The tree builder moves a
+# clock mux towards its registers (both muxes, 143 and 14 um, on the first placement with this
+# step), so both are fixed once legal.
+set clock_muxes {}
+proc place_clock_muxes {} {
+  set block [ord::get_db_block]
+  set muxes {}
+  foreach name {clk_core ring_clk_core} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "no driver of the clock net $name"
+    }
+    lappend muxes [[$net getFirstOutput] getInst]
+  }
+  lassign $muxes clk_mux ring_mux
+  lassign [$clk_mux getLocation] x y
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  $ring_mux setLocation [expr {$x + [[$clk_mux getMaster] getWidth] + $site_width}] $y
+  set ::clock_muxes $muxes
+  puts [format "place: %s (ring_clk mux) beside %s (clk mux) at %.3f, %.3f um" [$ring_mux getName] \
+    [$clk_mux getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+place_clock_muxes
+
 # REGISTERS BY THE SPINE
 # The top's clock tree stands in the spine. In the last pass the placer drew 28 of the N link's
 # input registers up to its ports in the north strip, 140 um from the spine; their clock leaf came
@@ -160,6 +190,9 @@ place_spares [list [list $pe_margin $spine_low [expr {$die_east - $pe_margin}] $
 detailed_placement -max_displacement {80 80}
 optimize_mirroring
 check_placement -verbose
+foreach mux $clock_muxes {
+  $mux setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 write_stage $build/place.odb
