@@ -618,3 +618,29 @@ its result.
        arrived. With the request held the drain register still fills whatever the flops held at
        power-up.
      - ``+test=resets+short_resets``, ``make four-state``
+   * - DR-62
+     - The top's ports across its edge had a minimum input and output delay of 0 against the
+       mean clock arrival, so neither its hold repair nor its sign-off saw the 50 ps that the
+       interface specification allows between neighbours' clocks. The top rebuilt for DR-61 left
+       the ring hop at +12.5 ps with the clocks in step, and hop timing failed hold at FF with the
+       east copy 50 ps late (-37.5 ps into the east copy's ring head).
+     - high
+     - Every interface across the edge (mesh, ring, and the scan chains in ``shift`` and
+       ``capture``) has a minimum delay of -25 ps at its inputs and outputs, the half of the 50 ps
+       that each end keeps, in the constraints that the flow repairs and the sign-off times.
+     - ``make hop-timing``; top sign-off (slack)
+   * - DR-63
+     - The PE times its shift and capture paths between its ``ring_clk`` and ``clk`` registers
+       with both pins at one edge, but the top balanced each PE's ``ring_clk`` pin against the
+       top's ring registers, and the PE's own ``ring_clk`` tree is 119.1 ps shorter than its
+       ``clk`` tree at SS. The tree builder also drew the ``ring_clk`` mux 157 um west of the
+       ``clk`` mux. On the top rebuilt for DR-61 the ``ring_clk`` pins came 3.6 to 78.6 ps after
+       the ``clk`` pins at FF in shift, and flat timing read -91.8 ps of hold in ``u_pe_5``'s ring
+       slice; the align stage delays ``ring_clk`` pins only.
+     - high
+     - The ``ring_clk`` mux is placed beside the ``clk`` mux and both are fixed before the tree.
+       The ``ring_clk`` pins are aligned to the ``clk`` pins in shift instead of balanced; a PE
+       whose ``ring_clk`` pin is later first gets delay on its ``clk`` pin, with the top's trees
+       following the latest PE; the count of delay buffers is the one that leaves the least
+       difference at FF and SS together.
+     - ``make flat-timing``

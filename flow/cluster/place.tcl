@@ -114,13 +114,12 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # CLOCK MUXES
 # In shift both clock muxes pass scan_clk, and each PE's clk and ring_clk pins must see its edge
-# together. The placer drew the ring_clk mux 157 um west of the clk mux, towards the ring head's
-# registers: on the top built from commit d1f7954 the ring's branches to the PEs started there, ran
-# up to 250 um back east, and brought the ring_clk pins 3.6 to 78.6 ps after the clk pins at FF in
-# shift. The ring_clk mux stands beside the clk mux, so that both trees' taps to the PEs start at
-# one place; the legalisation below moves it to the nearest free site. The tree builder moves a
-# clock mux towards its registers (both muxes, 143 and 14 um, on the first placement with this
-# step), so both are fixed once legal.
+# together. The tree builder moves a clock mux towards its registers: on the top built from commit
+# d1f7954 the ring_clk mux stood 157 um west of the clk mux, by the ring head's registers, the
+# ring's branches to the PEs started there and ran up to 250 um back east, and the ring_clk pins
+# came 3.6 to 78.6 ps after the clk pins at FF in shift. The ring_clk mux stands beside the clk
+# mux, so that both trees' taps to the PEs start at one place, and both are fixed once legal (on
+# the first placement with this step, unfixed, the tree builder moved them 143 and 14 um).
 set clock_muxes {}
 proc place_clock_muxes {} {
   set block [ord::get_db_block]
