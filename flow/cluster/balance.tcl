@@ -283,7 +283,7 @@ proc delay_late_clk_pins {} {
 
 # The top's register tree of a clock gets delay buffers at its root while the latest PE's
 # registers see the edge more than 20 ps after the top's, as in the tree stage
-# (delay_register_tree in flow/lib/clock.tcl). The buffers continue the tree stage's chain and its
+# (delay_register_tree above). The buffers continue the tree stage's chain and its
 # names, so that the recovery rounds may take them out again (recover_register_tree).
 proc follow_latest_block {clock latency_path} {
   set handle [open $latency_path]

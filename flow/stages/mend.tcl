@@ -114,6 +114,10 @@ set inserted 0
 set skipped 0
 dict for {name need} $mend {
   set pin [get_pins -quiet [exact $name]]
+  # A PE's bus pin (u_pe_0/scan_in[11]) is found by its bit's name, not by the escaped pattern.
+  if {![llength $pin]} {
+    set pin [get_pins -quiet $name]
+  }
   if {![llength $pin]} {
     # An output port is mended ahead of the buffer that drives it.
     set bterm [[ord::get_db_block] findBTerm $name]

@@ -1,0 +1,133 @@
+Hold across the cluster's edge and a PE's two clock pins in shift: the top run again
+=====================================================================================
+
+The top rebuilt for the reset controller's repair (commit d1f7954, run record *Short rst_n
+pulses*) passed its sign-off and failed two of the project's own checks:
+
+.. code-block:: text
+
+   FAIL ring eastward in func hold at FF, skew 50 ps: -37.5 ps from u_west/ring_out_data[12]_reg/QN to u_east/u_ring_head.stage_data[12]_reg/D
+   FAIL shift FF: worst hold -91.8 ps at u_pe_5/u_ring.copy_cycle[9]_reg/D
+   FAIL shift SS: worst hold -62.5 ps at u_pe_5/u_ring.copy_cycle[9]_reg/D
+
+Causes
+------
+
+- The top's ports across its edge had a minimum input and output delay of 0 against the mean clock
+  arrival, so neither the flow's hold repair nor the sign-off saw the 50 ps that the interface
+  specification (section "Neighbouring clusters") allows between the neighbours' clocks. The ring
+  hop had 12.5 ps with the clocks in step, from placement alone.
+- The tree stage balanced each PE's ``ring_clk`` pin against the top's ring registers. The PE's own
+  ``ring_clk`` tree is 119.1 ps shorter than its ``clk`` tree at SS (142.5 against 261.6 ps in its
+  final view), so pins balanced that way come later than the ``clk`` pins, while the PE times its
+  shift and capture paths with both pins at one edge. The tree builder had also moved the
+  ``ring_clk`` mux to the ring head's registers, 157 um west of the ``clk`` mux, and the ring's
+  branches to ``u_pe_2`` and ``u_pe_5`` ran 250 um back east from there.
+
+Changes (commits 2d1376b, 4513f8c)
+----------------------------------
+
+- ``constraints/cluster/interfaces.sdc``: the mesh and ring inputs and outputs have a minimum
+  delay of -25 ps; ``shift.sdc`` and ``capture.sdc`` give the scan chains' ports the same. Each end
+  of a link keeps half of the 50 ps. The mesh inputs leave the recovery rounds' list of inputs kept
+  at 24 ps, which their budget now covers (``flow/cluster/closing.tcl``).
+- ``flow/cluster/place.tcl``: the ``ring_clk`` mux goes beside the ``clk`` mux and both are fixed
+  once legal. Unfixed, on the first placement with this step, the tree builder moved them 143 and
+  14 um again.
+- ``flow/cluster/balance.tcl``: the global-route stage no longer balances the ``ring_clk`` pins
+  against the top's ring registers. A PE whose ``ring_clk`` pin is later than its ``clk`` pin in
+  shift first gets delay buffers on its ``clk`` pin, the top's ``clk`` tree follows the latest PE,
+  the other PEs' ``clk`` pins follow the top, the ``ring_clk`` pins are aligned to the ``clk`` pins,
+  and the top's ring tree follows the latest PE. The count of delay buffers is the one that leaves
+  the least difference at FF and SS together: taken at FF alone (the next whole buffer) it left
+  every ``ring_clk`` pin 9.7 to 14.7 ps after its ``clk`` pin at FF and up to 36.0 ps at SS, on
+  placement parasitics.
+
+Run
+---
+
+The top was built again from its floorplan by ``make cluster-final THREADS=8``; the PE's files are
+unchanged and its databases were kept. Stages as their reports give them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup / hold (ps)
+     - note
+   * - placement
+     - -18.5 / +40.0
+     - 25,320 cells; muxes ``_34854_`` and ``_34855_`` side by side at (245.5, 165.1) um
+   * - clock tree
+     - -31.1 / -110.3
+     - delay chains of 5 (``clk``) and 3 (``ring_clk``) buffers
+   * - global route
+     - -74.4 / -11.5
+     - one delay buffer on each of ``u_pe_0``'s and ``u_pe_3``'s ``clk`` pins, 2 more on the
+       ``clk`` chain, 8 on ``u_pe_1``'s and ``u_pe_4``'s ``clk`` pins, 16 ahead of ``ring_clk``
+       pins, 2 more on the ``ring_clk`` chain; 1,389 hold buffers; no overflow
+   * - routed, ECO
+     - -118.9 / -39.6, +5.5 / -39.5
+     - no DRC marker after routing; the worst setup path before the ECO was a mesh input whose
+       hold buffer drove 27 fF at the register
+   * - recovery 1
+     - -18.3 / -34.4
+     - one ``clk`` chain buffer out, 3 clock repeaters, 313 delay buffers
+   * - recovery 2 and 3
+     - +10.1 / -7.0, +10.1 / -10.4
+     - one ``ring_clk`` chain buffer out; 95 and 47 delay buffers
+   * - align, recovery 4 and 5
+     - +10.1 / -10.4, +10.1 / -14.3, +10.1 / -15.6
+     - 1 alignment buffer out at ``u_pe_2`` and ``u_pe_5``, 2 in at ``u_pe_0`` and ``u_pe_3``;
+       61 and 47 delay buffers
+   * - mend, mend 2
+     - +10.1 / +4.1, +10.1 / +4.1
+     - 23 and 37 endpoints under 4 ps listed in shift and capture, 44 delay buffers at 42
+       endpoints; then 0 and 2 endpoints, 2 delay buffers; 148,443 cells, no DRC marker
+
+The first mend session stopped on a PE's bus pin (``u_pe_0/scan_in[11]``, a capture endpoint that
+the chains' new budget brings in), which its escaped pattern did not find; it now looks the bit up
+by name (``flow/stages/mend.tcl``).
+
+The align stage measured on the extracted third recovery round, with the muxes side by side and
+the pins aligned before routing: the ``ring_clk`` pins came 3.6 to 17.0 ps after the ``clk`` pins
+at FF in shift (4.8 to 14.8 ps at SS), against 3.6 to 78.6 ps on the top built from commit d1f7954.
+
+Checks with the flow's own extraction
+-------------------------------------
+
+The new top was not signed off in this run. ``make hop-timing`` and ``make flat-timing`` read the
+sign-off's netlist and parasitics, so both were run by their scripts on a folder that holds the
+fifth recovery round's database written as a netlist and DEF, with the flow's SPEF (ASAP7 has one
+set of extraction rules) at both corners: ``PE_OUT=build/signoff/pe`` and ``CLUSTER_OUT`` at that
+folder. Both scripts then fail on the missing sign-off report (``report.json`` and the sign-off's
+timing tables), which such a folder does not have; the figures below are their timing sessions'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth recovery round (flow's extraction)
+     - top from commit d1f7954 (sign-off's extraction)
+   * - hop, ring eastward, hold at FF, east 50 ps late
+     - +106.7 ps (+156.7 ps in step)
+     - -37.5 ps (+12.5 ps in step)
+   * - hop, mesh, hold at FF, 50 ps
+     - +65.3 ps eastward, +73.2 ps westward
+     - +50.3 ps (release 1.0.1 layouts)
+   * - hop, scan chains, hold at FF in shift, 50 ps
+     - +168.2 ps
+     - +1.2 ps
+   * - flat, hold at FF in shift and capture, inside the PEs
+     - -3.8 ps (``u_pe_0/u_ingress.fifo_data[241]_reg/SI``; +0.1 ps in the PE alone)
+     - -91.8 ps (``u_pe_5/u_ring.copy_cycle[9]_reg/D``)
+   * - flat, hold at FF, top
+     - -16.5 ps (``ring_rst_top_reg/D``, in every mode; the flow read -15.6 ps, and the mend
+       round that follows mends it)
+     - -7.8 ps in shift
+   * - flat, setup at SS
+     - +10.1 ps in func and mbist
+     - +9.8 ps
+
+Hop timing ran at FF only, in func and shift, on the east-west pair; its SS setup and the other
+modes were not run on this database.

@@ -52,15 +52,26 @@ hold on the ring eastward at FF with the east copy's clocks 50 ps late (-37.5 ps
 timing closes func and mbist (setup +9.8 ps, hold +3.8 ps at FF) and fails hold in shift and
 capture inside `u_pe_5`'s ring slice (-91.8 ps at FF), where the top delivers that PE's `ring_clk`
 pin 78.6 ps after its `clk` pin. The summed IR drop passes (VDD 0.730%, VSS 0.806%). Both misses
-stand in `signoff/pending`.
+stand in `signoff/pending`. Against them every interface across the top's edge now has a minimum
+delay of -25 ps at its inputs and outputs, the half of the 50 ps between neighbours' clocks that
+each end keeps (DR-62), and the top's tree stage places the two clock muxes side by side, fixed,
+and aligns each PE's `ring_clk` pin to its `clk` pin in shift instead of balancing it against the
+top's ring registers (DR-63): after its align stage the `ring_clk` pins come 3.6 to 17.0 ps
+after the `clk` pins at FF in shift, against 3.6 to 78.6 ps before. The top is being built again from placement with them (commit
+4513f8c, runs/2026-12-25-edge-hold.rst); it is not yet signed off. Timed with the flow's own
+extraction on its fifth recovery round, hop timing at FF held +106.7 ps on the ring, +65.3 ps on
+the mesh and +168.2 ps on the scan chains with 50 ps between neighbours, and flat timing read -3.8 ps of hold at FF in
+shift and capture inside `u_pe_0` (+0.1 ps in the PE alone) and -16.5 ps at a top register that
+the mend rounds after it repair.
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
-![Cluster top, rebuilt for the reset repair](runs/cluster_layout.png)
+![Cluster top, built again with the edge budgets](runs/cluster_layout.png)
 
-The top rebuilt for the reset controller's repair, signed off: the six PEs as placed macros around the spine, the
-router in red, the MBIST sequencer in teal and the ring head in yellow, the clock tree and the
-repair and hold buffers in grey. `runs/pe_layout.png` and the placement pictures are of the same
-build.
+The top built again with the edge hold budgets and the aligned trees, through its final stage and
+not yet signed off: the six PEs as placed macros around the spine, the router in red, the MBIST
+sequencer in teal and the ring head in yellow, the clock tree and the repair and hold buffers in
+grey. `runs/cluster_place.png` is of the same run; `runs/pe_layout.png` and `runs/pe_place.png`
+are of the PE built in runs/2026-12-24-short-reset.rst, which this run keeps.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -182,13 +193,18 @@ it installs when missing.
 `signoff/pending` lists what fails on the rebuilt layout (above). What else stays open is below.
 
 - The top rebuilt for the reset repair closes with little margin (setup +9.8 ps, hold +3.8 ps)
-  after five recovery rounds, an align stage and two mend rounds on the extracted database. Its
-  tree put every PE's `ring_clk` pin 3.6 to 78.6 ps after its `clk` pin in shift at FF once aligned, which
-  the align stage cannot take back, since it only delays `ring_clk`; in shift the top's `clk`
-  registers see the edge about 96 ps after its `ring_clk` registers at SS. Each round's clock
-  change leaves hold misses for the next (the first mend round's scan clock buffer did), and the
-  alignment before routing, made on placement estimates of the clock wires, misreads the routed
-  skew (DR-52). The PE still reads its SDC before its parasitics (DR-59).
+  after five recovery rounds, an align stage and two mend rounds on the extracted database. The
+  run with the edge budgets and the aligned trees (runs/2026-12-25-edge-hold.rst) still leaves
+  every `ring_clk` pin up to 17.0 ps after its `clk` pin in shift at FF: the delay buffers slow
+  from FF to SS more than the branches that they balance, so no whole count meets both corners,
+  and the alignment before routing, made on placement estimates of the clock wires, misreads the
+  routed skew (DR-52). The PE's shift paths have 0.1 ps of hold alone and read 3.8 ps less flat.
+  Each round's clock change leaves hold misses for the next. The PE still reads its SDC before
+  its parasitics (DR-59).
+- The global-route stage's delay chain on the top's trees (`follow_latest_block` in
+  `flow/cluster/balance.tcl`) repeats the tree stage's `delay_register_tree` beside it, and the
+  mend stage repeats the recovery's delay-buffer loop. Neither is factored yet: the first was
+  written during the run that built the top, and the recovery's file is in every stamp of the PE.
 - In release 1.0.1 the ring's words run up to 400 um from one PE to the next (`u_pe_2` to
   `u_pe_3`) without a repeater, unjudged because the PE's views had no pin limits. The views now
   carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
