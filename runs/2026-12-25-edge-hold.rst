@@ -131,3 +131,10 @@ timing tables), which such a folder does not have; the figures below are their t
 
 Hop timing ran at FF only, in func and shift, on the east-west pair; its SS setup and the other
 modes were not run on this database.
+
+The same scripts on the final database (the second mend round's, with the flow's extraction at
+both corners), every mode at SS and FF: flat timing read setup +10.1 ps at SS in func and mbist,
+hold +3.8 ps at FF inside the PEs in shift and capture (``u_pe_0/u_ring.copy_cycle[9]_reg/D``, the
+endpoint of the -91.8 ps before), and -0.0 ps at FF at the top's
+``u_router.g_input[8].u_input.in_valid_reg/D`` from ``u_pe_4/fab_out_valid_reg`` in every mode,
+with no endpoint counted as failing; +14.5 ps at SS.
