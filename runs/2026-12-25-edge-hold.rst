@@ -137,4 +137,8 @@ both corners), every mode at SS and FF: flat timing read setup +10.1 ps at SS in
 hold +3.8 ps at FF inside the PEs in shift and capture (``u_pe_0/u_ring.copy_cycle[9]_reg/D``, the
 endpoint of the -91.8 ps before), and -0.0 ps at FF at the top's
 ``u_router.g_input[8].u_input.in_valid_reg/D`` from ``u_pe_4/fab_out_valid_reg`` in every mode,
-with no endpoint counted as failing; +14.5 ps at SS.
+with no endpoint counted as failing; +14.5 ps at SS. Hop timing on the final database, both
+pairs, every mode of the interface table, SS and FF, 0 and ±50 ps: the worst hold at FF is
++65.3 ps on the mesh (eastward, east copy 50 ps late), +109.1 ps on the ring and +168.2 ps on the
+scan chains, the worst setup +454.3 ps at SS on the mesh. The script's only failures are the two
+lines for the sign-off's timing tables that such a folder lacks.

@@ -64,7 +64,9 @@ the mesh and +168.2 ps on the scan chains with 50 ps between neighbours, and fla
 shift and capture inside `u_pe_0` (+0.1 ps in the PE alone) and -16.5 ps at a top register that
 the mend rounds after it repair. On the final database, so timed, flat timing read setup +10.1 ps
 at SS, hold +3.8 ps at FF inside the PEs in shift (at the ring slice's register that read
--91.8 ps before) and -0.0 ps at FF at a router input register from `u_pe_4`.
+-91.8 ps before) and -0.0 ps at FF at a router input register from `u_pe_4`, and hop timing held
+at FF with +65.3 ps on the mesh, +109.1 ps on the ring and +168.2 ps on the scan chains with
+50 ps between neighbours.
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
 ![Cluster top, built again with the edge budgets](runs/cluster_layout.png)
