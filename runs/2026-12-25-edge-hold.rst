@@ -47,7 +47,13 @@ Run
 ---
 
 The top was built again from its floorplan by ``make cluster-final THREADS=8``; the PE's files are
-unchanged and its databases were kept. Stages as their reports give them:
+unchanged and its databases were kept. Four runs were stopped on the way and the make run again
+from the stage that changed: the first at its ECO, when the trace showed the tree builder had moved
+the ``ring_clk`` mux back west; the second at placement, on a placement status that odb does not
+know (``FIXED``, now ``FIRM``); the third at global route, when the ``ring_clk`` pins of ``u_pe_0``
+and ``u_pe_3`` read 30.0 and 25.6 ps late; the fourth at global route, for the count that leaves
+the least at both corners. The last stopped in the first mend round (below). Stages of the runs
+that stand, as their reports give them:
 
 .. list-table::
    :header-rows: 1
