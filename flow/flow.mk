@@ -95,7 +95,7 @@ pe-place: $(PE)/place.odb
 # Setup and hold recovery after the ECO, on the ECO's extracted database (flow/stages/recover.tcl).
 $(PE)/recover.sha: $(PE)/eco.odb FORCE
 	$(call stamp,$(PE)/eco.odb $(PE)/eco.spef $(FLOW_COMMON) $(FLOW_ROUTE) flow/pe/setup.tcl flow/pe/closing.tcl \
-	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
+	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
 
 $(PE)/recover.odb: $(PE)/recover.sha
 	LEVEL=pe RECOVER_FROM=eco RECOVER_TO=recover $(call openroad,flow/stages/recover.tcl,$(PE)/recover.log)
@@ -106,7 +106,7 @@ $(PE)/recover.odb: $(PE)/recover.sha
 # recover_clock_111077 on the rebuilt PE).
 $(PE)/recover2.sha: $(PE)/recover.odb FORCE
 	$(call stamp,$(PE)/recover.odb $(PE)/recover.spef $(FLOW_COMMON) $(FLOW_ROUTE) flow/pe/setup.tcl flow/pe/closing.tcl \
-	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
+	  flow/pe/recover.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl flow/stages/recover.tcl $(PE_REPAIR_SDC),$(VTS))
 
 $(PE)/recover2.odb: $(PE)/recover2.sha
 	LEVEL=pe RECOVER_FROM=recover RECOVER_TO=recover2 $(call openroad,flow/stages/recover.tcl,$(PE)/recover2.log)
@@ -195,7 +195,7 @@ define recover_round
 $(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
 	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
-	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/recover.tcl \
+	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl flow/stages/recover.tcl \
 	  $(CLUSTER_REPAIR_SDC),$(VTS))
 
 $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha
@@ -236,7 +236,7 @@ define mend_round
 $(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
 	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
-	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/mend.tcl \
+	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl flow/stages/mend.tcl \
 	  $(CLUSTER_REPAIR_SDC) constraints/cluster/shift.sdc constraints/cluster/capture.sdc,$(VTS))
 
 $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha

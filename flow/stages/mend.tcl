@@ -11,7 +11,8 @@
 # agree (recover_hold). The edit session reads the lists with the flow's own constraints, adds the
 # functional endpoints and output ports under recover_hold, and puts delay buffers beside each
 # endpoint's pin, or ahead of an output port's driver, where the functional setup slack pays for
-# them. A driver whose load sees more than mend_slew ps at SS goes to a larger cell of its kind.
+# them. A driver whose load sees more than mend_slew ps at SS goes to a larger cell of its kind,
+# and a clock net too slow at its registers is split.
 # The new and resized cells alone move, and their nets are routed again. A second round reads the
 # first's database: on the top built from commit 9777e46 the first round's larger scan clock
 # buffer moved the two trees' edges in shift, and the sign-off then read -26.1 ps of hold at FF
@@ -21,6 +22,7 @@ source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/clock_split.tcl
 
 # Names are taken whole: the brackets of a register's name are no pattern here.
 proc exact {name} {
@@ -76,6 +78,29 @@ foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_
   }
 }
 eco_begin
+
+# CLOCK SLEW
+# A recovery round's clock repeater goes halfway to the centroid of a net's sinks, which leaves a
+# lone far sink slow. A net whose register pins see more than mend_clock_slew ps at SS (the
+# sign-off's 60 ps at TT, less the recovery's margin) gives its far sinks a driver of their own.
+# Its old wire still reaches the pins that left, so it goes and both nets are routed again.
+set mend_clock_slew 58.0
+set slow_clocks [slow_clock_nets $mend_clock_slew]
+set splits 0
+dict for {name net} $slow_clocks {
+  set dbnet [sta::sta_to_db_net $net]
+  set driver [$dbnet getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "mend: clock net $name has no buffer to split and stays over $mend_clock_slew ps"
+    continue
+  }
+  split_clock_net mend $name $net $driver [get_pins -of_objects $net -filter "direction==input"] $splits
+  if {[$dbnet getWire] ne "NULL"} {
+    odb::dbWire_destroy [$dbnet getWire]
+  }
+  incr splits
+}
+puts "mend: [dict size $slow_clocks] clock nets over $mend_clock_slew ps at SS, $splits split"
 
 # SLEW
 # The limit is read through report_check_types at mend_slew, below the sign-off's 320 ps.

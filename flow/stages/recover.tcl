@@ -25,6 +25,7 @@ if {[file exists flow/$::env(LEVEL)/recover.tcl]} {
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/clock_split.tcl
 
 if {![info exists recover_margin]} {
   set recover_margin 0
@@ -170,74 +171,14 @@ if {[llength $chain_removals]} {
 if {![info exists recover_clock_slew]} {
   set recover_clock_slew 58.0
 }
-set slow_clocks {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $recover_clock_slew} {
-    set net [get_nets -of_objects $pin]
-    dict set slow_clocks [get_full_name $net] $net
-  }
-}
+set slow_clocks [slow_clock_nets $recover_clock_slew]
 puts "recover: [dict size $slow_clocks] clock nets over $recover_clock_slew ps"
 
-# A level may instead give the sinks on the far side a driver of their own (recover_clock_split):
-# a clone of the net's driver, fed from the driver's input net and placed at the centroid of the
-# sinks that lie nearer the slowest sink than the driver. On the rebuilt PE the ring_clk leaf
+# A level may instead give the sinks on the far side a driver of their own (recover_clock_split,
+# split_clock_net in flow/lib/clock_split.tcl). On the rebuilt PE the ring_clk leaf
 # clknet_1_0__leaf_ring_clk ran from its driver at (111.3, 8.6 um) to eleven leaf buffers in the
 # south-east and to ring_rst_q_reg and one leaf buffer 70 to 87 um west (81.6 ps at TT against the
 # sign-off's 60 ps); a repeater halfway to the centroid of all its sinks left those far sinks slow.
-proc recover_split_clock {name net driver sinks index} {
-  set block [ord::get_db_block]
-  set points {}
-  set slowest ""
-  set worst -1
-  foreach pin $sinks {
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set slowest [list $x $y]
-    }
-  }
-  lassign [$driver getAvgXY] found dx dy
-  lassign $slowest sx sy
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    lassign $point iterm x y
-    if {abs($x - $sx) + abs($y - $sy) < abs($x - $dx) + abs($y - $dy)} {
-      lappend far $iterm
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  # With every sink on the far side, the driver itself moves to them.
-  if {[llength $far] == [llength $points]} {
-    set inst [$driver getInst]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    puts [format "recover: %s (%.1f ps) has its driver moved to its %d sinks at (%.1f, %.1f)" $name $worst \
-      [llength $far] [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
-    return
-  }
-  set source [[[$driver getInst] findITerm A] getNet]
-  set clone_name recover_clock_split_$index
-  set clone [odb::dbInst_create $block [[$driver getInst] getMaster] $clone_name]
-  set wire [odb::dbNet_create $block ${clone_name}_net]
-  $wire setSigType CLOCK
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $wire
-  }
-  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $clone setPlacementStatus PLACED
-  [$clone findITerm A] connect $source
-  [$clone findITerm Y] connect $wire
-  puts [format "recover: %s (%.1f ps) gives %d of its %d sinks to %s at (%.1f, %.1f)" $name $worst [llength $far] \
-    [llength $sinks] $clone_name [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
-}
 
 # The paths are read whole before any swap, which would free them.
 set candidates {}
@@ -276,7 +217,7 @@ if {[llength $chain_removals] || [dict size $slow_clocks] || [dict size $candida
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set sinks [get_pins -of_objects $net -filter "direction==input"]
     if {[info exists recover_clock_split] && $recover_clock_split} {
-      recover_split_clock $name $net $driver $sinks $repeaters
+      split_clock_net recover $name $net $driver $sinks $repeaters
       incr repeaters
       continue
     }
