@@ -173,9 +173,9 @@ def main():
                     fail(f"{label}: {error}")
                 continue
             if setup < 0:
-                fail(f"{label}: setup WNS {setup:.1f} ps at {worst_endpoint(figures, 'setup')}")
+                fail(f"{label}: setup WNS {setup:.3f} ps at {worst_endpoint(figures, 'setup')}")
             if hold < 0:
-                fail(f"{label}: worst hold {hold:.1f} ps at {worst_endpoint(figures, 'hold')}")
+                fail(f"{label}: worst hold {hold:.3f} ps at {worst_endpoint(figures, 'hold')}")
             slack_rows.append(
                 f"| {mode} | {corner} | {setup:.1f} | {tns:.1f} | {hold:.1f} "
                 f"| {figures.get('setup_pe_ps', '-')} / {figures.get('hold_pe_ps', '-')} "

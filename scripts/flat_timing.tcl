@@ -76,9 +76,9 @@ proc run_session {} {
   if {![finite $setup] || ![finite $hold]} {
     error "no constrained path"
   }
-  dict set results setup_ps [format %.1f [ps $setup]]
-  dict set results tns_ps [format %.1f [ps [sta::total_negative_slack_cmd max]]]
-  dict set results hold_ps [format %.1f [ps $hold]]
+  dict set results setup_ps [format %.3f [ps $setup]]
+  dict set results tns_ps [format %.3f [ps [sta::total_negative_slack_cmd max]]]
+  dict set results hold_ps [format %.3f [ps $hold]]
   set worst {}
   foreach pin [sta::endpoints] {
     set name [get_full_name $pin]
@@ -116,7 +116,7 @@ proc run_session {} {
         set clock [get_property $path $end]
         expr {$clock eq "" ? "-" : [get_name $clock]}
       }]
-      puts $handle [format "%s\t%.1f\t%s\t%s\t%s\t%s" $check [get_property $path slack] \
+      puts $handle [format "%s\t%.3f\t%s\t%s\t%s\t%s" $check [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [lindex $clocks 0] \
         [get_full_name [get_property $path endpoint]] [lindex $clocks 1]]
     }

@@ -340,7 +340,7 @@ proc run_session {} {
           if {$interface ne "mesh" && ($launch_clock ne $clock || $capture_clock ne $clock)} {
             fail "$label, $check: the path from $sender_port to $receiver_port runs from $launch_clock to $capture_clock, not on $clock"
           }
-          puts $handle [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $interface $direction $mode $check $skew \
+          puts $handle [format "%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%s\t%s" $interface $direction $mode $check $skew \
             $sender_port $slack $start $capture]
         }
       }
