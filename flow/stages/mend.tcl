@@ -69,12 +69,20 @@ foreach list [glob $build/${to}_*.txt] {
   }
   close $handle
 }
-foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $recover_hold] {
-  set name [get_full_name [get_property $end endpoint]]
-  set need [expr {$recover_hold - [get_property $end slack]}]
-  if {![dict exists $mend $name] || [dict get $mend $name] < $need} {
-    dict set mend $name $need
+# Flat timing reads the paths from a PE's fabric outputs into the router 5.3 ps worse than the
+# top on the PE's views (u_pe_4/fab_out_valid into u_router.g_input[8].u_input.in_valid_reg at
+# FF: +5.3 ps alone, -0.0 ps flat), so they keep mend_block_hold ps.
+set mend_block_outputs {u_pe_*/fab_out_*}
+set mend_block_hold 10.0
+foreach {target filter} [list $recover_hold {} $mend_block_hold \
+    [list -through [get_pins $mend_block_outputs] -to [all_registers -data_pins]]] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $target {*}$filter] {
+    set name [get_full_name [get_property $end endpoint]]
+    set need [expr {$target - [get_property $end slack]}]
+    if {![dict exists $mend $name] || [dict get $mend $name] < $need} {
+      dict set mend $name $need
+    }
   }
 }
 eco_begin
