@@ -644,3 +644,24 @@ its result.
        following the latest PE; the count of delay buffers is the one that leaves the least
        difference at FF and SS together.
      - ``make flat-timing``
+   * - DR-64
+     - The recovery rounds put a clock repeater halfway between a net's driver and the centroid of
+       its sinks, and check the slew again only in the next round. On the top built for DR-62 and
+       DR-63 five rounds took the ring output registers' leaf driver 113 um east of
+       ``ring_rst_top_reg``, a sink of the same net, and the sign-off read 96.2 ps of clock slew
+       at its pin at TT (at most 60).
+     - medium
+     - The mend rounds split every clock net whose register pins see more than 58 ps at SS: the
+       far sinks get a clone of the driver, fed from the driver's input net, and the old wire is
+       taken off.
+     - top sign-off (clocks)
+   * - DR-65
+     - Flat timing reads hold on the paths from a PE's fabric outputs into the router about 5 ps
+       worse than the top's sign-off on the PE's views: ``u_pe_4/fab_out_valid`` into
+       ``u_router.g_input[8].u_input.in_valid_reg`` at FF read +5.3 ps in the sign-off and
+       -0.001 ps flat, which ``make flat-timing`` passed while it rounded slacks to 0.1 ps.
+     - medium
+     - The mend rounds keep 10 ps of hold on every path through ``u_pe_*/fab_out_*``, as the
+       recovery keeps 20 ps behind the ring outputs. Flat and hop timing keep their slacks to
+       0.001 ps.
+     - ``make flat-timing``

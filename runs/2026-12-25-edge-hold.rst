@@ -102,8 +102,8 @@ at FF in shift (4.8 to 14.8 ps at SS), against 3.6 to 78.6 ps on the top built f
 Checks with the flow's own extraction
 -------------------------------------
 
-The new top was not signed off in this run. ``make hop-timing`` and ``make flat-timing`` read the
-sign-off's netlist and parasitics, so both were run by their scripts on a folder that holds the
+Before the top was signed off, ``make hop-timing`` and ``make flat-timing``, which read the
+sign-off's netlist and parasitics, were run by their scripts on a folder that holds the
 fifth recovery round's database written as a netlist and DEF, with the flow's SPEF (ASAP7 has one
 set of extraction rules) at both corners: ``PE_OUT=build/signoff/pe`` and ``CLUSTER_OUT`` at that
 folder. Both scripts then fail on the missing sign-off report (``report.json`` and the sign-off's
@@ -148,3 +148,94 @@ pairs, every mode of the interface table, SS and FF, 0 and ±50 ps: the worst ho
 +65.3 ps on the mesh (eastward, east copy 50 ps late), +109.1 ps on the ring and +168.2 ps on the
 scan chains, the worst setup +454.3 ps at SS on the mesh. The script's only failures are the two
 lines for the sign-off's timing tables that such a folder lacks.
+
+Sign-off and two more mend rounds
+---------------------------------
+
+``signoff run signoff/cluster.toml --record -j 8`` on that final top failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 26 items passed, 943 s
+           fail slew/func/TT: 96.229 ps (at most 60), ring_rst_top_reg/CLK; 1 of 3665 pins over
+
+Each recovery round had put a repeater halfway between the ring output registers' leaf driver and
+the centroid of its eight sinks. Seven of them lie at the east end of the spine, so five rounds
+took the driver from (348.0, 170.9) um to (466.6, 153.4) um, and ``ring_rst_top_reg`` at
+(353.5, 172.3) um stayed at the far end of the net. No stage after the fifth round looked at the
+clock slew. The mend stage now splits every clock net whose register pins see more than 58 ps at
+SS, with the recovery's split procedure moved unchanged into ``flow/lib/clock_split.tcl``, and takes
+the old wire off (commit 95a7728, DR-64). On the fifth round's database it split two nets:
+
+.. code-block:: text
+
+   mend: net13991 (99.1 ps) gives 1 of its 8 sinks to mend_clock_split_0 at (353.6, 172.4)
+   mend: net13992 (66.8 ps) gives 2 of its 20 sinks to mend_clock_split_1 at (37.1, 180.1)
+
+The two mend rounds and the final stage ran again from the fifth recovery round. The second
+sign-off ended SIGNOFF PASS with 30 checks, and every own check passed on it. Flat timing passed
+with a worst hold of "-0.0" ps at FF, where the timer's report said VIOLATED: the check rounded
+its slacks to 0.1 ps before it compared them with 0. With the slacks kept to 0.001 ps (commit
+cfc6c3a, in hop timing too) the same run fails:
+
+.. code-block:: text
+
+   FAIL func FF: worst hold -0.001 ps at u_router.g_input[8].u_input.in_valid_reg/D
+
+in every mode at FF, from ``u_pe_4/fab_out_valid_reg``. The top's sign-off, on the PE's views,
+had +5.3 ps at that endpoint. The mend rounds now keep 10 ps of hold on every path through
+``u_pe_*/fab_out_*`` (commit fb8a354, DR-65). The first round then mended 43 endpoints with 45
+delay buffers, the second 5 with 5, and both ended at setup +10.1 ps and hold +4.1 ps in the
+flow, with no DRC marker (148,449 cells with fill). The final stage and the sign-off ran again.
+
+Results
+-------
+
+The third sign-off of the top, from commit fb8a354, ends ``SIGNOFF PASS cluster: 30 passed``.
+The project's own checks ran on its outputs by ``make`` one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top from commit d1f7954
+     - top from commit fb8a354
+   * - top sign-off
+     - PASS (setup +9.8 ps, hold +3.8 ps at FF)
+     - PASS (setup +10.1 ps, hold +3.3 ps at FF in every mode, clock slew 55.4 ps at TT)
+   * - flat, setup at SS
+     - +9.8 ps
+     - +10.1 ps
+   * - flat, hold at FF in shift and capture
+     - -91.8 ps inside ``u_pe_5``, -7.8 ps in the top
+     - +3.8 ps inside the PEs, +2.5 ps in the top (``ring_out_data[10]_reg`` from ``u_pe_5``)
+   * - flat, hold at FF in func and mbist
+     - +3.8 ps
+     - +2.5 ps (the same endpoint)
+   * - hop, ring eastward, hold at FF, east 50 ps late
+     - -37.5 ps
+     - +109.1 ps (+159.1 ps in step)
+   * - hop, mesh, hold at FF, 50 ps
+     - not run on this top
+     - +65.3 ps (eastward)
+   * - hop, scan chains, hold at FF, 50 ps
+     - +1.2 ps
+     - +167.4 ps
+   * - hop, setup at SS
+     - not recorded
+     - +453.7 ps (mesh eastward, west copy 50 ps late)
+   * - IR drop, both levels added
+     - VDD 0.730%, VSS 0.806%
+     - VDD 0.771%, VSS 0.835%
+
+Scan shift and capture, MBIST with and without the planted fault, the layout targets, abutment,
+the spare-cell map, the view check and the four-state reset pass on the new top. The PE is the
+build of commit d1f7954 with its sign-off of that run.
+
+On the final database with the flow's extraction the ``ring_clk`` pins come 3.7 to 17.1 ps after
+the ``clk`` pins at FF in shift (4.9 to 14.8 ps at SS, ``u_pe_0`` the latest). The PE's sign-off
+times both pins at one edge, so this skew stays in ``signoff/pending``; flat timing, which times
+it, closes.
+
+Not run: ``make signoff`` as one command, the release bars, and the bad-input cases of flat and
+hop timing after the change to their precision (CI does not run them).

@@ -773,7 +773,7 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 148,470 with fill
      - 28,597.0
      - :doc:`2026-12-24-short-reset`
-   * - top built again from its floorplan with -25 ps hold budgets across its edge, the clock muxes side by side and the PEs' ring_clk pins aligned to their clk pins, through a fifth recovery round and two mend rounds; not signed off
+   * - top built again from its floorplan with -25 ps hold budgets across its edge, the clock muxes side by side and the PEs' ring_clk pins aligned to their clk pins, through a fifth recovery round and two mend rounds; its sign-off failed the clock slew at ring_rst_top_reg
      - top
      - mend (fill, extraction)
      - +10.1
@@ -784,10 +784,21 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 148,443 with fill
      - 28,597.0
      - :doc:`2026-12-25-edge-hold`
+   * - the same top mended again from its fifth recovery round, the mend rounds splitting slow clock nets and keeping 10 ps of hold behind the PEs' fabric outputs; signed off
+     - top
+     - mend (fill, extraction)
+     - +10.1
+     - 0.0
+     - +4.1
+     - 0
+     - 0 markers
+     - 148,449 with fill
+     - 28,597.0
+     - :doc:`2026-12-25-edge-hold`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
-first pass to GDS on is of that RTL, but the last two, whose RTL holds the reset controller's repair
+first pass to GDS on is of that RTL, but the last three, whose RTL holds the reset controller's repair
 (commit d2a045d, review table DR-61). The setup misses (review table DR-24 and DR-27) may call for
 an RTL change in a later pass, with its reason from those reports.
 

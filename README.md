@@ -32,50 +32,36 @@ of the ring and the scan chains beside the mesh links, spare cells in both level
 capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
 were rebuilt three times from placement with the spare cells and the new views
 (runs/2026-12-24-third-rebuild.rst), and the top once more from synthesis for the reset
-controller's repair (DR-61, runs/2026-12-24-short-reset.rst). That build was made by `make` on a
-new machine whose build folder was empty, 8 threads, from commit d1f7954. The PE gave the third
-rebuild's figures at every stage and its sign-off ends **SIGNOFF PASS** with 28 checks (setup
-+13.7 ps, hold +0.1 ps at FF in shift on a `ring_out` port). The top's placement sizes the N
-link's input buffers to drive the wire to their registers by the spine where it moves them, its
-stages read their SDC again on new parasitics so that the port budgets count from the register
-that the sign-off picks, its hold repair keeps off those input wires, the review's finding 6
-stands in the stages that cause it (the PE's final views from the tree on, a repeater beside each
-PE clock pin in the tree stage, no hold repair in the ECO), the recovery rounds keep 20 ps of hold
-behind the PEs' ring outputs, and two mend rounds after them mend the hold of the shift and
-capture modes and of the output ports, which the rounds do not time, and the data slew. On the
-final top `signoff run signoff/cluster.toml --record` ends **SIGNOFF PASS** with 30 checks (setup
-+9.8 ps at SS, hold +3.8 ps at FF in every mode inside a router input), and runs/signoff.csv
-holds both levels' figures. Scan shift and capture, MBIST with and without the planted fault, the
-layout targets, abutment, the spare-cell map and the view check pass on it. Hop timing fails
-hold on the ring eastward at FF with the east copy's clocks 50 ps late (-37.5 ps from
-`ring_out_data[12]_reg` into the east copy's ring head; +12.5 ps in step). Flat
-timing closes func and mbist (setup +9.8 ps, hold +3.8 ps at FF) and fails hold in shift and
-capture inside `u_pe_5`'s ring slice (-91.8 ps at FF), where the top delivers that PE's `ring_clk`
-pin 78.6 ps after its `clk` pin. The summed IR drop passes (VDD 0.730%, VSS 0.806%). Both misses
-stand in `signoff/pending`. Against them every interface across the top's edge now has a minimum
-delay of -25 ps at its inputs and outputs, the half of the 50 ps between neighbours' clocks that
-each end keeps (DR-62), and the top's tree stage places the two clock muxes side by side, fixed,
-and aligns each PE's `ring_clk` pin to its `clk` pin in shift instead of balancing it against the
-top's ring registers (DR-63): after its align stage the `ring_clk` pins come 3.6 to 17.0 ps
-after the `clk` pins at FF in shift, against 3.6 to 78.6 ps before. The top is being built again from placement with them (commit
-4513f8c, runs/2026-12-25-edge-hold.rst); it is not yet signed off. Timed with the flow's own
-extraction on its fifth recovery round, hop timing at FF held +106.7 ps on the ring, +65.3 ps on
-the mesh and +168.2 ps on the scan chains with 50 ps between neighbours, and flat timing read -3.8 ps of hold at FF in
-shift and capture inside `u_pe_0` (+0.1 ps in the PE alone) and -16.5 ps at a top register that
-the mend rounds after it repair. On the final database, so timed, flat timing read setup +10.1 ps
-at SS, hold +3.8 ps at FF inside the PEs in shift (at the ring slice's register that read
--91.8 ps before) and -0.0 ps at FF at a router input register from `u_pe_4`, and hop timing held
-at FF with +65.3 ps on the mesh, +109.1 ps on the ring and +168.2 ps on the scan chains with
-50 ps between neighbours.
+controller's repair (DR-61, runs/2026-12-24-short-reset.rst). The PE of that build, made by
+`make` from commit d1f7954 in an empty build folder with 8 threads, is the current one, and its
+sign-off ends **SIGNOFF PASS** with 28 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a
+`ring_out` port).
+
+The current top was built again from its floorplan from commit 4513f8c and mended from its fifth
+recovery round on from commit fb8a354 (runs/2026-12-25-edge-hold.rst). Every port across its edge
+has a minimum delay of -25 ps, the half of the interface specification's 50 ps between
+neighbours' clocks that each end keeps (DR-62). The tree stage places the two clock muxes side by
+side, fixed, and aligns each PE's `ring_clk` pin to its `clk` pin in shift (DR-63). The mend
+rounds split a clock net whose registers see a slow edge (DR-64) and keep 10 ps of hold on the
+paths from the PEs' fabric outputs (DR-65). On that top `signoff run signoff/cluster.toml --record`
+ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold +3.3 ps at FF in every mode,
+clock slew 55.4 ps at TT), and runs/signoff.csv holds both levels' figures. Flat timing closes in
+every mode at SS and FF, with setup +10.1 ps at SS and hold +2.5 ps at FF at a top ring output
+register from `u_pe_5` and +3.8 ps inside the PEs. Hop timing closes every interface at 0 and
+±50 ps between neighbours, with hold at FF +65.3 ps on the mesh, +109.1 ps on the ring and
++167.4 ps on the scan chains, and setup +453.7 ps at SS. Scan shift and capture, MBIST with and
+without the planted fault, the layout targets, abutment, the spare-cell map, the view check, the
+summed IR drop (VDD 0.771%, VSS 0.835%) and the four-state reset pass on it. The trees still
+deliver the `ring_clk` pins up to 17.1 ps after the `clk` pins in shift, which the PE's sign-off
+does not assume (`signoff/pending`).
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
-![Cluster top, built again with the edge budgets](runs/cluster_layout.png)
+![Cluster top, final](runs/cluster_layout.png)
 
-The top built again with the edge hold budgets and the aligned trees, through its final stage and
-not yet signed off: the six PEs as placed macros around the spine, the router in red, the MBIST
-sequencer in teal and the ring head in yellow, the clock tree and the repair and hold buffers in
-grey. `runs/cluster_place.png` is of the same run; `runs/pe_layout.png` and `runs/pe_place.png`
-are of the PE built in runs/2026-12-24-short-reset.rst, which this run keeps.
+The final top of commit fb8a354: the six PEs as placed macros around the spine, the router in
+red, the MBIST sequencer in teal and the ring head in yellow, the clock tree and the repair and
+hold buffers in grey. `runs/cluster_place.png` is of the same run; `runs/pe_layout.png` and
+`runs/pe_place.png` are of the PE built in runs/2026-12-24-short-reset.rst, which this run keeps.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -194,25 +180,25 @@ it installs when missing.
 
 ## Open
 
-`signoff/pending` lists what fails on the rebuilt layout (above). What else stays open is below.
+`signoff/pending` lists what the current layout misses (above). What else stays open is below.
 
-- The top rebuilt for the reset repair closes with little margin (setup +9.8 ps, hold +3.8 ps)
-  after five recovery rounds, an align stage and two mend rounds on the extracted database. The
-  run with the edge budgets and the aligned trees (runs/2026-12-25-edge-hold.rst) still leaves
-  every `ring_clk` pin up to 17.0 ps after its `clk` pin in shift at FF: the delay buffers slow
+- The top closes with little margin (setup +10.1 ps, hold +3.3 ps) after five recovery rounds, an
+  align stage and two mend rounds on the extracted database. Its trees leave every `ring_clk` pin
+  up to 17.1 ps after its `clk` pin in shift at FF (`signoff/pending`). The delay buffers slow
   from FF to SS more than the branches that they balance, so no whole count meets both corners,
   and the alignment before routing, made on placement estimates of the clock wires, misreads the
-  routed skew (DR-52). The PE's shift paths have 0.1 ps of hold alone and read 3.8 ps less flat.
-  Each round's clock change leaves hold misses for the next. The PE still reads its SDC before
-  its parasitics (DR-59).
+  routed skew (DR-52). The PE's shift paths have 0.1 ps of hold alone. Each round's clock change
+  leaves hold misses for the next. The PE still reads its SDC before its parasitics (DR-59).
+- Flat timing reads hold behind the PEs' fabric outputs 5.3 ps, and behind their ring outputs 5
+  to 12 ps, worse than the top's sign-off on the PE's views (DR-65). The top's flow keeps a margin
+  of 10 and 20 ps on those paths rather than timing them as flat timing does.
 - The global-route stage's delay chain on the top's trees (`follow_latest_block` in
   `flow/cluster/balance.tcl`) repeats the tree stage's `delay_register_tree` beside it, and the
-  mend stage repeats the recovery's delay-buffer loop. Neither is factored yet: the first was
-  written during the run that built the top, and the recovery's file is in every stamp of the PE.
+  mend stage repeats the recovery's delay-buffer loop. Neither is factored yet.
 - In release 1.0.1 the ring's words run up to 400 um from one PE to the next (`u_pe_2` to
   `u_pe_3`) without a repeater, unjudged because the PE's views had no pin limits. The views now
-  carry them (DR-48), and the rebuilt top buffers the ring at placement (114 to 184 ps at
-  `u_pe_3`'s ring inputs); the rebuilt layout is not yet signed off.
+  carry them (DR-48), and the current top buffers the ring at placement; its sign-off's
+  electrical check, which judges those limits, passes.
 - The PE has two recovery rounds after its ECO, whose far-pin buffers it times without
   parasitics (DR-57). The PE's grt stage works around a router stop (GRT-0183) by a first slew
   repair on placement parasitics (DR-56).
