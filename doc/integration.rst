@@ -492,7 +492,7 @@ The figures are those of the release run and of the project's own checks on the 
   limit of 50 ps between neighbours' clock pins for each clock.
 - In release 1.0.1 the ring's words from one PE to the next run up to 400 um without a repeater,
   and the PE's views carry no pin limits. The views now do, and the rebuilt top buffers the ring
-  at placement; that layout is not yet signed off.
+  at placement; that top is signed off but not yet released.
 - Release 1.0.1 was signed off without a ``capture`` mode. Capture, timed since on the same
   layouts, passes at both levels and in flat timing (hold +2.8 ps at FF).
 - The SRAM macro has a typical timing view only, so timing through a bank is an estimate at SS

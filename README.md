@@ -37,8 +37,8 @@ controller's repair (DR-61, runs/2026-12-24-short-reset.rst). The PE of that bui
 sign-off ends **SIGNOFF PASS** with 28 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a
 `ring_out` port).
 
-The current top was built again from its floorplan from commit 4513f8c and mended from its fifth
-recovery round on from commit fb8a354 (runs/2026-12-25-edge-hold.rst). Every port across its edge
+The current top was built from its floorplan at commit 4513f8c, and its mend rounds and final
+stage again at commit fb8a354 (runs/2026-12-25-edge-hold.rst). Every port across its edge
 has a minimum delay of -25 ps, the half of the interface specification's 50 ps between
 neighbours' clocks that each end keeps (DR-62). The tree stage places the two clock muxes side by
 side, fixed, and aligns each PE's `ring_clk` pin to its `clk` pin in shift (DR-63). The mend
@@ -54,6 +54,7 @@ without the planted fault, the layout targets, abutment, the spare-cell map, the
 summed IR drop (VDD 0.771%, VSS 0.835%) and the four-state reset pass on it. The trees still
 deliver the `ring_clk` pins up to 17.1 ps after the `clk` pins in shift, which the PE's sign-off
 does not assume (`signoff/pending`).
+
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
 ![Cluster top, final](runs/cluster_layout.png)
