@@ -185,8 +185,8 @@ cfc6c3a, in hop timing too) the same run fails:
 in every mode at FF, from ``u_pe_4/fab_out_valid_reg``. The top's sign-off, on the PE's views,
 had +5.3 ps at that endpoint. The mend rounds now keep 10 ps of hold on every path through
 ``u_pe_*/fab_out_*`` (commit fb8a354, DR-65). The first round then mended 43 endpoints with 45
-delay buffers, the second 5 with 5, and both ended at setup +10.1 ps and hold +4.1 ps in the
-flow, with no DRC marker (148,449 cells with fill). The final stage and the sign-off ran again.
+delay buffers (setup +10.1 ps, hold +2.8 ps once extracted), the second 5 with 5 (+10.1 ps and
++4.1 ps), with no DRC marker (148,449 cells with fill). The final stage and the sign-off ran again.
 
 Results
 -------
@@ -237,5 +237,6 @@ the ``clk`` pins at FF in shift (4.9 to 14.8 ps at SS, ``u_pe_0`` the latest). T
 times both pins at one edge, so this skew stays in ``signoff/pending``; flat timing, which times
 it, closes.
 
-Not run: ``make signoff`` as one command, the release bars, and the bad-input cases of flat and
-hop timing after the change to their precision (CI does not run them).
+After the change to their precision, ``make flat-timing-cases`` and ``make hop-timing-cases`` on
+this sign-off's folders fail each of their bad inputs as expected (four cases each). Not run:
+``make signoff`` as one command and the release bars.
