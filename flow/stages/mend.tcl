@@ -71,7 +71,7 @@ foreach list [glob $build/${to}_*.txt] {
 }
 # Flat timing reads the paths from a PE's fabric outputs into the router 5.3 ps worse than the
 # top on the PE's views (u_pe_4/fab_out_valid into u_router.g_input[8].u_input.in_valid_reg at
-# FF: +5.3 ps alone, -0.0 ps flat), so they keep mend_block_hold ps.
+# FF: +5.3 ps alone, -0.001 ps flat), so they keep mend_block_hold ps.
 set mend_block_outputs {u_pe_*/fab_out_*}
 set mend_block_hold 10.0
 foreach {target filter} [list $recover_hold {} $mend_block_hold \
