@@ -665,3 +665,16 @@ its result.
        recovery keeps 20 ps behind the ring outputs. Flat and hop timing keep their slacks to
        0.001 ps.
      - ``make flat-timing``
+   * - DR-66
+     - The align stage took a global-route alignment buffer out only while it drove the PE's
+       ``ring_clk`` pin directly. Where the balance stage had put a repeater beside the pin, the
+       loop stopped at once, so the alignment depended on 2.6 to 2.8 ps of slew at the pin. The
+       clean build of commit 04f9abe left ``u_pe_2``'s ``ring_clk`` pin 30.3 ps after its ``clk``
+       pin at FF in shift, and flat timing read -12.0 ps of hold in its ring slice.
+     - high
+     - The align stage walks the whole chain of single-load buffers ahead of each ``ring_clk`` pin,
+       through the balance repeaters, and chooses which alignment buffers come out and which
+       cells go in beside the pin so that the skew falls inside a window at FF and SS. It routes
+       and extracts after each round, and fails when a PE is still outside the window after three.
+       The mend rounds check the same window on their result.
+     - align and mend stages, ``make flat-timing``

@@ -211,12 +211,14 @@ $(eval $(call recover_round,recover,balance))
 $(eval $(call recover_round,recover2,recover))
 $(eval $(call recover_round,recover3,recover2))
 
-# Delay buffers ahead of a PE's ring_clk pin where its clk pin sees the shift clock later
-# (flow/stages/align.tcl), and a fourth recovery round on the extracted result.
+# Each PE's ring_clk pin brought into a window of skew against its clk pin in shift, by alignment
+# buffers taken out and cells put in beside the pin (flow/stages/align.tcl and
+# flow/cluster/pin_window.tcl), and a fourth recovery round on the extracted result.
 $(CLUSTER)/align.sha: $(CLUSTER)/recover3.odb FORCE
 	$(call stamp,$(CLUSTER)/recover3.odb $(CLUSTER)/recover3.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl \
-	  flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/stages/align.tcl $(CLUSTER_REPAIR_SDC),$(VTS))
+	  flow/cluster/balance.tcl flow/cluster/pin_window.tcl flow/lib/eco_route.tcl flow/stages/align.tcl \
+	  $(CLUSTER_REPAIR_SDC),$(VTS))
 
 $(CLUSTER)/align.odb: $(CLUSTER)/align.sha
 	LEVEL=cluster ALIGN_FROM=recover3 $(call openroad,flow/stages/align.tcl,$(CLUSTER)/align.log)
@@ -236,7 +238,8 @@ define mend_round
 $(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
 	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(PE)/clock_latency_slow.txt $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl \
-	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl flow/stages/mend.tcl \
+	  flow/cluster/flavours.tcl flow/cluster/balance.tcl flow/lib/eco_route.tcl flow/lib/clock_split.tcl \
+	  flow/cluster/pin_window.tcl flow/stages/mend.tcl \
 	  $(CLUSTER_REPAIR_SDC) constraints/cluster/shift.sdc constraints/cluster/capture.sdc,$(VTS))
 
 $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha

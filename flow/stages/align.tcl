@@ -1,108 +1,238 @@
 # A PE'S TWO CLOCK PINS IN SHIFT, ON THE ROUTED TOP
-# In shift the clock muxes pass scan_clk to both of the top's trees, so each PE sees one clock at
-# its clk and its ring_clk pin, and its paths from the ring slice's registers (ring_clk) into the
-# configuration registers (clk) are paths of one clock. The PE times them with both pins at the
-# same edge. The top delivers the two pins over separate branches from the muxes: in flat timing of
-# the release build (commit da10171) the late edge at u_pe_5's clk pin came 19.0 ps after the early
-# edge at its ring_clk pin at FF, where the other PEs' clk pins came 1.0 to 21.3 ps before their
-# ring_clk pins, and u_ring.cross_addr[3]_reg to cfg_addr[3]_reg read -10.5 ps of hold at FF. The
-# clk branch of u_pe_5 runs 150 um of wire ahead of its pin repeater, which is slow at FF against
-# the cells that the tree balances at SS.
+# In shift and capture the clock muxes pass scan_clk to both of the top's trees, so each PE sees
+# one clock at its clk and its ring_clk pin, and its paths between the ring slice's registers
+# (ring_clk) and the configuration registers (clk) are paths of one clock. The PE's sign-off times
+# them with both pins at the same edge; the top delivers the two pins over separate branches from
+# the muxes (DR-47, DR-63).
 #
-# This stage times the top in shift at the fast corner, where hold binds: scan_mode is set and a
-# clock stands on scan_clk for the measurement alone, and the flow's constraints are restored after
-# it. Where a PE's late clk edge comes more than align_skew ps after its early ring_clk edge, delay
-# buffers of the tree's kind go in ahead of the ring_clk pin, beside it, until the difference is
-# covered (the procedures in flow/cluster/balance.tcl, which the global-route stage runs first on
-# placement parasitics). The ring_clk edge moves later in every mode: the PE's ring registers then launch later
-# into the top's ring output registers, and capture later from the ring path before them, whose
-# hold the recovery round after this stage reads on the extracted database. With the same 25 ps
-# set on u_pe_5's pin repeater, flat timing of the release build read hold +4.7 ps at FF in func
-# and shift, and the SS figures and setup unchanged.
+# This stage times the top in shift at FF and SS on the extracted database (shift_pin_skews in
+# flow/cluster/balance.tcl) and brings each PE's pin skew into a target window at both corners.
+# The skew is the early ring_clk edge less the late clk edge, so that it includes the timer's
+# derates on both branches. The window comes from flat timing of earlier builds at FF: a ring_clk
+# pin 19.0 ps before its clk pin gave hold -10.5 ps on u_ring.cross_addr to cfg_addr (release 1.0
+# build, commit da10171), and one 30.3 ps after it -12.0 ps on snap_cycle to copy_cycle (clean
+# build of commit 04f9abe), so that hold falls about 1 ps for each ps of skew and reaches 0 near
+# 8.5 ps before and 18.3 ps after. The window at FF, 4 ps before to 14 ps after, keeps about 4 ps
+# of hold on each side. At SS the 04f9abe build read 49.4 ps of skew and -6.0 ps of hold, and the
+# data paths are about 1.8 times slower than at FF: the window there is 8 ps before to 34 ps
+# after.
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
+source flow/cluster/pin_window.tcl
 
-if {![info exists align_skew]} {
-  set align_skew 0.0
+# The cells that may go in beside a ring_clk pin, with their delay (ps) at FF and SS from the
+# kit's Liberty: a 40 ps edge in, a BUFx12 input as the load. Their delays grow 1.9 to 2.1 times
+# from FF to SS, where a branch of the top's tree that is mostly wire grows less (the 17.1 ps of
+# the fb8a354 build were 14.8 ps at SS): a window at both corners needs a choice of cells, and of
+# buffers taken out.
+set align_trim_cells {
+  BUFx4f_ASAP7_75t_L {10.7 20.1}
+  BUFx2_ASAP7_75t_L {12.0 22.5}
+  BUFx4_ASAP7_75t_L {15.6 29.6}
+  BUFx2_ASAP7_75t_R {14.2 29.4}
+  BUFx4_ASAP7_75t_R {18.5 38.9}
 }
+set align_max_cells 3
+# Rounds of edits, each routed and extracted before the skews are read again. A PE further than
+# three quarters of the half window from the middle is edited, so that the routed result keeps
+# some of the window for the stages after this one.
+set align_rounds 3
+set align_replan 0.75
+
 set from [expr {[info exists ::env(ALIGN_FROM)] ? $::env(ALIGN_FROM) : "recover3"}]
 read_routed_stage $from
 puts [format "align: %s setup %.1f ps, hold %.1f ps" $from [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# ALIGNMENT BEFORE ROUTING TAKEN BACK
-# The global-route stage aligns the pins on placement parasitics (align_block_clocks), whose clock
-# wires differ from the routed ones. On the third rebuild it put five buffers ahead of u_pe_2's and
-# u_pe_5's ring_clk pins for 55.6 and 54.3 ps; routed, those pins' ring_clk edges came 61.6 and
-# 48.5 ps after their clk edges at FF in shift, and flat timing read hold -65.0 ps at SS in shift
-# inside u_pe_2's ring slice. Where a ring_clk edge comes more than one delay buffer after the clk
-# edge, the buffers that the global-route stage put next to the pin come out, one for each delay
-# buffer of lateness, and the pin takes the net ahead of them.
-proc remove_grt_align_buffers {name count} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $name] findITerm ring_clk]
-  set removed 0
-  while {$removed < $count} {
+# THE CHAIN AHEAD OF A RING_CLK PIN
+# From the pin back toward its tap, through every buffer whose output drives that one load: the
+# global-route stage's alignment buffers (align_grt_*), the balance stage's repeater (balance_*)
+# and this stage's own cells (align_*). The alignment buffers and this stage's cells may come out;
+# the repeaters stay, since they hold the pin's edge under the slew limit.
+proc ring_clk_chain {name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm ring_clk]
+  set chain {}
+  while {1} {
     set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set buffer [$driver getInst]
-    if {![string match align_grt_* [$buffer getName]] || [llength [$net getITerms]] != 2} break
-    set ahead [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    $iterm connect $ahead
-    incr removed
+    set input [$buffer findITerm A]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] || $input eq "NULL"} break
+    lappend chain $buffer
+    set iterm $input
   }
-  if {$removed} {
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return $removed
+  return $chain
 }
 
-# The measurement and the delay buffers are those of flow/cluster/balance.tcl.
-set inserted 0
-set skews [shift_pin_skews]
-dict for {name pair} $skews {
-  set late [expr {-[lindex $pair 0]}]
-  if {$late > $align_delay_fast} {
-    if {!$inserted} {
-      eco_begin
-    }
-    set removed [remove_grt_align_buffers $name [expr {int(floor($late / $align_delay_fast))}]]
-    puts [format "align: %s ring_clk pin %.1f ps after clk pin in shift at FF, %d buffers of global route out" \
-      $name $late $removed]
-    incr inserted $removed
-  }
+proc removable {buffer} {
+  return [string match align_* [$buffer getName]]
 }
-dict for {name count} [align_buffer_counts $skews $align_skew] {
-  for {set n 0} {$n < $count} {incr n} {
-    if {!$inserted} {
-      eco_begin
+
+# A buffer's early delay (ps) at a corner, on the clock that it carries in the flow's modes.
+proc early_delay {buffer corner} {
+  set times {}
+  foreach port {A Y} {
+    set found {}
+    dict for {key time} [::clock_arrival::edges [lindex [[get_pins [$buffer getName]/$port] vertices] 0] rise min] {
+      if {[lindex $key 1] eq $corner} {
+        lappend found $time
+      }
     }
-    align_ring_clk_pin $name align_${name}_ring_clk_$n
-    incr inserted
+    if {![llength $found]} {
+      error "no clock arrives at [$buffer getName]/$port at the $corner corner"
+    }
+    lappend times [tcl::mathfunc::min {*}$found]
+  }
+  return [sta::time_sta_ui [expr {[lindex $times 1] - [lindex $times 0]}]]
+}
+
+# Every multiset of at most align_max_cells trim cells: {{cell ...} fast slow}.
+proc trim_choices {} {
+  set choices [list [list {} 0.0 0.0]]
+  set names [dict keys $::align_trim_cells]
+  set frontier $choices
+  for {set n 1} {$n <= $::align_max_cells} {incr n} {
+    set next {}
+    foreach choice $frontier {
+      lassign $choice cells fast slow
+      set first [expr {[llength $cells] ? [lsearch $names [lindex $cells end]] : 0}]
+      foreach cell [lrange $names $first end] {
+        lassign [dict get $::align_trim_cells $cell] cell_fast cell_slow
+        # The early edge: the timer's 0.95 derate on cells.
+        lappend next [list [concat $cells [list $cell]] [expr {$fast + 0.95 * $cell_fast}] \
+          [expr {$slow + 0.95 * $cell_slow}]]
+      }
+    }
+    lappend choices {*}$next
+    set frontier $next
+  }
+  return $choices
+}
+
+# The edits that bring a PE's skew nearest the window's middle: {cost {buffers out} {cells in}
+# fast slow}, fewest edits first among equal costs.
+proc align_plan {name fast slow} {
+  # Arrivals are read from the timing graph, which the measurement's clocks leave stale.
+  sta::worst_slack_cmd max
+  set out {}
+  foreach buffer [ring_clk_chain $name] {
+    if {[removable $buffer]} {
+      lappend out [list $buffer [early_delay $buffer fast] [early_delay $buffer slow]]
+    }
+  }
+  set out [lrange $out 0 7]
+  set best [list [window_cost $fast $slow] {} {} $fast $slow]
+  set trims [trim_choices]
+  for {set mask 0} {$mask < (1 << [llength $out])} {incr mask} {
+    set removed {}
+    set cut_fast 0.0
+    set cut_slow 0.0
+    for {set bit 0} {$bit < [llength $out]} {incr bit} {
+      if {$mask & (1 << $bit)} {
+        lassign [lindex $out $bit] buffer buffer_fast buffer_slow
+        lappend removed $buffer
+        set cut_fast [expr {$cut_fast + $buffer_fast}]
+        set cut_slow [expr {$cut_slow + $buffer_slow}]
+      }
+    }
+    foreach trim $trims {
+      lassign $trim cells add_fast add_slow
+      set new_fast [expr {$fast - $cut_fast + $add_fast}]
+      set new_slow [expr {$slow - $cut_slow + $add_slow}]
+      set cost [window_cost $new_fast $new_slow]
+      set edits [expr {[llength $removed] + [llength $cells]}]
+      set best_edits [expr {[llength [lindex $best 1]] + [llength [lindex $best 2]]}]
+      if {$cost < [lindex $best 0] - 0.01 || ($cost < [lindex $best 0] + 0.01 && $edits < $best_edits)} {
+        set best [list $cost $removed $cells $new_fast $new_slow]
+      }
+    }
+  }
+  return $best
+}
+
+# A buffer of the chain taken out: its load takes the net ahead of it, whose wire is routed again.
+proc remove_chain_buffer {buffer} {
+  set ahead [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $load connect $ahead
+  set wire [$ahead getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 
-if {$inserted} {
+# A trim cell beside the PE's ring_clk pin, between the pin and its net.
+proc add_pin_cell {name cell buffer_name} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm ring_clk]
+  lassign [$iterm getAvgXY] found x y
+  set pin [get_pins $name/ring_clk]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name
+  [$iterm getNet] setSigType CLOCK
+}
+
+set skews [ring_after_clk]
+print_skews align $skews $from
+set edited 0
+for {set round 1} {$round <= $align_rounds} {incr round} {
+  set plans {}
+  dict for {name pair} $skews {
+    lassign $pair fast slow
+    if {[window_cost $fast $slow] <= $align_replan} continue
+    set plan [align_plan $name $fast $slow]
+    lassign $plan cost removed cells new_fast new_slow
+    if {[llength $removed] + [llength $cells] == 0} {
+      puts [format "align: round %d, %s: no edit brings it nearer the middle of the window" $round $name]
+      continue
+    }
+    dict set plans $name $plan
+  }
+  if {![dict size $plans]} break
+  eco_begin
+  dict for {name plan} $plans {
+    lassign $plan cost removed cells new_fast new_slow
+    set names {}
+    foreach buffer $removed {
+      lappend names [$buffer getName]
+      remove_chain_buffer $buffer
+    }
+    set n 0
+    foreach cell $cells {
+      add_pin_cell $name $cell align_${name}_ring_clk_${round}_$n
+      incr n
+    }
+    puts [format "align: round %d, %s: %d buffers out (%s), in beside the pin: %s; planned %.1f ps at FF, %.1f ps at SS" \
+      $round $name [llength $removed] [expr {[llength $names] ? [join $names ", "] : "none"}] \
+      [expr {[llength $cells] ? [join $cells ", "] : "none"}] $new_fast $new_slow]
+  }
   eco_finish align
-  dict for {name skew} [shift_pin_skews] {
-    puts [format "align: %s clk pin %.1f ps after ring_clk pin in shift at FF (%.1f ps at SS), extracted" \
-      $name {*}$skew]
-  }
-} else {
-  puts "align: every PE's clk pin within $align_skew ps of its ring_clk pin, $from.odb passes on"
+  set edited 1
+  set skews [ring_after_clk]
+  print_skews align $skews "round $round, extracted"
+}
+
+if {!$edited} {
+  puts "align: every PE near the middle of the window, $from.odb passes on"
   file copy -force $build/$from.odb $build/align.odb.part
   file copy -force $build/$from.spef $build/align.spef
   file rename -force $build/align.odb.part $build/align.odb
   file mtime $build/align.odb [clock seconds]
+}
+if {[catch {check_pin_window $skews align} message]} {
+  file delete -force $build/align.odb
+  error "$message after $align_rounds rounds"
 }
 report_routed_stage align $build

@@ -23,6 +23,7 @@ source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
 source flow/lib/clock_split.tcl
+source flow/cluster/pin_window.tcl
 
 # Names are taken whole: the brackets of a register's name are no pattern here.
 proc exact {name} {
@@ -197,3 +198,11 @@ puts [format "mend: edits done, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 eco_finish $to
 report_routed_stage $to $build
+# Each PE's ring_clk pin against its clk pin in shift, on the routed result: the align stage's
+# window still holds.
+set skews [ring_after_clk]
+print_skews mend $skews "$to, extracted"
+if {[catch {check_pin_window $skews $to} message]} {
+  file delete -force $build/$to.odb
+  error $message
+}
