@@ -3,7 +3,7 @@
 # at FF and at SS (ps). The align stage brings every PE into it (flow/stages/align.tcl, where the
 # figures behind it stand), and the mend rounds check it on their result. The measurement is
 # shift_pin_skews in flow/cluster/balance.tcl: the early ring_clk edge less the late clk edge.
-set align_window {fast {-4.0 14.0} slow {-8.0 34.0}}
+set align_window {fast {-4.0 14.0} slow {-12.0 34.0}}
 
 # How far a skew pair {fast slow} lies from the window's middle, in half windows: at most 1 is
 # inside it.

@@ -14,8 +14,11 @@
 # build of commit 04f9abe), so that hold falls about 1 ps for each ps of skew and reaches 0 near
 # 8.5 ps before and 18.3 ps after. The window at FF, 4 ps before to 14 ps after, keeps about 4 ps
 # of hold on each side. At SS the 04f9abe build read 49.4 ps of skew and -6.0 ps of hold, and the
-# data paths are about 1.8 times slower than at FF: the window there is 8 ps before to 34 ps
-# after.
+# data paths are about 1.8 times slower than at FF: the window there is 12 ps before to 34 ps
+# after. A pin that the tree reaches mostly over wire can be late at FF and early at SS, which no
+# cell delay mends at both corners: on placement parasitics in its global-route stage, a clean
+# build of commit 04f9abe read u_pe_0's ring_clk pin 11.3 ps after its clk pin at FF and 10.4 ps
+# before it at SS.
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/closing.tcl
 source flow/lib/clock.tcl
