@@ -212,19 +212,27 @@ $(eval $(call recover_round,recover2,recover))
 $(eval $(call recover_round,recover3,recover2))
 
 # Each PE's ring_clk pin brought into a window of skew against its clk pin in shift, by alignment
-# buffers taken out and cells put in beside the pin (flow/stages/align.tcl and
+# buffers taken out and cells put in beside the pin, in three rounds (flow/stages/align.tcl and
 # flow/cluster/pin_window.tcl), and a fourth recovery round on the extracted result.
-$(CLUSTER)/align.sha: $(CLUSTER)/recover3.odb FORCE
-	$(call stamp,$(CLUSTER)/recover3.odb $(CLUSTER)/recover3.spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
+# $(call align_round,ROUND,FROM,NUMBER,LAST)
+define align_round
+$(CLUSTER)/$(1).sha: $(CLUSTER)/$(2).odb FORCE
+	$$(call stamp,$(CLUSTER)/$(2).odb $(CLUSTER)/$(2).spef $(PE)/pe_slow.lib $(PE)/pe_fast.lib \
 	  $(FLOW_COMMON) $(FLOW_ROUTE) flow/cluster/setup.tcl flow/cluster/closing.tcl flow/cluster/flavours.tcl \
 	  flow/cluster/balance.tcl flow/cluster/pin_window.tcl flow/lib/eco_route.tcl flow/stages/align.tcl \
 	  $(CLUSTER_REPAIR_SDC),$(VTS))
 
-$(CLUSTER)/align.odb: $(CLUSTER)/align.sha
-	LEVEL=cluster ALIGN_FROM=recover3 $(call openroad,flow/stages/align.tcl,$(CLUSTER)/align.log)
-	@cat $(CLUSTER)/align.rpt
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).sha
+	LEVEL=cluster ALIGN_FROM=$(2) ALIGN_TO=$(1) ALIGN_ROUND=$(3) ALIGN_LAST=$(4) \
+	  $$(call openroad,flow/stages/align.tcl,$(CLUSTER)/$(1).log)
+	@cat $(CLUSTER)/$(1).rpt
+endef
 
-$(eval $(call recover_round,recover4,align))
+$(eval $(call align_round,align,recover3,1,0))
+$(eval $(call align_round,align2,align,2,0))
+$(eval $(call align_round,align3,align2,3,1))
+
+$(eval $(call recover_round,recover4,align3))
 
 # A fifth round: on the third rebuild the align stage took alignment buffers out ahead of two PEs'
 # ring_clk pins, the fourth round left u_pe_5's ring output into ring_out_data[12]_reg at +3.8 ps

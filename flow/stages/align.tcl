@@ -26,26 +26,33 @@ source flow/lib/route.tcl
 source flow/lib/eco_route.tcl
 source flow/cluster/pin_window.tcl
 
-# The cells that may go in beside a ring_clk pin, with their delay (ps) at FF and SS from the
-# kit's Liberty: a 40 ps edge in, a BUFx12 input as the load. Their delays grow 1.9 to 2.1 times
-# from FF to SS, where a branch of the top's tree that is mostly wire grows less (the 17.1 ps of
-# the fb8a354 build were 14.8 ps at SS): a window at both corners needs a choice of cells, and of
+# The cells that may go in beside a ring_clk pin, with the change (ps) that each makes to the
+# pin's skew at FF and SS. The pin loads its driver with 17.3 fF, and the cell's own delay there is
+# partly paid back by the lighter load on the net ahead of it. On the clean build of 04f9abe a
+# BUFx4_ASAP7_75t_L beside u_pe_3's pin moved it 19.8 and 36.7 ps, and a BUFx2_ASAP7_75t_R beside
+# u_pe_0's 29.0 and 65.4 ps, about 0.78 of their Liberty delays into 20 fF; the other cells take the
+# same share. Their delays grow 1.9 to 2.1 times from FF to SS, where a branch of the top's tree
+# that is mostly wire grows less, so a window at both corners needs a choice of cells and of
 # buffers taken out.
 set align_trim_cells {
-  BUFx4f_ASAP7_75t_L {10.7 20.1}
-  BUFx2_ASAP7_75t_L {12.0 22.5}
-  BUFx4_ASAP7_75t_L {15.6 29.6}
-  BUFx2_ASAP7_75t_R {14.2 29.4}
-  BUFx4_ASAP7_75t_R {18.5 38.9}
+  BUFx6f_ASAP7_75t_L {13.8 26.0}
+  BUFx4f_ASAP7_75t_L {16.8 31.7}
+  BUFx3_ASAP7_75t_L {19.4 37.0}
+  BUFx4_ASAP7_75t_L {19.8 36.7}
+  BUFx6f_ASAP7_75t_R {16.1 33.3}
+  BUFx4_ASAP7_75t_R {25.0 53.1}
+  BUFx2_ASAP7_75t_R {29.0 65.4}
 }
 set align_max_cells 3
-# Rounds of edits, each routed and extracted before the skews are read again. A PE further than
-# three quarters of the half window from the middle is edited, so that the routed result keeps
-# some of the window for the stages after this one.
-set align_rounds 3
+# One round of edits a session, routed and extracted, and read again by the next round: with the
+# rounds in one session the stage stopped on a segmentation fault after its first extraction. A PE further than three
+# quarters of the half window from the middle is edited, so that the routed result keeps some of
+# the window for the stages after this one. The last round fails where a PE is still outside.
 set align_replan 0.75
-
-set from [expr {[info exists ::env(ALIGN_FROM)] ? $::env(ALIGN_FROM) : "recover3"}]
+set from $::env(ALIGN_FROM)
+set to $::env(ALIGN_TO)
+set round $::env(ALIGN_ROUND)
+set last [expr {[info exists ::env(ALIGN_LAST)] && $::env(ALIGN_LAST)}]
 read_routed_stage $from
 puts [format "align: %s setup %.1f ps, hold %.1f ps" $from [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -106,9 +113,7 @@ proc trim_choices {} {
       set first [expr {[llength $cells] ? [lsearch $names [lindex $cells end]] : 0}]
       foreach cell [lrange $names $first end] {
         lassign [dict get $::align_trim_cells $cell] cell_fast cell_slow
-        # The early edge: the timer's 0.95 derate on cells.
-        lappend next [list [concat $cells [list $cell]] [expr {$fast + 0.95 * $cell_fast}] \
-          [expr {$slow + 0.95 * $cell_slow}]]
+        lappend next [list [concat $cells [list $cell]] [expr {$fast + $cell_fast}] [expr {$slow + $cell_slow}]]
       }
     }
     lappend choices {*}$next
@@ -188,22 +193,21 @@ proc add_pin_cell {name cell buffer_name} {
 }
 
 set skews [ring_after_clk]
-print_skews align $skews $from
-set edited 0
-for {set round 1} {$round <= $align_rounds} {incr round} {
-  set plans {}
-  dict for {name pair} $skews {
-    lassign $pair fast slow
-    if {[window_cost $fast $slow] <= $align_replan} continue
-    set plan [align_plan $name $fast $slow]
-    lassign $plan cost removed cells new_fast new_slow
-    if {[llength $removed] + [llength $cells] == 0} {
-      puts [format "align: round %d, %s: no edit brings it nearer the middle of the window" $round $name]
-      continue
-    }
-    dict set plans $name $plan
+print_skews align $skews "$from, round $round"
+set plans {}
+dict for {name pair} $skews {
+  lassign $pair fast slow
+  if {[window_cost $fast $slow] <= $align_replan} continue
+  set plan [align_plan $name $fast $slow]
+  lassign $plan cost removed cells new_fast new_slow
+  if {[llength $removed] + [llength $cells] == 0} {
+    puts "align: round $round, $name: no edit brings it nearer the middle of the window"
+    continue
   }
-  if {![dict size $plans]} break
+  dict set plans $name $plan
+}
+
+if {[dict size $plans]} {
   eco_begin
   dict for {name plan} $plans {
     lassign $plan cost removed cells new_fast new_slow
@@ -221,21 +225,18 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
       $round $name [llength $removed] [expr {[llength $names] ? [join $names ", "] : "none"}] \
       [expr {[llength $cells] ? [join $cells ", "] : "none"}] $new_fast $new_slow]
   }
-  eco_finish align
-  set edited 1
+  eco_finish $to
   set skews [ring_after_clk]
-  print_skews align $skews "round $round, extracted"
+  print_skews align $skews "$to, extracted"
+} else {
+  puts "align: every PE near the middle of the window, $from.odb passes on as $to.odb"
+  file copy -force $build/$from.odb $build/$to.odb.part
+  file copy -force $build/$from.spef $build/$to.spef
+  file rename -force $build/$to.odb.part $build/$to.odb
+  file mtime $build/$to.odb [clock seconds]
 }
-
-if {!$edited} {
-  puts "align: every PE near the middle of the window, $from.odb passes on"
-  file copy -force $build/$from.odb $build/align.odb.part
-  file copy -force $build/$from.spef $build/align.spef
-  file rename -force $build/align.odb.part $build/align.odb
-  file mtime $build/align.odb [clock seconds]
+report_routed_stage $to $build
+if {$last && [catch {check_pin_window $skews $to} message]} {
+  file delete -force $build/$to.odb
+  error $message
 }
-if {[catch {check_pin_window $skews align} message]} {
-  file delete -force $build/align.odb
-  error "$message after $align_rounds rounds"
-}
-report_routed_stage align $build
