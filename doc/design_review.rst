@@ -674,7 +674,7 @@ its result.
      - high
      - The align stage walks the whole chain of single-load buffers ahead of each ``ring_clk`` pin,
        through the balance repeaters, and chooses which alignment buffers come out and which
-       cells go in beside the pin so that the skew falls inside a window at FF and SS. It routes
-       and extracts after each round, and fails when a PE is still outside the window after three.
-       The mend rounds check the same window on their result.
+       cells go in beside the pin so that the skew falls inside a window at FF and SS. Each of its
+       three rounds is a stage that routes and extracts its edits, and the last fails when a PE is
+       still outside the window. The mend rounds check the same window on their result.
      - align and mend stages, ``make flat-timing``
