@@ -795,10 +795,32 @@ runs global-route parasitics, and routed runs extracted parasitics.
      - 148,449 with fill
      - 28,597.0
      - :doc:`2026-12-25-edge-hold`
+   * - PE built by make from an empty build folder (commit 04f9abe); signed off
+     - PE
+     - recover2 (fill, extraction)
+     - +19.6
+     - 0.0
+     - +3.8
+     - 0
+     - 0 markers
+     - 131,164 with fill
+     - 13,999.2
+     - :doc:`2026-12-25-pin-window`
+   * - top built by make from an empty build folder, through its third recovery round at commit 04f9abe and from its align stage on at commit 58f2b69, the align rounds bringing each ring_clk pin into the window; signed off
+     - top
+     - mend2 (fill, extraction)
+     - +10.5
+     - 0.0
+     - +4.1
+     - 0
+     - 0 markers
+     - 148,363 with fill
+     - 28,597.0
+     - :doc:`2026-12-25-pin-window`
 
 RTL freeze: the RTL is frozen as of commit 88f8eb7 (README, "RTL freeze"); its last change was
 commit 56f7f51, the router's route-mask lookup at the buffer head. Every run in the rows from the
-first pass to GDS on is of that RTL, but the last three, whose RTL holds the reset controller's repair
+first pass to GDS on is of that RTL, but the last five, whose RTL holds the reset controller's repair
 (commit d2a045d, review table DR-61). The setup misses (review table DR-24 and DR-27) may call for
 an RTL change in a later pass, with its reason from those reports.
 

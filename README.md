@@ -32,37 +32,41 @@ of the ring and the scan chains beside the mesh links, spare cells in both level
 capture, the new views and the new hops pass (runs/2026-12-23-review-findings.rst). Both levels
 were rebuilt three times from placement with the spare cells and the new views
 (runs/2026-12-24-third-rebuild.rst), and the top once more from synthesis for the reset
-controller's repair (DR-61, runs/2026-12-24-short-reset.rst). The PE of that build, made by
-`make` from commit d1f7954 in an empty build folder with 8 threads, is the current one, and its
-sign-off ends **SIGNOFF PASS** with 28 checks (setup +13.7 ps, hold +0.1 ps at FF in shift on a
-`ring_out` port).
+controller's repair (DR-61, runs/2026-12-24-short-reset.rst).
 
-The current top was built from its floorplan at commit 4513f8c, and its mend rounds and final
-stage again at commit fb8a354 (runs/2026-12-25-edge-hold.rst). Every port across its edge
-has a minimum delay of -25 ps, the half of the interface specification's 50 ps between
-neighbours' clocks that each end keeps (DR-62). The tree stage places the two clock muxes side by
-side, fixed, and aligns each PE's `ring_clk` pin to its `clk` pin in shift (DR-63). The mend
-rounds split a clock net whose registers see a slow edge (DR-64) and keep 10 ps of hold on the
-paths from the PEs' fabric outputs (DR-65). On that top `signoff run signoff/cluster.toml --record`
-ends **SIGNOFF PASS** with 30 checks (setup +10.1 ps at SS, hold +3.3 ps at FF in every mode,
-clock slew 55.4 ps at TT), and runs/signoff.csv holds both levels' figures. Flat timing closes in
-every mode at SS and FF, with setup +10.1 ps at SS and hold +2.5 ps at FF at a top ring output
-register from `u_pe_5` and +3.8 ps inside the PEs. Hop timing closes every interface at 0 and
-±50 ps between neighbours, with hold at FF +65.3 ps on the mesh, +109.1 ps on the ring and
-+167.4 ps on the scan chains, and setup +453.7 ps at SS. Scan shift and capture, MBIST with and
-without the planted fault, the layout targets, abutment, the spare-cell map, the view check, the
-summed IR drop (VDD 0.771%, VSS 0.835%) and the four-state reset pass on it. The trees still
-deliver the `ring_clk` pins up to 17.1 ps after the `clk` pins in shift, which the PE's sign-off
-does not assume (`signoff/pending`).
+Both levels now stand as built by `make` with 8 threads from an empty build folder on this
+machine (runs/2026-12-25-pin-window.rst): the PE and the top through its third recovery round at
+commit 04f9abe, and the top from its align stage on at commit 58f2b69, whose files for the
+earlier stages are the same. Every port across the top's edge has a minimum delay of -25 ps, the
+half of the interface specification's 50 ps between neighbours' clocks that each end keeps
+(DR-62). The tree stage places the two clock muxes side by side, fixed (DR-63). The align stage
+brings each PE's `ring_clk` pin into a window against its `clk` pin in shift, 4 ps before to
+14 ps after at FF and 12 ps before to 34 ps after at SS, taking out alignment buffers behind the
+balance repeaters and putting cells in beside the pin (DR-66). On this top the pins end 3.2 to
+8.2 ps after the `clk` pins at FF and 4.1 ps before to 9.8 ps after at SS. The mend rounds split a
+clock net whose registers see a slow edge (DR-64), keep 10 ps of hold on the paths from the PEs'
+fabric outputs (DR-65) and check the window again.
+
+On this build `signoff run signoff/pe.toml` ends **SIGNOFF PASS** with 29 checks (setup +19.6 ps
+at SS, hold +2.9 ps at FF) and `signoff run signoff/cluster.toml` ends **SIGNOFF PASS** with 31
+checks (setup +10.5 ps at SS, hold +4.0 ps at FF in every mode, clock slew 35.8 ps at TT). Flat timing
+closes in every mode at SS and FF, with setup +9.4 ps at SS and hold +3.3 ps at FF inside the PEs
+(+3.6 ps in the top). Hop timing closes every interface at 0 and ±50 ps between neighbours,
+with hold at FF +70.1 ps on the mesh, +124.2 ps on the ring and +174.1 ps on the scan chains, and
+setup +451.4 ps at SS. Scan shift and capture, MBIST with and without the planted fault, the layout targets, abutment, the spare-cell map, the
+view check, the summed IR drop (VDD 0.770%, VSS 0.833%) and the four-state reset pass on it; the
+netlist simulations ran on the flow's final netlists. These were run one by one rather than as
+one `make signoff`, and runs/signoff.csv still holds the figures recorded on the top of commit
+fb8a354.
 
 Release 1.1 has not been made. The figures below are release 1.0.1's.
 
 ![Cluster top, final](runs/cluster_layout.png)
 
-The final top of commit fb8a354: the six PEs as placed macros around the spine, the router in
-red, the MBIST sequencer in teal and the ring head in yellow, the clock tree and the repair and
-hold buffers in grey. `runs/cluster_place.png` is of the same run; `runs/pe_layout.png` and
-`runs/pe_place.png` are of the PE built in runs/2026-12-24-short-reset.rst, which this run keeps.
+The final top of this build: the six PEs as placed macros around the spine, the router in red,
+the MBIST sequencer in teal and the ring head in yellow, the clock tree and the repair and hold
+buffers in grey. `runs/cluster_place.png`, `runs/pe_layout.png` and `runs/pe_place.png` are of
+the same build.
 
 ![PE partition, final](runs/pe_layout.png)
 
@@ -181,15 +185,16 @@ it installs when missing.
 
 ## Open
 
-`signoff/pending` lists what the current layout misses (above). What else stays open is below.
+`signoff/pending` is empty, since the current layout misses no target. What stays open is below.
 
-- The top closes with little margin (setup +10.1 ps, hold +3.3 ps) after five recovery rounds, an
-  align stage and two mend rounds on the extracted database. Its trees leave every `ring_clk` pin
-  up to 17.1 ps after its `clk` pin in shift at FF (`signoff/pending`). The delay buffers slow
-  from FF to SS more than the branches that they balance, so no whole count meets both corners,
-  and the alignment before routing, made on placement estimates of the clock wires, misreads the
-  routed skew (DR-52). The PE's shift paths have 0.1 ps of hold alone. Each round's clock change
-  leaves hold misses for the next. The PE still reads its SDC before its parasitics (DR-59).
+- The top closes with little margin (setup +10.5 ps, hold +4.0 ps) after five recovery rounds,
+  three align rounds and two mend rounds on the extracted database. The PE's sign-off times its
+  `clk` and `ring_clk` pins at one edge in shift and capture, and the top leaves them up to 8.2 ps
+  apart at FF and 9.8 ps at SS inside the align stage's window. Only flat timing times that skew.
+  The window rests on the flat timing of three earlier builds, not on the PE's own margins, and a
+  branch that is mostly wire can be late at FF and early at SS, which no cell delay mends. Each
+  round's clock change leaves hold misses for the next. The PE still reads its SDC before its
+  parasitics (DR-59).
 - Flat timing reads hold behind the PEs' fabric outputs 5.3 ps, and behind their ring outputs 5
   to 12 ps, worse than the top's sign-off on the PE's views (DR-65). The top's flow keeps a margin
   of 10 and 20 ps on those paths rather than timing them as flat timing does.
