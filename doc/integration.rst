@@ -182,9 +182,10 @@ M7 area pins at the spine's centre. The cluster's clock muxes pass ``scan_clk`` 
 tree, each by a tap buffer of its own, with a repeater beside each pin whose edge was slower than
 58 ps at SS. The top's register tree sits behind a chain of delay buffers, which the flow shortens
 on the routed database until the top's registers and the PEs' see the edge together. In ``shift``
-the PE times its paths between its two trees with both pins at one edge, so the flow delays a PE's
-``ring_clk`` pin where its ``clk`` pin would see ``scan_clk`` later at FF: ``u_pe_5``'s ``ring_clk``
-pin is behind two delay buffers, ``u_pe_3``'s and ``u_pe_4``'s behind one.
+the PE times its paths between its two trees with both pins at one edge, so the flow brings each
+PE's ``ring_clk`` pin into a window against its ``clk`` pin: from 4 ps before to 14 ps after at FF,
+and from 12 ps before to 34 ps after at SS. On the current top the ``ring_clk`` pins come 3.2 to
+8.2 ps after the ``clk`` pins at FF, and from 4.1 ps before to 9.8 ps after at SS.
 
 The mesh links are timed as one-cycle paths from one cluster's router to the next, with 435 ps of
 each cycle inside each cluster. The skew between the ``clk`` pins of two neighbours therefore comes
